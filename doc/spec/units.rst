@@ -106,87 +106,154 @@ through ``done``, an error chunk included, and an error chunk's half is
 released like any other. The lane takes chunks in the order it is given
 them and reports them in the same order.
 
-Array decoder
--------------
+Array decoders
+--------------
 
-Each lane has one literal decoder (module ``array_decoder`` with ``DUAL``
-set, two lookup loops) and one each for tokens, offsets and lengths
-(``DUAL`` clear, one loop alternating between the two streams). The table
-builder is part of the decoder and writes the shadow bank of the decoder's
-tables while the active bank decodes.
+Each lane has three decoders and five streams. The literal decoder (module
+``literal_decoder``) runs two lookup loops, one per literal stream, and
+gives up to two symbols a cycle. The offset decoder (``offset_decoder``)
+runs one loop on the one offset stream. The token-and-length decoder
+(``token_length_decoder``) runs one loop that takes the token stream and
+the length stream in turn, each with its own table, and hands tokens and
+length bytes out on two ports of their own. Every table has its own builder
+and its own symbol RAM, and the builder writes the shadow bank while the
+active bank decodes.
+
+The ports below are common to all three. A port named with ``<table>`` is
+repeated for each table of the decoder (``token`` and ``length`` for the
+token-and-length decoder, no prefix for the other two). A port named with
+``<stream>`` is repeated for each stream (``stream0`` and ``stream1`` for
+literals, ``stream`` for offsets, ``token`` and ``length`` for the shared
+decoder).
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 10 60
+   :widths: 34 10 56
 
    * - Signal
      - Dir
      - Meaning
-   * - ``build_start``
+   * - ``<table>_build_start``
      - in
      - pulse to start a table in the shadow bank
-   * - ``build_huffman``
+   * - ``<table>_build_huffman``
      - in
      - the array's mode, sampled with ``build_start``
-   * - ``build_lengths_valid``
+   * - ``<table>_build_lengths_valid``
      - in
      - four bytes of code lengths (eight symbols), 32 transfers an array
    * - ``build_lengths[31:0]``
      - in
-     - the next four code-length bytes in header order, first byte in bits
-       7 to 0, even symbol in the low nibble of each byte
-   * - ``build_done``
+     - shared by the tables. The next four code-length bytes in header
+       order, first byte in bits 7 to 0, even symbol in the low nibble.
+   * - ``<table>_build_done``
      - out
-     - level, the shadow table is complete. A raw array is complete at once.
-   * - ``build_error``
+     - level, the shadow table is complete. A raw array is complete one
+       cycle after its ``build_start``.
+   * - ``<table>_build_error``
      - out
      - with ``build_done``, the lengths are malformed (``TABLE``)
    * - ``swap``
      - in
-     - pulse, the shadow bank becomes active. Given only while the decoder
-       is idle and ``build_done`` is high.
+     - pulse, every shadow bank becomes active. Given only while the
+       decoder is idle and every ``build_done`` is high.
    * - ``start``
      - in
-     - pulse to decode the active bank's array
-   * - ``symbol_count[14:0]``
+     - pulse to decode the active banks' arrays
+   * - ``symbol_count[14:0]``, ``token_count[14:0]``, ``length_count[14:0]``
      - in
-     - the array's symbol count, sampled with ``start``
-   * - ``stream0_bits[17:0]``, ``stream1_bits[17:0]``
+     - the arrays' symbol counts, sampled with ``start``
+   * - ``<stream>_bits[17:0]``
      - in
-     - stream lengths in bits, sampled with ``start``
-   * - ``stream0_word_valid``, ``stream0_word_ready``
+     - stream length in bits, sampled with ``start``
+   * - ``<stream>_granule_valid``, ``<stream>_granule_ready``
      - in, out
-     - the next 128 bits of stream 0
-   * - ``stream0_word[127:0]``
+     - the next 16 bits of the stream
+   * - ``<stream>_granule[15:0]``
      - in
-     - bit 127 is the next bit of the stream. The fetcher delivers exactly
-       ``ceil(length / 16)`` words, the last one padded with zeros.
-   * - ``stream1_word_*``
-     - 
-     - the same for stream 1, unused for a raw array
+     - bit 15 is the next bit of the stream. After the last byte of the
+       stream the fetcher pads with zeros and then offers zero granules
+       until the next ``start``.
    * - ``symbol_valid``, ``symbol_ready``
      - out, in
-     - decoded symbols in array order
+     - literal and offset decoders, decoded symbols in array order
    * - ``symbol_two``
      - out
-     - ``DUAL`` only, two symbols in this transfer
-   * - ``symbol_data[15:0]``
+     - literal decoder only, two symbols in this transfer
+   * - ``symbol_data[15:0]``, ``symbol_data[7:0]``
      - out
-     - the first symbol in bits 7 to 0, the second in bits 15 to 8
+     - literal decoder: the first symbol in bits 7 to 0, the second in bits
+       15 to 8. Offset decoder: one symbol.
+   * - ``token_valid``, ``token_ready``, ``token_data[7:0]``
+     - out, in, out
+     - token-and-length decoder, tokens in array order
+   * - ``length_valid``, ``length_ready``, ``length_data[7:0]``
+     - out, in, out
+     - token-and-length decoder, length bytes in array order
    * - ``discard``
      - in
-     - level, drop the output and run to the end of the array
-   * - ``done``
+     - level, drop every output from now on and run each stream to its own
+       end or first error. Held inside the decoder until the next ``start``.
+   * - ``<stream>_done``
      - out
-     - level, from the end of the array (or its first error in each stream)
-       until the next ``start``
-   * - ``stream0_status[7:0]``, ``stream1_status[7:0]``
+     - level, from the cycle the stream's status is final (its last symbol
+       checked, or its first error) until the next ``start``
+   * - ``<stream>_status[7:0]``
      - out
      - ``OK``, ``BAD_CODE``, ``STREAM_OVERRUN`` or ``STREAM_LEFTOVER``,
-       valid with ``done``
+       valid with ``<stream>_done``
+   * - ``done``
+     - out
+     - level, every stream is done and every symbol has been delivered or
+       dropped, until the next ``start``
 
-A raw array has all its symbols in stream 0, eight bits each. A Huffman
-array has its even symbols in stream 0 and its odd symbols in stream 1.
+A raw literal array has all its symbols in stream 0, eight bits each, and
+a Huffman literal array its even symbols in stream 0 and its odd symbols in
+stream 1. The token, offset and length arrays have one stream each.
+``<stream>_granule_ready`` depends on registers only, never on
+``<stream>_granule_valid`` in the same cycle. The decoder drops its own
+output from the cycle after any of its streams fails, so a failing symbol is
+never delivered. A chunk's tables are built within 700 cycles of the first
+length transfer of the literal array when the transfers come one a cycle.
+
+Input slots and bit fetcher
+---------------------------
+
+The fetcher (module ``bit_fetcher``) reads the three input slots, 128 bits
+a cycle, for the parser and the five streams of the chunk being decoded.
+The parser gets 128-bit words as before. Each stream gets 16-bit granules on
+the decoder port above, realigned once in the fetcher, so a stream that
+starts on an odd byte needs nothing from the decoder. The streams are
+numbered 0 and 1 for the literal streams, 2 for tokens, 3 for offsets and 4
+for lengths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - Signal
+     - Dir
+     - Meaning
+   * - ``streams_start``
+     - in
+     - pulse, start all five streams of the chunk in ``streams_slot``
+   * - ``streams_abort``
+     - in
+     - pulse, drop every stream and every read in flight
+   * - ``streams_slot[1:0]``
+     - in
+     - sampled with ``streams_start``
+   * - ``stream_address[5][13:0]``
+     - in
+     - first byte of each stream within the slot, sampled with
+       ``streams_start``
+   * - ``stream_bytes[5][14:0]``
+     - in
+     - byte length of each stream, sampled with ``streams_start``
+   * - ``stream_granule_valid[4:0]``, ``stream_granule_ready[4:0]``,
+       ``stream_granule[5][15:0]``
+     - out, in, out
+     - the decoders' granule ports
 
 Storage side
 ------------
