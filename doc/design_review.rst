@@ -274,8 +274,12 @@ Rate runs
 ---------
 
 The full-length rate runs of the decode core found one more fault, entered
-here because its fix changed the storage side of the plan. This change has
-not yet had a review by readers outside its design.
+here because its fix changed the storage side of the plan. A later reading
+of the change against the requirements (with the lane revision below) found
+no fault beyond the assumed gap between blocks, which the storage
+specification already lists. CMD12 on a dec reset, CMD0 after an emmc reset
+in a pause, retries across a load boundary and an ``OUT_OF_RANGE`` in the
+CMD12 response were worked through.
 
 .. list-table::
    :header-rows: 1
@@ -302,3 +306,63 @@ not yet had a review by readers outside its design.
        (record *Storage side rates with back-to-back loads and streaming
        reads*): 482.0, 467.7 and 434.6 MB/s. Storage quick check with ten
        streaming checks.
+
+Lane revision
+-------------
+
+The first full-size runs gave a lane of 24,934 cells with four decoders and
+eight streams, and an image that packed into 97% of the logic cells and did
+not route. The lane went to three decoders and five streams, and the
+revision was read against the requirements before the work started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - DR-24
+     - The merged token-and-length decoder, the removal of the 128-bit word
+       registers (flip-flops, which do not count against the logic cells)
+       and of the read-during-write logic leave a lane near 19,300 cells,
+       and the rest of the image is about 19,800 cells against 18,000
+       planned, about 93% of the device in all.
+     - serious
+     - The offset array goes to one stream too, the carry chains are cut by
+       at least a third, the rest of the lane is reworked, and every step
+       is aimed at a per-module breakdown and measured before the next. The
+       budget takes its rows outside the lanes from the latest placed runs.
+     - Per-module breakdown, the lane out of context and the packed image
+       at 80% of the logic cells or less. Not yet run on the revised lane.
+   * - DR-25
+     - A chunk of 1,000 tokens and 60 length bytes whose token 200 is an
+       unassigned codeword. The token stream stops with ``BAD_CODE`` while
+       the copier waits for token 200, the length stream fills its FIFO
+       and stops issuing, and the shared decoder never finishes. Only the
+       cycle budget ends the chunk, after 262,144 cycles, with ``TIMEOUT``
+       where the model gives ``BAD_CODE``. A length error while the copier
+       waits for that byte fails the same way.
+     - serious
+     - Each stream of the shared decoder reports its own end and first
+       error. The first error of any stream stops the copier, and every
+       other stream's output is then taken and discarded, so each runs to
+       its own end or first error. The length stream is the last of the
+       streams in the fixed order of checks.
+     - Both cases in the lane's corrupt set, run with stalls. Not yet run.
+   * - DR-26
+     - With the token and length tables in one block RAM whose other port
+       the loop reads every cycle, both builders write through one port and
+       the tables finish near 715 cycles (834 with the lane's parser). A
+       chunk then covers its build only from 1,234 bytes, and a stream of
+       1,100-byte chunks gives 1.32 bytes a cycle a lane. A 550-byte header
+       at 1.5:1 gives 825 bytes, so not every 1.5:1 chunk is above the
+       break-even size.
+     - minor
+     - Token and length tables in their own RAMs, five table RAMs a lane
+       (154 of 208 in all). The specification derives the smallest chunk
+       size at which 400 MB/s holds as a limit of the block-aligned format.
+     - Table-build time in the decoder testbench and the rate run of the
+       1,000-byte chunk stream. Not yet run.
