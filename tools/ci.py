@@ -6,22 +6,60 @@ import os
 import re
 import subprocess
 import sys
+import threading
 import time
 
 SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed", re.MULTILINE)
 
-STEPS = [
-    ("docs", "make docs"),
-    ("model-tests", "make model-test"),
-    ("cases-reproducible", "make cases-check"),
-    ("lint", "make lint"),
-    ("pins", "make pins"),
-    ("unit-checks", "make unit-checks"),
-    ("testbench-short", "make tb-short"),
-    ("synth", "make synth"),
-    ("pack", "make pack"),
-    ("mutants", "make mutants"),
+# Two lanes of steps run side by side: synthesis is single-threaded and
+# takes about half of the run, so the simulations go beside it.
+LANES = [
+    [
+        ("docs", "make docs"),
+        ("model-tests", "make model-test"),
+        ("cases-reproducible", "make cases-check"),
+        ("lint", "make lint"),
+        ("pins", "make pins"),
+        ("synth", "make synth"),
+        ("pack", "make pack"),
+    ],
+    [
+        ("unit-checks", "make unit-checks"),
+        ("testbench-short", "make tb-short"),
+        ("mutants", "make mutants"),
+    ],
 ]
+
+
+def run_step(name, command, log_dir):
+    log_path = os.path.join(log_dir, name + ".log")
+    start = time.time()
+    with open(log_path, "w") as log:
+        result = subprocess.run(command, shell=True, stdout=log, stderr=subprocess.STDOUT)
+    seconds = time.time() - start
+    with open(log_path, errors="replace") as log:
+        text = log.read()
+    counts = SUMMARY.findall(text)
+    step_passed = sum(int(p) for p, _ in counts) if counts else 1
+    step_failed = sum(int(f) for _, f in counts)
+    ok = result.returncode == 0 and step_failed == 0
+    lines = [f"PASS {name} ({seconds:.0f} s, {step_passed} checks)"] if ok else \
+        [f"FAIL {name} ({seconds:.0f} s, exit {result.returncode}, log {log_path})"] + \
+        ["    " + line for line in text.splitlines()[-40:]]
+    passed = step_passed if ok or counts else 0
+    failed = 0 if ok else max(step_failed, 1)
+    return passed, failed, lines
+
+
+def run_lane(steps, selected, log_dir, lock, totals):
+    for name, command in steps:
+        if selected and name not in selected:
+            continue
+        passed, failed, lines = run_step(name, command, log_dir)
+        with lock:
+            totals[0] += passed
+            totals[1] += failed
+            print("\n".join(lines), flush=True)
 
 
 def main():
@@ -31,30 +69,15 @@ def main():
     args = parser.parse_args()
     os.makedirs(args.log_dir, exist_ok=True)
 
-    passed = failed = 0
-    for name, command in STEPS:
-        if args.only and name not in args.only:
-            continue
-        log_path = os.path.join(args.log_dir, name + ".log")
-        start = time.time()
-        with open(log_path, "w") as log:
-            result = subprocess.run(command, shell=True, stdout=log, stderr=subprocess.STDOUT)
-        seconds = time.time() - start
-        with open(log_path, errors="replace") as log:
-            counts = SUMMARY.findall(log.read())
-        step_passed = sum(int(p) for p, _ in counts) if counts else 1
-        step_failed = sum(int(f) for _, f in counts)
-        if result.returncode == 0 and step_failed == 0:
-            passed += step_passed
-            print(f"PASS {name} ({seconds:.0f} s, {step_passed} checks)", flush=True)
-        else:
-            passed += step_passed if counts else 0
-            failed += max(step_failed, 1)
-            print(f"FAIL {name} ({seconds:.0f} s, exit {result.returncode}, log {log_path})", flush=True)
-            with open(log_path, errors="replace") as log:
-                tail = log.readlines()[-40:]
-            for line in tail:
-                print("    " + line.rstrip())
+    lock = threading.Lock()
+    totals = [0, 0]
+    lanes = [threading.Thread(target=run_lane, args=(steps, args.only, args.log_dir, lock, totals))
+             for steps in LANES]
+    for lane in lanes:
+        lane.start()
+    for lane in lanes:
+        lane.join()
+    passed, failed = totals
 
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
