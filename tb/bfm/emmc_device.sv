@@ -514,6 +514,7 @@ module emmc_device #(
                 int unsigned address;
                 int unsigned remaining;
                 bit stalled;
+                bit corrupt;
                 read_pending = 0;
                 data_active = 1;
                 address = read_address;
@@ -525,8 +526,9 @@ module emmc_device #(
                 end
                 for (int c = 0; c < ACCESS_CLOCKS && !stop_request; c++)
                     @(posedge device_clock);
+                // Icarus 13 ignores a break out of a loop whose body declares
+                // a variable, so the loop declares none
                 while (!stop_request && !stalled) begin
-                    bit corrupt;
                     // an open-ended read that reaches the end of the device stops sending (assumed)
                     if (address >= DEVICE_BYTES / 512) begin
                         reads_past_end++;

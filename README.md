@@ -131,9 +131,12 @@ by a review or a probe, with its reason.
    hold figures. The routed delays of the clock crossings and the skew of
    the eight transmit pairs are not reported yet, and the SoC receiver
    window they are budgeted against is an assumed figure.
-7. **Icarus four-state runs.** `storage_smoke_icarus` fails: every probe
-   after the first phase step returns a bad frame under Icarus, while the
-   same bench passes under Verilator. The cause is not found.
+7. **`top_chunks_icarus` has no result.** The whole image under Icarus had
+   not finished after 40 minutes at 7558655. `storage_smoke_icarus`, listed
+   here before, failed because Icarus 13 ignores a `break` out of a loop
+   whose body declares a variable, and the eMMC device model's read loop
+   declared one, so a single-block read never stopped. The declaration moved
+   out of the loop and the test passes (129 s).
 8. **Not run yet:** line coverage of the whole image, the gate-level smoke
    test of the synthesized netlist, routed runs on four seeds and a
    bitstream of the whole image.
