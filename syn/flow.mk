@@ -17,7 +17,7 @@ YOSYS_VERSION   := $(shell yosys -V 2>&1)
 NEXTPNR_VERSION := $(shell nextpnr-ecp5 --version 2>&1)
 ECPPACK_VERSION := $(shell ecppack --help 2>&1 | head -1)
 
-.PHONY: synth pins pack route bitstream route-seeds FORCE
+.PHONY: synth pins pack route bitstream route-seeds breakdown FORCE
 
 synth: $(SYN_DIR)/$(SYN_TOP).json
 pins: $(SYN_DIR)/pins.txt
@@ -46,6 +46,28 @@ SYN_SETTINGS := read_slang --allow-use-before-declare; synth_ecp5
 $(SYN_DIR)/$(SYN_TOP).json: $(SYN_DIR)/synth.stamp
 	yosys -q -l $(SYN_DIR)/yosys.log -p "read_slang --allow-use-before-declare -v $(SYN_CELLS) $(SYN_FILES) --top $(SYN_TOP); synth_ecp5 -top $(SYN_TOP) -json $@.tmp; tee -q -o $(SYN_DIR)/utilization.txt stat"
 	mv $@.tmp $@
+
+# per-module breakdown with the hierarchy kept, of the image or of one unit
+# (make breakdown BREAKDOWN_TOP=decode_lane BREAKDOWN_LIST=rtl/lane/decode_lane.files)
+BREAKDOWN_TOP   ?= $(SYN_TOP)
+BREAKDOWN_LIST  ?= $(SYN_LIST)
+BREAKDOWN_FILES := $(shell sed -e 's/\#.*//' -e '/^[[:space:]]*$$/d' $(BREAKDOWN_LIST) 2>/dev/null)
+BREAKDOWN_DIR   := $(BUILD)/breakdown/$(BREAKDOWN_TOP)
+
+breakdown: $(BREAKDOWN_DIR)/breakdown.md
+
+$(BREAKDOWN_DIR)/synth.stamp: FORCE
+	@test -s $(BREAKDOWN_LIST) || { echo "$(BREAKDOWN_LIST) missing"; exit 1; }
+	@$(PYTHON) syn/stamp.py $@ --text "$(YOSYS_VERSION)" --text "$(BREAKDOWN_TOP)" $(BREAKDOWN_LIST) $(BREAKDOWN_FILES) syn/flow.mk
+
+$(BREAKDOWN_DIR)/stat.json: $(BREAKDOWN_DIR)/synth.stamp
+	yosys -q -l $(@D)/yosys.log -p "read_slang --keep-hierarchy --allow-use-before-declare -v $(SYN_CELLS) $(BREAKDOWN_FILES) --top $(BREAKDOWN_TOP); synth_ecp5 -noflatten -top $(BREAKDOWN_TOP); tee -q -o $(@D)/stat.txt stat; tee -q -o $@.tmp stat -json; write_json $(@D)/netlist.json"
+	mv $@.tmp $@
+
+$(BREAKDOWN_DIR)/breakdown.md: $(BREAKDOWN_DIR)/stat.json syn/breakdown.py
+	$(PYTHON) syn/breakdown.py $< --netlist $(@D)/netlist.json --top $(BREAKDOWN_TOP) > $@.tmp || { cat $@.tmp; exit 1; }
+	mv $@.tmp $@
+	@echo "breakdown in $@"
 
 # pin plan against the package
 $(SYN_DIR)/pins.txt: $(SYN_DIR)/pins.stamp $(SYN_DIR)/$(SYN_TOP).json
