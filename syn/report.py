@@ -3,9 +3,9 @@
 
 Reads the JSON report (--report) and the log of the run. Every section must be
 present, or the summary fails. With --release, every clock must also meet its
-constraint and the log must carry a hold analysis. nextpnr writes no report
-when a clock fails, so the figures of such a run are taken from its log and
-the summary fails.
+constraint and the hold analysis must list no violation. nextpnr writes no
+report when a clock fails, so the figures of such a run are taken from its log
+and the summary fails.
 """
 
 import argparse
@@ -32,7 +32,10 @@ CELLS = [
 UTILIZATION_LINE = re.compile(r"^Info:\s+(\w+):\s+(\d+)/\s*(\d+)\s+\d+%$")
 PATH_LINE = re.compile(r"^Info:\s+(?:clk-to-q|logic|routing|setup)\s+([0-9.]+)\s+([0-9.]+) Source (\S+)")
 FMAX_LINE = re.compile(r"Max frequency for clock\s+'([^']+)':\s+([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)")
-HOLD_LINE = re.compile(r"\bhold\s+(slack|violation|time|check)", re.IGNORECASE)
+HOLD_COUNT = re.compile(r"^Info: (\d+) Hold/min time violations", re.MULTILINE)
+HOLD_PATH = re.compile(r"Hold/min time violation for (?:clock '[^']+'|path '[^']+' -> '[^']+'):")
+HOLD_STEP = re.compile(r"^Info:\s+hold\s+(-?[0-9.]+)\s+(-?[0-9.]+) Source (\S+)", re.MULTILINE)
+FINAL_TIMING = re.compile(r"^Info: (Max frequency for clock|No Fmax available)", re.MULTILINE)
 
 
 def main():
@@ -105,15 +108,9 @@ def main():
         print(f"    from {first['cell']}.{first['port']}")
         print(f"    to   {last['cell']}.{last['port']}")
 
-    hold = [line for line in log.splitlines() if HOLD_LINE.search(line)]
-    print("Hold")
-    if hold:
-        for line in hold[-3:]:
-            print(f"  {line.strip()}")
-    else:
-        print("  not analysed in this run")
-        if arguments.release:
-            errors.append("no hold analysis in the log")
+    violations = hold_section(log, errors)
+    if arguments.release and violations:
+        errors.append(f"{violations} hold violations")
 
     for error in errors:
         print(f"ERROR {error}")
@@ -121,6 +118,42 @@ def main():
         print(f"summary failed: {len(errors)} errors")
         return 1
     return 0
+
+
+def hold_section(log, errors):
+    """Hold figures of the analysis after routing; returns the violation count.
+
+    nextpnr 0.11 prints its count of hold violations only when it is above
+    zero, so a routed log whose final timing analysis is complete and has no
+    count line reads as zero. A log that ends before that analysis, or whose
+    violation list does not match its count, cannot be read and is an error.
+    """
+    print("Hold")
+    routed = log.rfind("Info: Routing complete.")
+    if routed < 0:
+        errors.append("hold analysis cannot be read: the log has no completed routing")
+        print("  not read")
+        return 0
+    final = log[routed:]
+    if not FINAL_TIMING.search(final):
+        errors.append("hold analysis cannot be read: the log ends before the timing analysis after routing")
+        print("  not read")
+        return 0
+    counts = HOLD_COUNT.findall(final)
+    paths = HOLD_PATH.findall(final)
+    if not counts:
+        if paths:
+            errors.append("hold violation paths without their count line")
+        print("  0 violations (nextpnr prints a count only when it is above zero)")
+        return 0
+    count = int(counts[-1])
+    slacks = [float(total) for _, total, _ in HOLD_STEP.findall(final)]
+    if len(paths) != min(count, 10) or len(slacks) != len(paths):
+        errors.append(f"hold count {count} does not match the {len(paths)} paths listed")
+    print(f"  {count} violations, worst {min(slacks, default=float('nan')):.2f} ns")
+    for path in paths[:3]:
+        print(f"  {path.rstrip(':')}")
+    return count
 
 
 def from_log(log, reason):
@@ -148,6 +181,7 @@ def from_log(log, reason):
         print("Last path in the log")
         print(f"  from {steps[0].group(3)}")
         print(f"  {steps[-1].group(2)} ns at {steps[-1].group(3)}")
+    hold_section(log, [])
     print("summary failed: run ended without a report")
     return 1
 
