@@ -204,8 +204,75 @@ A reset of one domain alone
 
 No port accepts a transfer while the logic behind it is in reset. Every
 unit holds its ready outputs, and the scheduler also its valid outputs, low
-while its reset is asserted, and a dual-clock FIFO is cleared on both sides
-when either side resets.
+while its reset is asserted. A dual-clock FIFO is flushed when either side
+resets (see the section Dual-clock FIFOs).
+
+Dual-clock FIFOs
+----------------
+
+Every dual-clock FIFO (``async_fifo``) passes gray-coded pointers through
+two-flop synchronizers and presents its read data together with
+``read_valid``. A reset of either side flushes the whole FIFO, but the other
+side learns of it only through a synchronizer. ``read_valid``, ``read_data``,
+``write_ready`` and ``write_level`` therefore change only on an edge of their
+own side's clock, or at once when their own side's reset rises. A consumer
+never sees them move between its edges because the other side reset.
+
+The flush is a handshake between the sides. The write side raises a flush
+flag at once on its own reset, or when it sees the read side's request, which
+a read reset raises at once and holds until the flush is seen. The read side
+answers with a flushed flag. Each side clears its own pointer only while it
+sees the other side in the handshake, because the other side then holds its
+copy of that pointer at zero and samples nothing. A pointer therefore never
+changes in more than one bit while a synchronizer samples it. A side is in
+reset from its own reset, or from the moment it sees the handshake, until the
+handshake has ended on both sides. While a side is in reset, its
+``read_valid`` or ``write_ready`` is low and ``write_level`` reads zero.
+
+What each side sees of a flush:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Event
+     - Read side
+     - Write side
+   * - write reset rises
+     - can still take words on its next three edges, then stops
+     - stops at once
+   * - read reset rises
+     - stops at once
+     - can still accept words on its next three edges, then stops
+   * - handshake done
+     - every word not taken by then is gone, words accepted on those three
+       write edges included
+     - the FIFO is empty
+   * - after the flush
+     - the next word is the first one accepted after the write side left
+       reset
+     - accepts again
+
+Words are never duplicated, reordered or pieced together from two entries.
+In simulation the other side stops on its second edge, and the third edge is
+the allowance for a synchronizer that resolves late.
+
+The handshake needs both clocks. With both running, the read side leaves
+reset at most six read and three write edges after the last reset ends, and
+the write side two write edges after the read side (counted in simulation,
+where no synchronizer resolves late). For the dec-to-ctrl FIFO of the error
+log, the dec side was out of reset at most 16 dec edges after the last reset
+ended, over 100 resets at random phases (test ``fifo_reset_dec_ctrl``, run
+record *Dual-clock FIFO resets at any phase of the other clock*). While one
+side's clock is stopped, the other side stays in reset from the moment it
+sees the handshake until the clock runs again. A dec or sys reset during a
+console sleep therefore holds the read sides of the link's receive FIFOs in
+reset until the forwarded clock returns, which costs nothing because no
+message can arrive before then.
+
+The storage side's load port sees the other domain's reset through two-flop
+synchronizers too, and holds its load fields through a dec reset (see the
+storage side specification, section Load handshake).
 
 Clock-domain crossings
 ----------------------
@@ -224,6 +291,9 @@ Clock-domain crossings
      - 16-entry dual-clock FIFO per host, entries carry the load number
      - ``storage``
    * - emmc to dec, ``host_idle``
+     - two-flop synchronizer
+     - ``storage``
+   * - dec reset to emmc and emmc reset to dec, in the load port
      - two-flop synchronizer
      - ``storage``
    * - capture to emmc, CMD and DAT samples

@@ -80,7 +80,7 @@ none needs a timing exception.
    * - emmc to dec, host idle
      - two-flop synchronizer
    * - dec to emmc and emmc to dec, the other domain's reset
-     - reset synchronizer (asserts at once, releases after three clocks)
+     - two-flop synchronizer, so it rises and falls on the receiving clock
    * - capture to emmc, responses
      - 4-entry dual-clock FIFO per device
    * - capture to emmc, data words and block ends
@@ -265,7 +265,11 @@ A load crosses from dec to emmc as a four-phase handshake. The dec side
 registers the load fields and raises a request, the host takes the load and
 raises an acknowledge, the dec side drops the request and the host drops the
 acknowledge. The fields are held from before the request rises until the
-acknowledge is seen, so they cross without a synchronizer.
+acknowledge is seen, so they cross without a synchronizer. They take no
+reset, because a dec reset that cleared them could change them while the
+host still sees the request and takes the load. The host takes a load only
+while the write side of the entry FIFO is out of reset, since that side
+stays in reset for a few cycles after the host has seen a dec reset end.
 
 ``load_ready`` is high when the host reports through its synchronizer that
 it can take a load, no handshake is in progress and neither domain is in
@@ -757,23 +761,27 @@ so a calibration with a 100 us read access time still takes about
 Resets
 ------
 
-**Dec reset.** The dec FIFO and the dec side of the handshake clear at once.
-A host that has a load, or a read that is running or paused, sees the reset
-through a reset synchronizer, stops writing entries and aborts: it sends
+**Dec reset.** The dec side of the handshake clears at once and the entry
+FIFO is flushed (see the clocks and resets specification, section Dual-clock
+FIFOs). A host that has a load, or a read that is running or paused, sees
+the reset two emmc edges later through a two-flop synchronizer, stops
+writing entries and aborts: it sends
 ``CMD12`` if the device may be sending, checks the state with ``CMD13``,
 empties its ring and reports idle only then. A load taken but not yet
 started is dropped. A host that is idle while words or a status of its last
 load still wait in its ring drops them.
-No new load is taken while the dec reset lasts or before the abort is done.
-Entries of the aborted load never reach the new dec side, because the FIFO
-was cleared and the host writes none after the abort starts.
+No new load is taken while the dec reset lasts, before the abort is done or
+before the FIFO's write side is out of reset. Entries of the aborted load
+never reach the new dec side, because the FIFO flushes every entry written
+before its write side joined the flush, and the host writes none after the
+abort starts.
 
 **Emmc reset.** The hosts, the calibrator and the capture domain restart and
 every device is brought up again, with a new calibration. The input delays
 return to zero taps, because LOADN is held low while the calibrator is in
 reset. The dec side sees the
-reset through its own reset synchronizer and drops the load in flight and any
-handshake in progress. Its FIFO is cleared. ``host_idle`` falls and rises
+reset through a two-flop synchronizer and drops the load in flight and any
+handshake in progress. The entry FIFO is flushed. ``host_idle`` falls and rises
 again only when the host has finished bring-up (or failed). A load that was
 in flight when the reset came never gets a status entry. The scheduler must
 therefore treat ``host_idle[d]`` rising while it still holds a load for

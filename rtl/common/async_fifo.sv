@@ -1,11 +1,13 @@
 // Dual-clock FIFO with gray-coded pointers
 //
-// Either side's reset clears both sides: the two resets are ORed and each
-// side releases its copy synchronously to its own clock. While a side is in
-// reset it neither accepts nor presents an entry, so a transfer can never
-// start into a pointer that is about to be cleared. The read data is valid in
-// the same cycle as read_valid (first-word fall-through, two extra cycles of
-// latency after an empty FIFO).
+// A reset of either side flushes the FIFO through a handshake. The write side
+// raises write_flush on its own reset or on the read side's request, the read
+// side answers with read_flushed, and each side clears its pointer only while
+// the other side is seen holding its pointer synchronizer, so no synchronizer
+// ever samples a pointer that jumps. Every output is gated by the side's own
+// reset and by flags registered on the side's own clock, so the other side's
+// reset reaches it only through a synchronizer. The read data is valid in the
+// same cycle as read_valid (first-word fall-through).
 module async_fifo #(
     parameter int WIDTH = 32,
     parameter int DEPTH = 16
@@ -26,26 +28,80 @@ module async_fifo #(
 
     localparam int AW = $clog2(DEPTH);
 
-    logic either_reset;
+    logic [AW:0] read_binary, read_gray;
+    logic [AW:0] write_binary, write_gray;
+
+    // reset handshake, write side
+    // The flush starts at once on a write reset and stays up until the read
+    // side has answered and no read reset is pending. The write pointer is
+    // cleared while read_flushed is seen, because the read side then holds its
+    // copy of the pointer until it sees the flush end.
+    logic write_flush;
+    logic read_request, read_flushed;
+    logic read_request_seen, read_flushed_seen;
     logic write_side_reset;
+    logic write_clear;
+
+    cdc_sync #(.WIDTH(2)) handshake_in_write (
+        .clk(write_clk), .rst(write_rst),
+        .async_in({read_request, read_flushed}), .sync_out({read_request_seen, read_flushed_seen})
+    );
+
+    always_ff @(posedge write_clk or posedge write_rst) begin
+        if (write_rst)
+            write_flush <= 1'b1;
+        else if (!write_flush && read_request_seen && !read_flushed_seen)
+            write_flush <= 1'b1;
+        else if (write_flush && read_flushed_seen && !read_request_seen)
+            write_flush <= 1'b0;
+    end
+
+    assign write_clear      = write_flush && read_flushed_seen;
+    assign write_side_reset = write_rst || write_flush || read_request_seen || read_flushed_seen;
+
+    // reset handshake, read side
+    // A read reset raises read_request until the flush is seen. The read
+    // pointer is cleared while the flush is seen, because the write side then
+    // holds its copy of the pointer until read_flushed has fallen again.
+    logic write_flush_seen;
     logic read_side_reset;
+    logic read_clear;
 
-    assign either_reset = write_rst | read_rst;
+    cdc_sync #(.WIDTH(1)) handshake_in_read (
+        .clk(read_clk), .rst(read_rst),
+        .async_in(write_flush), .sync_out(write_flush_seen)
+    );
 
-    reset_sync write_reset_sync (.clk(write_clk), .async_reset(either_reset), .sync_reset(write_side_reset));
-    reset_sync read_reset_sync  (.clk(read_clk),  .async_reset(either_reset), .sync_reset(read_side_reset));
+    always_ff @(posedge read_clk or posedge read_rst) begin
+        if (read_rst) begin
+            read_request <= 1'b1;
+            read_flushed <= 1'b0;
+        end else begin
+            read_flushed <= write_flush_seen;
+            if (write_flush_seen)
+                read_request <= 1'b0;
+        end
+    end
 
-    logic [AW:0] read_binary, read_gray, write_gray_in_read;
+    assign read_clear      = write_flush_seen;
+    assign read_side_reset = read_rst || read_request || read_flushed || write_flush_seen;
 
     // write side
-    logic [AW:0] write_binary, write_gray, read_gray_in_write;
+    // The pointer synchronizers are cleared synchronously while their side is
+    // in reset, and load nothing from the other side meanwhile.
+    (* async_reg = "true" *) logic [AW:0] read_gray_meta, read_gray_in_write;
     logic [AW:0] read_binary_in_write;
     logic        write_fire;
 
-    cdc_sync #(.WIDTH(AW + 1)) read_pointer_sync (
-        .clk(write_clk), .rst(write_side_reset),
-        .async_in(read_gray), .sync_out(read_gray_in_write)
-    );
+    always_ff @(posedge write_clk) begin
+        if (write_side_reset) begin
+            read_gray_meta     <= '0;
+            read_gray_in_write <= '0;
+        end else begin
+            read_gray_meta     <= read_gray;
+            read_gray_in_write <= read_gray_meta;
+        end
+    end
 
     always_comb begin
         read_binary_in_write[AW] = read_gray_in_write[AW];
@@ -53,12 +109,14 @@ module async_fifo #(
             read_binary_in_write[i] = read_binary_in_write[i + 1] ^ read_gray_in_write[i];
     end
 
-    assign write_level = write_binary - read_binary_in_write;
+    assign write_level = write_side_reset ? '0 : write_binary - read_binary_in_write;
     assign write_ready = !write_side_reset && (write_level != (AW + 1)'(DEPTH));
     assign write_fire  = write_valid && write_ready;
 
-    always_ff @(posedge write_clk or posedge write_side_reset) begin
-        if (write_side_reset) begin
+    // The pointers take no reset of their own. They change only in a flush,
+    // which also sets them after power-up, before either side leaves reset.
+    always_ff @(posedge write_clk) begin
+        if (write_clear) begin
             write_binary <= '0;
             write_gray   <= '0;
         end else if (write_fire) begin
@@ -78,6 +136,7 @@ module async_fifo #(
     // The block RAM's output register and a fabric output register form a
     // two-entry pipeline, so the consumer's logic starts from a fabric flop
     // and never from the slow clock-to-output of the RAM.
+    (* async_reg = "true" *) logic [AW:0] write_gray_meta, write_gray_in_read;
     logic [AW:0]      fetch_binary;
     logic             ram_full;
     logic             output_full;
@@ -85,29 +144,28 @@ module async_fifo #(
     logic             advance;
     logic [WIDTH-1:0] ram_word;
 
-    cdc_sync #(.WIDTH(AW + 1)) write_pointer_sync (
-        .clk(read_clk), .rst(read_side_reset),
-        .async_in(write_gray), .sync_out(write_gray_in_read)
-    );
+    always_ff @(posedge read_clk) begin
+        if (read_side_reset) begin
+            write_gray_meta    <= '0;
+            write_gray_in_read <= '0;
+        end else begin
+            write_gray_meta    <= write_gray;
+            write_gray_in_read <= write_gray_meta;
+        end
+    end
 
     assign advance = ram_full && (!output_full || read_ready);
-    assign fetch   = (fetch_binary ^ (fetch_binary >> 1)) != write_gray_in_read
+    assign fetch   = !read_side_reset && (fetch_binary ^ (fetch_binary >> 1)) != write_gray_in_read
                      && (!ram_full || advance);
 
-    always_ff @(posedge read_clk or posedge read_side_reset) begin
-        if (read_side_reset) begin
-            fetch_binary <= '0;
-            read_binary  <= '0;
-            read_gray    <= '0;
-            ram_full     <= 1'b0;
-            output_full  <= 1'b0;
+    always_ff @(posedge read_clk or posedge read_rst) begin
+        if (read_rst) begin
+            ram_full    <= 1'b0;
+            output_full <= 1'b0;
+        end else if (read_side_reset) begin
+            ram_full    <= 1'b0;
+            output_full <= 1'b0;
         end else begin
-            if (fetch)
-                fetch_binary <= fetch_binary + 1'b1;
-            if (read_valid && read_ready) begin
-                read_binary <= read_binary + 1'b1;
-                read_gray   <= (read_binary + 1'b1) ^ ((read_binary + 1'b1) >> 1);
-            end
             if (fetch)
                 ram_full <= 1'b1;
             else if (advance)
@@ -116,6 +174,24 @@ module async_fifo #(
                 output_full <= 1'b1;
             else if (read_ready)
                 output_full <= 1'b0;
+        end
+    end
+
+    // words fetched but not taken are fetched again after a reset without a clear
+    always_ff @(posedge read_clk) begin
+        if (read_clear) begin
+            fetch_binary <= '0;
+            read_binary  <= '0;
+            read_gray    <= '0;
+        end else if (read_side_reset) begin
+            fetch_binary <= read_binary;
+        end else begin
+            if (fetch)
+                fetch_binary <= fetch_binary + 1'b1;
+            if (read_valid && read_ready) begin
+                read_binary <= read_binary + 1'b1;
+                read_gray   <= (read_binary + 1'b1) ^ ((read_binary + 1'b1) >> 1);
+            end
         end
     end
 

@@ -5,7 +5,9 @@
 // seen. Data and status come back through a dual-clock FIFO. A new load is
 // accepted once the host is idle again, which can be before the previous
 // load's entries have drained. host_idle also waits for the last status
-// entry to be taken.
+// entry to be taken. Each side sees the other side's reset only through a
+// two-flop synchronizer, so nothing on either side changes between its own
+// clock edges because of the other side's reset.
 module emmc_load_port #(
     parameter int ENTRY_DEPTH = 16
 ) (
@@ -52,12 +54,10 @@ module emmc_load_port #(
     logic [41:0] load_fields;
     logic [37:0] read_entry;
 
-    reset_sync emmc_reset_in_dec (.clk(dec_clk), .async_reset(emmc_rst), .sync_reset(emmc_reset_seen));
-
-    cdc_sync #(.WIDTH(2)) dec_side_sync (
+    cdc_sync #(.WIDTH(3)) dec_side_sync (
         .clk(dec_clk), .rst(dec_rst),
-        .async_in({acknowledge, emmc_idle}),
-        .sync_out({acknowledge_seen, idle_seen})
+        .async_in({acknowledge, emmc_idle, emmc_rst}),
+        .sync_out({acknowledge_seen, idle_seen, emmc_reset_seen})
     );
 
     // The next load may cross while the entries of the previous one drain,
@@ -70,14 +70,12 @@ module emmc_load_port #(
             running     <= 1'b0;
             request     <= 1'b0;
             in_flight   <= 1'b0;
-            load_fields <= '0;
         end else begin
             running <= 1'b1;
 
             if (load_valid && load_ready) begin
                 request     <= 1'b1;
                 in_flight   <= 1'b1;
-                load_fields <= {load_number, load_block, load_count};
             end else if (acknowledge_seen) begin
                 request <= 1'b0;
             end
@@ -93,16 +91,21 @@ module emmc_load_port #(
         end
     end
 
+    // The fields take no reset. A dec reset must not change them while the
+    // emmc side may still see the request and take the load.
+    always_ff @(posedge dec_clk)
+        if (load_valid && load_ready)
+            load_fields <= {load_number, load_block, load_count};
+
     // emmc side of the handshake
     logic request_seen;
     logic dec_reset_seen;
+    logic entry_ready;
 
-    cdc_sync #(.WIDTH(1)) emmc_side_sync (
+    cdc_sync #(.WIDTH(2)) emmc_side_sync (
         .clk(emmc_clk), .rst(emmc_rst),
-        .async_in(request), .sync_out(request_seen)
+        .async_in({request, dec_rst}), .sync_out({request_seen, dec_reset_seen})
     );
-
-    reset_sync dec_reset_in_emmc (.clk(emmc_clk), .async_reset(dec_rst), .sync_reset(dec_reset_seen));
 
     always_ff @(posedge emmc_clk or posedge emmc_rst) begin
         if (emmc_rst)
@@ -113,23 +116,25 @@ module emmc_load_port #(
             acknowledge <= 1'b1;
     end
 
-    // the fields are stable from before request rises until acknowledge is seen
-    assign request_valid  = request_seen && !acknowledge && !dec_reset_seen;
+    // The fields are stable from before request rises until acknowledge is
+    // seen. A load is taken only while the entry FIFO's write side is out of
+    // reset, because that side stays in reset for a few cycles after the host
+    // has seen the dec reset end, and entries written then would be lost.
+    assign request_valid  = request_seen && !acknowledge && !dec_reset_seen && entry_ready;
     assign dec_reset_emmc = dec_reset_seen;
     assign {request_number, request_block, request_count} = load_fields;
 
     // data and status
-    // the host writes only below the fill level, so write_ready is implied
-    /* verilator lint_off PINCONNECTEMPTY */
+    // The host writes only below the fill level, so write_ready is low only
+    // while the write side is in reset.
     async_fifo #(.WIDTH(38), .DEPTH(ENTRY_DEPTH)) entry_fifo (
         .write_clk(emmc_clk), .write_rst(emmc_rst),
-        .write_valid(entry_valid), .write_ready(),
+        .write_valid(entry_valid), .write_ready(entry_ready),
         .write_data(entry), .write_level(entry_level),
         .read_clk(dec_clk), .read_rst(dec_rst),
         .read_valid(read_valid), .read_ready(read_ready),
         .read_data(read_entry)
     );
-    /* verilator lint_on PINCONNECTEMPTY */
 
     assign {read_last, read_error, read_number, read_data} = read_entry;
 

@@ -185,6 +185,42 @@ module tb_async_fifo;
         read_clock_started <= 1;
     end
 
+    // Edges from the end of the last reset until each side is out of reset
+    int unsigned write_return_edges = 0;
+    int unsigned read_return_edges = 0;
+    int unsigned write_return_max = 0;
+    int unsigned read_return_max = 0;
+    bit          write_returning = 0;
+    bit          read_returning = 0;
+
+    always @(posedge write_clk) begin
+        if (write_rst || read_rst) begin
+            write_returning = 1;
+            write_return_edges = 0;
+        end else if (write_returning) begin
+            write_return_edges++;
+            if (!dut.write_side_reset) begin
+                write_returning = 0;
+                if (write_return_edges > write_return_max)
+                    write_return_max = write_return_edges;
+            end
+        end
+    end
+
+    always @(posedge read_clk) begin
+        if (write_rst || read_rst) begin
+            read_returning = 1;
+            read_return_edges = 0;
+        end else if (read_returning) begin
+            read_return_edges++;
+            if (!dut.read_side_reset) begin
+                read_returning = 0;
+                if (read_return_edges > read_return_max)
+                    read_return_max = read_return_edges;
+            end
+        end
+    end
+
     // Scoreboard
     // Word n carries n in its low 32 bits and the inverse of its low 16 bits
     // on top, so a word pieced together from two entries shows. Every accepted
@@ -436,6 +472,8 @@ module tb_async_fifo;
                  next_write, words_read, words_dropped, resets_done);
         $display("async_fifo: %0d words written and %0d read while the other side's reset crossed",
                  late_writes, late_reads);
+        $display("async_fifo: out of reset at most %0d write edges and %0d read edges after the last reset",
+                 write_return_max, read_return_max);
         finish();
     end
 

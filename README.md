@@ -119,14 +119,6 @@ by a review or a probe, with its reason.
    to 14, all eMMC and sys counters and the receiver status read zero or
    `STALE`, because the units do not bring those events out yet. The dec
    counters 0 to 9 and the error log are wired.
-5. **A reset of one side of a dual-clock FIFO reaches the other side's
-   consumer asynchronously.** The FIFO clears both sides when either resets,
-   and the consumer-facing `read_valid` and `write_ready` fall at once, not
-   on the consumer's clock. A consumer sampling them in their setup window
-   can take half a transfer. The probability is small but the crossing is
-   not safe by design. The same holds for the load fields of the storage
-   unit's load port on a dec reset. Fix: drive those signals from a reset
-   synchronized in the consumer's domain.
 6. **Hold timing is not analysed**, because nextpnr-ecp5 0.11 reports no
    hold figures. The routed delays of the clock crossings and the skew of
    the eight transmit pairs are not reported yet, and the SoC receiver

@@ -57,3 +57,76 @@ again three write edges after the pulse. The bench counts every word taken
 within three write edges of a read reset as flushed, which is the rule of
 the new FIFO, so these three errors come from the changed rule and not from
 a fault. The three tests without resets pass.
+
+## The fix
+
+Each side now sees the other side's reset only through a synchronizer, and
+the flush is a handshake (specification, section Dual-clock FIFOs). The
+write side raises `write_flush` at once on a write reset, or on the read
+side's `read_request`, which a read reset raises and holds until the flush
+is seen. The read side answers with `read_flushed`. A side clears its own
+pointer only while it sees the other side in the handshake, and a side's
+pointer synchronizer is cleared synchronously and samples nothing while its
+side is in reset. The pointers take no reset of their own, so a reset never
+moves a pointer that the other side is sampling.
+
+The storage unit's load port had the same fault on its own crossing. Its
+view of the other domain's reset came from reset synchronizers, which
+assert at once, and its load fields were cleared by the dec reset while the
+host could still take the request. Both resets now cross through two-flop
+synchronizers, the fields take no reset, and the host takes a load only
+while the entry FIFO's write side is out of reset.
+
+## After the fix
+
+`python3 tb/run_tests.py 'fifo_*'`, 11 tests including `fifo_reset_dec_ctrl`
+(write clock 90 MHz, read clock 50 MHz, as for the error log):
+
+| Test | Words written | Dropped by resets | Resets | Taken in a crossing window (write, read) | Out of reset after the last reset (write, read edges) |
+|---|---|---|---|---|---|
+| `fifo_resets` | 35,760 | 122 | 49 | 22, 20 | 11, 12 |
+| `fifo_resets_icarus` | 11,963 | 35 | 20 | 9, 8 | 11, 14 |
+| `fifo_resets_long` | 1,195,876 | 2,806 | 1,212 | 463, 465 | 16, 17 |
+| `fifo_reset_phases` | 35,856 | 172 | 92 | 33, 29 | 15, 13 |
+| `fifo_reset_write_fast` | 5,387 | 722 | 54 | 9, 11 | 48, 7 |
+| `fifo_reset_read_fast` | 11,882 | 38 | 57 | 8, 10 | 8, 45 |
+| `fifo_reset_phases_icarus` | 12,018 | 58 | 28 | 10, 8 | 10, 14 |
+| `fifo_reset_dec_ctrl` | | | 100 | | 16, 10 |
+
+    11 passed, 0 failed
+
+All 11 pass. The dec side of the dec-to-ctrl FIFO was out of reset at most
+16 dec edges after the last reset ended.
+
+The same RTL passed, on c6e54b7 with the two changed files, the unit checks
+of storage, scheduler, control and link (`python3 tools/unit_checks.py
+storage scheduler control link`, 4 passed) and the tests `storage_smoke`,
+`storage_crc_retry`, `storage_crc_persistent`, `storage_command_timeout`,
+`storage_data_timeout`, `storage_dec_reset`, `control_registers`,
+`control_flash`, `top_pins`, `top_chunks`, `top_dec_reset`,
+`top_reset_icarus`, `top_emmc_reset`, `top_rx_reset`,
+`top_sys_reset_mid_frame`, `top_console_reset` and `top_inbound_corrupt`
+(27 passed, 0 failed, 15 min 45 s with three jobs).
+
+## Planted faults in the new FIFO
+
+Seven faults were planted one at a time in a copy of the RTL and run
+against `fifo_resets`, `fifo_reset_phases`, `fifo_reset_write_fast` and
+`fifo_reset_read_fast`:
+
+| Fault | Caught | First message |
+|---|---|---|
+| write pointer cleared as soon as the flush rises | 3 of 4 | read side sampled a write pointer jumping in several bits |
+| read pointer cleared whenever the read side is in reset | 3 of 4 | write side sampled a read pointer jumping in several bits |
+| read request dropped after one cycle | 3 of 4 | word read after the read reset that flushed it |
+| write side leaves reset without waiting for `read_flushed` to fall | 1 of 4 | word read after the read reset that flushed it |
+| read side ignores the flush until it answers | 0 of 4 | |
+| write side ignores the request until the flush rises | 0 of 4 | |
+| flush ends while a read request is still seen | 0 of 4 | |
+
+The last three are not caught. Each removes a term that stops a side one
+edge earlier or covers a request that arrives in the same cycle as the
+answer, and the side still stops inside the three-edge window, so no check
+can tell them from the design. The fourth is caught by one test only; it
+needs a second reset to meet the end of a flush, which the bursts make
+rare.
