@@ -1,7 +1,9 @@
 // Configuration flash model, 16 MB serial NOR with status-register block protect
 `timescale 1ps / 1ps
 
-module spi_flash #(
+module spi_flash
+    import tb_util::*;
+#(
     // program and erase times are cut for simulation
     parameter int SIZE = 1 << 24,
     parameter int PROGRAM_TIME = 20_000_000,
@@ -29,6 +31,15 @@ module spi_flash #(
     int unsigned refused_by_protect = 0;
     int unsigned ignored = 0;
     logic [23:0] last_address = 0;
+    int unsigned power_losses = 0;
+
+    // What the running erase, program or status write replaced, kept for a
+    // power loss. NONE when the flash is idle.
+    localparam int NONE = 0, ERASING = 1, PROGRAMMING = 2, WRITING_STATUS = 3;
+    int          pending = NONE;
+    logic [23:0] pending_base = 0;
+    int unsigned pending_size = 0;
+    logic [7:0]  replaced [65536];
 
     task automatic fill(logic [7:0] value);
         for (int i = 0; i < SIZE; i++)
@@ -142,6 +153,7 @@ module spi_flash #(
                 8'h06: if (byte_count == 1) write_enable = 1;
                 8'h04: if (byte_count == 1) write_enable = 0;
                 8'h01, 8'h31: if (write_enable && byte_count >= 2) begin
+                    pending = WRITING_STATUS;
                     if (opcode == 8'h01) begin
                         status1 = {new_status[0][7:2], 2'b00};
                         if (byte_count >= 3)
@@ -157,6 +169,7 @@ module spi_flash #(
                         refused_by_protect++;
                         write_enable = 0;
                     end else begin
+                        keep({address[23:8], 8'h00}, 256, PROGRAMMING);
                         for (int i = 0; i < 256 && i < int'(page_bytes); i++) begin
                             int unsigned slot;
                             slot = page_bytes > 256 ? (page_bytes + i) % 256 : i;
@@ -177,6 +190,7 @@ module spi_flash #(
                         refused_by_protect++;
                         write_enable = 0;
                     end else begin
+                        keep(base, size, ERASING);
                         for (int i = 0; i < size; i++)
                             memory[base + i] = 8'hFF;
                         erases++;
@@ -198,15 +212,109 @@ module spi_flash #(
         end
     end
 
+    // A busy period cut short by a power loss must not end a later one.
+    int unsigned busy_number = 0;
+
     task automatic start_busy(int unsigned duration);
+        int unsigned number;
         busy = 1;
+        busy_number++;
+        number = busy_number;
         fork
             begin
                 #(duration);
-                busy = 0;
-                write_enable = 0;
+                if (busy_number == number) begin
+                    busy = 0;
+                    write_enable = 0;
+                    pending = NONE;
+                end
             end
         join_none
     endtask
+
+    function automatic void keep(logic [23:0] base, int unsigned size, int kind);
+        pending = kind;
+        pending_base = base;
+        pending_size = size;
+        for (int i = 0; i < size; i++)
+            replaced[i] = memory[base + 24'(i)];
+    endfunction
+
+    // Power loss
+    // An erase or program cut short leaves a random part of its range with the
+    // old bytes, and a cut status write leaves the protect bits in any state.
+    // The transaction in progress is lost.
+    function automatic void power_fail();
+        power_losses++;
+        case (pending)
+            ERASING, PROGRAMMING:
+                for (int i = 0; i < pending_size; i++)
+                    if (random32() % 2 == 0)
+                        memory[pending_base + 24'(i)] = replaced[i];
+            WRITING_STATUS: begin
+                status1[6:2] = 5'(random32());
+                status2[6] = 1'(random32());
+            end
+            default: ;
+        endcase
+        pending = NONE;
+        busy = 0;
+        busy_number++;
+        write_enable = 0;
+        bit_count = 0;
+        byte_count = 0;
+        miso = 1'bz;
+    endfunction
+
+    // Dual-boot rule
+    // The device loads the primary image at address 0 if it starts with the
+    // preamble and passes its check, and otherwise follows the jump page to
+    // the image it names. A stand-in image is the preamble FF FF BD B3, its
+    // length in bytes (4 bytes, CRC included), the body and a CRC-32 of
+    // everything before it. The jump page is the preamble and the 24-bit
+    // address of the golden image.
+    localparam logic [23:0] JUMP_PAGE = 24'hFF_FF00;
+    localparam int unsigned SLOT_BYTES = 1 << 22;
+
+    function automatic logic [31:0] crc32(logic [31:0] crc, logic [7:0] data);
+        crc ^= {24'h0, data};
+        for (int i = 0; i < 8; i++)
+            crc = crc[0] ? (crc >> 1) ^ 32'hEDB8_8320 : crc >> 1;
+        return crc;
+    endfunction
+
+    function automatic bit preamble_at(logic [23:0] base);
+        return memory[base] == 8'hFF && memory[base + 1] == 8'hFF && memory[base + 2] == 8'hBD
+            && memory[base + 3] == 8'hB3;
+    endfunction
+
+    function automatic logic [31:0] word_at(logic [23:0] base);
+        return {memory[base], memory[base + 1], memory[base + 2], memory[base + 3]};
+    endfunction
+
+    function automatic bit image_good(logic [23:0] base);
+        int unsigned length;
+        logic [31:0] crc;
+        if (!preamble_at(base))
+            return 0;
+        length = word_at(base + 4);
+        if (length < 12 || length > SLOT_BYTES || int'(base) + length > SIZE)
+            return 0;
+        crc = 32'hFFFF_FFFF;
+        for (int i = 0; i < length - 4; i++)
+            crc = crc32(crc, memory[base + 24'(i)]);
+        return ~crc == word_at(base + 24'(length - 4));
+    endfunction
+
+    // address of the image the device loads, or -1 when it loads none
+    function automatic int boot_address();
+        logic [23:0] target;
+        if (image_good(0))
+            return 0;
+        if (!preamble_at(JUMP_PAGE))
+            return -1;
+        target = {memory[JUMP_PAGE + 4], memory[JUMP_PAGE + 5], memory[JUMP_PAGE + 6]};
+        return image_good(target) ? int'(target) : -1;
+    endfunction
 
 endmodule
