@@ -296,6 +296,9 @@ module tb_top #(
         soc.stop_after_credit = 0;
     endfunction
 
+    // found through the testbench include path, tb/common
+    `include "../top/scenarios_control.svh"
+
     // chunk plan of a scenario
     function automatic int find_entry(int unsigned smallest, int unsigned largest, int skip);
         for (int i = 0; i < soc.chunk_count; i++)
@@ -335,7 +338,8 @@ module tb_top #(
                     else
                         soc.plan_add(-1, 37);
             default:
-                soc.plan_whole_set();
+                if (!plan_control(scenario))
+                    soc.plan_whole_set();
         endcase
     endfunction
 
@@ -537,7 +541,12 @@ module tb_top #(
                 wait_agreement(3);
             end
 
-            default: fail({"unknown scenario ", scenario});
+            default: begin
+                bit known = 0;
+                disturb_control(scenario, known);
+                if (!known)
+                    fail({"unknown scenario ", scenario});
+            end
         endcase
     endtask
 
@@ -716,6 +725,7 @@ module tb_top #(
         do controller.read(16'h0300, read_status, read_data); while (read_data[16]);
         check(read_data[2:0] == 0, $sformatf("flash READ_ID result %0d", read_data[2:0]));
         expect_read(16'h0302, 32'hFFFF_FFFF, 32'h00EF_4018, "flash identification");
+        flash_tests();
 
         // Outbound clock
         check(tx_clock_edges > 100, $sformatf("outbound clock pair toggled %0d times", tx_clock_edges));
