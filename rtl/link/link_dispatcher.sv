@@ -178,6 +178,12 @@ module link_dispatcher
     assign nak_lane_last  = held_last_frame[nak_lane];
     assign nak_last_frame = nak_lane_last[replay_half[nak_slot]];
 
+    // last frame of a chunk, (size - 1) >> 8 on six bits, with a 6-bit
+    // decrement in place of a 15-bit one
+    function automatic logic [5:0] last_frame(input logic [13:0] size);
+        return size[13:8] - 6'(size[7:0] == 8'd0);
+    endfunction
+
     // two stages: table lookup, then length arithmetic
     logic [14:0] lookup_size;
     logic [7:0]  lookup_status;
@@ -208,10 +214,10 @@ module link_dispatcher
         write_lane       <= lookup_lane;
         write_half       <= lookup_half;
         write_status     <= lookup_status;
-        write_last_frame <= (lookup_status != 8'h00) ? 6'd0 : 6'((lookup_size - 15'd1) >> 8);
-        frame_bytes      <= (remaining > 15'd256) ? 9'd256 : remaining[8:0];
+        write_last_frame <= (lookup_status != 8'h00) ? 6'd0 : last_frame(lookup_size[13:0]);
+        frame_bytes      <= at_least(32'(remaining), 257) ? 9'd256 : remaining[8:0];
         frame_words      <= (lookup_status != 8'h00) ? 6'd0
-                          : 6'((((remaining > 15'd256) ? 9'd256 : remaining[8:0]) + 9'd7) >> 3);
+                          : 6'(((at_least(32'(remaining), 257) ? 9'd256 : remaining[8:0]) + 9'd7) >> 3);
         frame_key_registered <= rst ? '1 : lookup_key;
     end
 
@@ -298,7 +304,7 @@ module link_dispatcher
     logic write_limit;
     assign write_limit = write_state == WRITE_IDLE && !stage1_valid && !stage2_valid
                       && epoch_state == EPOCH_IDLE && !drop_seen && !start_frame
-                      && limit_written != request_limit && room >= 1;
+                      && limit_written != request_limit && room != '0;
 
     always_comb begin
         frame_write_valid = 1'b0;
@@ -382,8 +388,7 @@ module link_dispatcher
                     held_sequence[l][h]   <= done_sequence[l];
                     held_size[l][h]       <= done_size[l];
                     held_status[l][h]     <= done_status[l];
-                    held_last_frame[l][h] <= (done_status[l] != 8'h00) ? 6'd0
-                                           : 6'((done_size[l] - 15'd1) >> 8);
+                    held_last_frame[l][h] <= (done_status[l] != 8'h00) ? 6'd0 : last_frame(done_size[l][13:0]);
                 end
             end
         end
@@ -447,7 +452,7 @@ module link_dispatcher
             stage1_valid <= issue_read;
             stage1_lane  <= write_lane;
             stage1_epoch <= epoch;
-            stage1_tail  <= (write_word == frame_words - 6'd1) ? {1'b0, frame_bytes[2:0]} : 4'd0;
+            stage1_tail  <= (6'(write_word + 1'b1) == frame_words) ? {1'b0, frame_bytes[2:0]} : 4'd0;
             stage2_valid <= stage1_valid;
             stage2_lane  <= stage1_lane;
             stage2_epoch <= stage1_epoch;
@@ -465,7 +470,7 @@ module link_dispatcher
                     if (start_frame) begin
                         write_state <= WRITE_DESCRIPTOR;
                         write_word  <= (frame_words != 0) ? 6'd1 : 6'd0;
-                    end else if (train_due && room >= 2 && !stage1_valid && !stage2_valid
+                    end else if (train_due && at_least(32'(room), 2) && !stage1_valid && !stage2_valid
                                  && epoch_state == EPOCH_IDLE && !releasing && !drop_seen) begin
                         write_state <= WRITE_TRAIN;
                         train_due   <= 1'b0;

@@ -27,6 +27,16 @@ package link_pkg;
     localparam logic [31:0] TRAINING_MARKER = 32'hFFFF_FFFF;
     localparam logic [31:0] TRAINING_TOGGLE = 32'h00FF_00FF;
 
+    // value >= limit against a constant limit, built as an AND/OR chain that
+    // maps to a few LUTs, where a >= would take a carry chain
+    function automatic logic at_least(input logic [31:0] value, input logic [31:0] limit);
+        logic reached;
+        reached = 1'b1;
+        for (int i = 0; i < 32; i++)
+            reached = limit[i] ? value[i] && reached : value[i] || reached;
+        return reached;
+    endfunction
+
     // Serial definitions. The CRCs used in logic below are the same linear
     // functions written as one parity per output bit, which synthesis turns
     // into balanced XOR trees; the bit-serial form gives a chain too deep

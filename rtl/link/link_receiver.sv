@@ -154,7 +154,7 @@ module link_receiver
             end else begin
                 if (nibble != TRAINING_MESSAGE[4*slot +: 4])
                     pattern_so_far <= 1'b0;
-                if (slot >= 5'd28 && nibble != crc[4*(slot - 5'd28) +: 4])
+                if (slot[4:2] == 3'b111 && nibble != crc[4*slot[1:0] +: 4])
                     crc_so_far <= 1'b0;
             end
 
@@ -171,7 +171,7 @@ module link_receiver
                 // sweep every tap, both pairs together
                 TRAIN_SWEEP: begin
                     check_count <= check_count + 1'b1;
-                    if (check_count >= CHECK_BITS'(SETTLE_CYCLES))
+                    if (at_least(32'(check_count), SETTLE_CYCLES))
                         for (int p = 0; p < 2; p++)
                             if (history[31][2*p +: 2] != rx_data[2*p +: 2])
                                 stable[p] <= 1'b0;
@@ -229,12 +229,12 @@ module link_receiver
                 // each pair reads 1 on its rising edges outside the marker
                 TRAIN_PHASE: begin
                     check_count <= check_count + 1'b1;
-                    if (check_count >= CHECK_BITS'(SETTLE_CYCLES)) begin
+                    if (at_least(32'(check_count), SETTLE_CYCLES)) begin
                         phase_count0 <= phase_count0 + 6'(rx_data[0]);
                         phase_count1 <= phase_count1 + 6'(rx_data[2]);
                     end
                     if (check_count == CHECK_BITS'(SETTLE_CYCLES + 32)) begin
-                        phase_shift <= {phase_count1 < 6'd16, phase_count0 < 6'd16};
+                        phase_shift <= {!at_least(32'(phase_count1), 16), !at_least(32'(phase_count0), 16)};
                         state       <= TRAIN_MARKER;
                         marker_run  <= '0;
                     end
@@ -251,7 +251,7 @@ module link_receiver
 
                 TRAIN_CONFIRM: begin
                     slot <= slot + 1'b1;
-                    if ((slot < 5'd4) != (nibble == 4'hF)) begin
+                    if (!at_least(32'(slot), 4) != (nibble == 4'hF)) begin
                         state       <= TRAIN_SWEEP;
                         tap         <= '0;
                         run_length  <= '0;
