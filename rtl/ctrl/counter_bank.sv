@@ -59,6 +59,18 @@ module counter_bank #(
     always_ff @(posedge clk)
         counts[write_pointer] <= sum;
 
+    // The pending counts step through XOR and AND terms, which map to a few
+    // LUTs each, because at five bits an adder would be a carry chain with
+    // its two feed cells.
+    function automatic logic [PENDING_BITS-1:0] plus_one(input logic [PENDING_BITS-1:0] value);
+        logic carry;
+        carry = 1'b1;
+        for (int bit_index = 0; bit_index < PENDING_BITS; bit_index++) begin
+            plus_one[bit_index] = value[bit_index] ^ carry;
+            carry = carry && value[bit_index];
+        end
+    endfunction
+
     // an event in the cycle of its visit starts the next pending count
     for (genvar i = 0; i < COUNT; i++) begin : event_count
         always_ff @(posedge clk or posedge rst) begin
@@ -67,7 +79,7 @@ module counter_bank #(
             else if (pointer == INDEX_BITS'(i))
                 pending[i] <= PENDING_BITS'(event_pulse[i]);
             else if (event_pulse[i])
-                pending[i] <= pending[i] + 1'b1;
+                pending[i] <= plus_one(pending[i]);
         end
     end
 

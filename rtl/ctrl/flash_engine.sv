@@ -95,6 +95,16 @@ module flash_engine #(
     logic [23:0] effect_first, effect_last;
     logic        touches_region;
 
+    // value >= limit against a constant limit, built as an AND/OR chain that
+    // maps to a few LUTs, where a >= would take a carry chain
+    function automatic logic at_least(input logic [31:0] value, input logic [31:0] limit);
+        logic reached;
+        reached = 1'b1;
+        for (int i = 0; i < 32; i++)
+            reached = limit[i] ? value[i] && reached : value[i] || reached;
+        return reached;
+    endfunction
+
     always_comb begin
         case (command)
             COMMAND_ERASE_4K:  begin effect_first = {address[23:12], 12'h000}; effect_last = {address[23:12], 12'hFFF}; end
@@ -105,9 +115,7 @@ module flash_engine #(
 
     // With the region at the top of the flash the first comparison is always
     // true. It stays so that a region elsewhere is checked the same way.
-    /* verilator lint_off CMPCONST */
-    assign touches_region = effect_first <= PROTECT_LAST && effect_last >= PROTECT_BASE;
-    /* verilator lint_on CMPCONST */
+    assign touches_region = !at_least(32'(effect_first), 32'(PROTECT_LAST) + 1) && at_least(32'(effect_last), 32'(PROTECT_BASE));
 
     // command sequence
     typedef enum logic [3:0] {
@@ -386,7 +394,7 @@ module flash_engine #(
                     STEP_POLL:
                         if (!shift_in[0])
                             step <= after_poll;
-                        else if (poll_time >= ($bits(poll_time))'(TIMEOUT_US)) begin
+                        else if (at_least(32'(poll_time), TIMEOUT_US)) begin
                             step   <= STEP_IDLE;
                             result <= RESULT_TIMEOUT;
                         end

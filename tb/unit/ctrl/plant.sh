@@ -27,7 +27,7 @@ plant() {
 }
 
 plant no_region_check flash_engine.sv \
-    "assign touches_region = effect_first <= PROTECT_LAST && effect_last >= PROTECT_BASE;" \
+    "assign touches_region = !at_least(32'(effect_first), 32'(PROTECT_LAST) + 1) && at_least(32'(effect_last), 32'(PROTECT_BASE));" \
     "assign touches_region = 1'b0;" erase64_region_refused
 plant no_arming qspi_target.sv "armed          <= 1'b0;" "armed          <= 1'b1;" cs_low_at_reset_ignored
 plant no_clock_activity control.sv "assign group_running = {rx_active_seen, 4'b1111};" \
