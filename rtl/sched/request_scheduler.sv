@@ -72,6 +72,16 @@ module request_scheduler #(
     localparam logic [1:0] SLOT_FILLED = 2'd2;
     localparam logic [1:0] SLOT_HANDED = 2'd3;
 
+    // value >= limit against a constant limit, built as an AND/OR chain that
+    // maps to a few LUTs, where a >= would take a carry chain
+    function automatic logic at_least(input logic [31:0] value, input logic [31:0] limit);
+        logic reached;
+        reached = 1'b1;
+        for (int i = 0; i < 32; i++)
+            reached = limit[i] ? value[i] && reached : value[i] || reached;
+        return reached;
+    endfunction
+
     // request queue
     logic        queue_valid;
     logic        queue_take;
@@ -90,7 +100,7 @@ module request_scheduler #(
     );
 
     assign {head_sequence, head_device, head_block, head_length} = queue_data;
-    assign head_bad = head_length < MIN_LENGTH || head_length > MAX_LENGTH;
+    assign head_bad = !at_least(32'(head_length), 32'(MIN_LENGTH)) || at_least(32'(head_length), 32'(MAX_LENGTH) + 1);
 
     // slot table
     logic [1:0]  slot_state    [LANES][SLOTS];
