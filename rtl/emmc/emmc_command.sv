@@ -68,7 +68,7 @@ module emmc_command #(
             slow_level <= 1'b0;
         end else begin
             divider    <= divider == 7'(SLOW_DIVIDE - 1) ? 7'd0 : divider + 1'b1;
-            slow_level <= divider == 7'(SLOW_DIVIDE - 1) || divider < 7'(SLOW_DIVIDE / 2 - 1);
+            slow_level <= divider == 7'(SLOW_DIVIDE - 1) || !at_least(32'(divider), SLOW_DIVIDE / 2 - 1);
         end
     end
 
@@ -104,7 +104,7 @@ module emmc_command #(
     logic [1:0]       high_count;
 
     // the CRC7 is built as the body goes out and follows it
-    assign send_bit = bit_count < 6'd40 ? shifter[39] : bit_count < 6'd47 ? send_crc[6] : 1'b1;
+    assign send_bit = !at_least(32'(bit_count), 40) ? shifter[39] : !at_least(32'(bit_count), 47) ? send_crc[6] : 1'b1;
     assign busy     = state != IDLE;
 
     always_ff @(posedge clk or posedge rst) begin
@@ -150,7 +150,7 @@ module emmc_command #(
                         cmd_out   <= open_drain ? 1'b0 : send_bit;
                         cmd_oe    <= open_drain ? !send_bit : 1'b1;
                         shifter   <= {shifter[38:0], 1'b1};
-                        send_crc  <= bit_count < 6'd40 ? crc7_step(send_crc, shifter[39]) : {send_crc[5:0], 1'b0};
+                        send_crc  <= !at_least(32'(bit_count), 40) ? crc7_step(send_crc, shifter[39]) : {send_crc[5:0], 1'b0};
                         bit_count <= bit_count + 1'b1;
                         if (bit_count == 6'd48) begin
                             cmd_out     <= 1'b1;
@@ -201,10 +201,10 @@ module emmc_command #(
                     if (slow_tick) begin
                         receive_count <= receive_count + 1'b1;
                         receive_frame <= {receive_frame[44:0], cmd_level};
-                        if (receive_count < 8'd8)
+                        if (!at_least(32'(receive_count), 8))
                             head <= {head[5:0], cmd_level};
-                        if (kind == RESPONSE_R2 ? (receive_count >= 8'd8 && receive_count < 8'd128)
-                                                : receive_count < 8'd40)
+                        if (kind == RESPONSE_R2 ? at_least(32'(receive_count), 8) && !at_least(32'(receive_count), 128)
+                                                : !at_least(32'(receive_count), 40))
                             receive_crc <= crc7_step(receive_crc, cmd_level);
                         if (receive_count == (kind == RESPONSE_R2 ? 8'd135 : 8'd47)) begin
                             response       <= receive_frame[38:7];

@@ -182,7 +182,20 @@ module emmc_host #(
     logic                            busy_begin;
     logic                            busy_expired;
 
-    assign busy_expired = timer >= TIMER_WIDTH'(BUSY_LIMIT);
+    // Timer limits as LUT compares, each kept as a net of its own so that
+    // synthesis does not copy its logic into every state that reads it.
+    (* keep *) logic reset_done, power_up_done, poll_period_done, ready_timeout;
+    (* keep *) logic fast_settled, data_timeout, probe_gap_done, pause_timeout;
+
+    assign busy_expired     = at_least(32'(timer), BUSY_LIMIT);
+    assign reset_done       = at_least(32'(timer), RESET_CYCLES);
+    assign power_up_done    = at_least(32'(timer), POWER_UP_CYCLES);
+    assign poll_period_done = at_least(32'(timer), POLL_CYCLES);
+    assign ready_timeout    = at_least(32'(polls), POLL_LIMIT);
+    assign fast_settled     = at_least(32'(timer), 64);
+    assign data_timeout     = at_least(32'(timer), DATA_LIMIT);
+    assign probe_gap_done   = at_least(32'(timer), 16);
+    assign pause_timeout    = at_least(32'(timer), PAUSE_CYCLES);
     logic [3:0]  arm_count;
 
     // data side
@@ -409,7 +422,7 @@ module emmc_host #(
                 H_RESET_PULSE: begin
                     rst_n     <= 1'b0;
                     fast_mode <= 1'b0;
-                    if (timer >= TIMER_WIDTH'(RESET_CYCLES)) begin
+                    if (reset_done) begin
                         rst_n <= 1'b1;
                         timer <= '0;
                         state <= H_POWER_UP;
@@ -417,7 +430,7 @@ module emmc_host #(
                 end
 
                 H_POWER_UP:
-                    if (timer >= TIMER_WIDTH'(POWER_UP_CYCLES))
+                    if (power_up_done)
                         state <= H_CMD0;
 
                 H_CMD0:
@@ -454,11 +467,11 @@ module emmc_host #(
                     end
 
                 H_CMD1_WAIT:
-                    if (polls >= ($clog2(POLL_LIMIT + 1) + 1)'(POLL_LIMIT)) begin
+                    if (ready_timeout) begin
                         last_error <= ERROR_READY_TIMEOUT;
                         dead       <= 1'b1;
                         state      <= state_t'(in_load ? H_FINISH : H_FAILED);
-                    end else if (timer >= TIMER_WIDTH'(POLL_CYCLES)) begin
+                    end else if (poll_period_done) begin
                         state <= H_CMD1;
                     end
 
@@ -497,7 +510,7 @@ module emmc_host #(
                     end
 
                 H_FAST:
-                    if (timer >= TIMER_WIDTH'(64))
+                    if (fast_settled)
                         state <= H_CAL_WAIT;
 
                 // capture phase
@@ -582,7 +595,7 @@ module emmc_host #(
                     end
 
                 H_PROBE_DATA:
-                    if (block_end || timer >= TIMER_WIDTH'(DATA_LIMIT)) begin
+                    if (block_end || data_timeout) begin
                         probe_pass   <= block_end && block_good;
                         consume_stop <= 1'b1;
                         timer        <= '0;
@@ -590,7 +603,7 @@ module emmc_host #(
                     end
 
                 H_PROBE_GAP:
-                    if (timer >= TIMER_WIDTH'(16)) begin
+                    if (probe_gap_done) begin
                         probe_done <= 1'b1;
                         state      <= probe_return;
                     end
@@ -634,7 +647,7 @@ module emmc_host #(
                         crc_run       <= '0;
                         if (blocks_left == 6'd1)
                             state <= H_FINISH;
-                    end else if (block_end || (state == H_RECEIVE && timer >= TIMER_WIDTH'(DATA_LIMIT))) begin
+                    end else if (block_end || (state == H_RECEIVE && data_timeout)) begin
                         last_error <= block_end ? block_code : ERROR_DATA_TIMEOUT;
                         if (block_end && block_code == ERROR_DATA_CRC) begin
                             crc_run <= crc_run + 1'b1;
@@ -682,7 +695,7 @@ module emmc_host #(
                         stop_countdown <= '0;
                         timer          <= '0;
                         state          <= H_RECEIVE;
-                    end else if (next_valid || cal_hold || timer >= TIMER_WIDTH'(PAUSE_CYCLES)) begin
+                    end else if (next_valid || cal_hold || pause_timeout) begin
                         consume_stop  <= 1'b1;
                         ring_rollback <= 1'b1;
                         state         <= H_STOP;

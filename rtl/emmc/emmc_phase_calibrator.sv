@@ -48,20 +48,33 @@ module emmc_phase_calibrator #(
     output logic [7:0]         calibrations
 );
 
+    import emmc_pkg::*;
+
     localparam int HALF      = STEPS / 2;
     localparam int SPAN      = STEPS / 2;
     localparam int COLUMNS   = 2 * DEVICES;
 
+    // The wraps below take STEPS off or add it to bits 6:3 alone, a 4-bit add
+    // that fits in LUTs, so each wrap costs one carry chain instead of three.
+    if (STEPS % 8 != 0 || STEPS >= 128) begin : gen_steps_check
+        $error("STEPS must be a multiple of 8 below 128");
+    end
+
+    // an index below 2 STEPS, modulo STEPS
+    function automatic logic [6:0] wrap(input logic [7:0] value);
+        return at_least(32'(value), STEPS) ? {value[6:3] - 4'(STEPS / 8), value[2:0]} : value[6:0];
+    endfunction
+
     // a + b modulo STEPS, both below STEPS
     function automatic logic [6:0] wrap_add(input logic [6:0] a, input logic [6:0] b);
-        logic [7:0] sum;
-        sum = 8'(a) + 8'(b);
-        return sum >= 8'(STEPS) ? 7'(sum - 8'(STEPS)) : sum[6:0];
+        return wrap(8'(a) + 8'(b));
     endfunction
 
     // a - b modulo STEPS, both below STEPS
     function automatic logic [6:0] wrap_sub(input logic [6:0] a, input logic [6:0] b);
-        return a >= b ? a - b : 7'(8'(a) + 8'(STEPS) - 8'(b));
+        logic [7:0] difference;
+        difference = 8'(a) - 8'(b);
+        return difference[7] ? {difference[6:3] + 4'(STEPS / 8), difference[2:0]} : difference[6:0];
     endfunction
 
     // delay only, so a step lengthens one capture clock period
@@ -193,14 +206,14 @@ module emmc_phase_calibrator #(
     logic [3:0]         tap_step, tap_count;
     logic               loading_taps;
 
-    assign scan_bit  = scan_index >= 8'(STEPS) ? 7'(scan_index - 8'(STEPS)) : scan_index[6:0];
+    assign scan_bit  = wrap(scan_index);
     assign scan_pass = &(pass_table[scan_bit] | ~scan_mask);
 
     // registered, so that no scan result and centre arithmetic share a cycle
     always_ff @(posedge clk)
         middle <= wrap_add(best_start, best_length >> 1);
 
-    assign probe_now = second_sweep ? wrap_sub(step_index, span_start) < 7'(SPAN) : !step_index[0];
+    assign probe_now = second_sweep ? !at_least(32'(wrap_sub(step_index, span_start)), SPAN) : !step_index[0];
 
     // devices with at least one pass in the sweep just finished
     logic [DEVICES-1:0] survivors;
@@ -237,7 +250,7 @@ module emmc_phase_calibrator #(
     assign cmd_u        = cmd_center[plan_device];
     assign target_minus = 8'(target_u) - 8'(data_u);
     assign trim_now     = !included[plan_device] || target_minus[7] ? 4'd0
-                        : target_minus > 8'(MAX_TRIM_STEPS) ? 4'(MAX_TRIM_STEPS) : target_minus[3:0];
+                        : at_least(32'(target_minus), MAX_TRIM_STEPS + 1) ? 4'(MAX_TRIM_STEPS) : target_minus[3:0];
     assign cmd_offset   = wrap_sub(target_u - 7'(trim_steps[plan_device]), cmd_u);
 
     always_ff @(posedge clk or posedge rst) begin
@@ -321,7 +334,7 @@ module emmc_phase_calibrator #(
 
                 // hosts stop taking loads and finish the ones they have
                 C_HOLD:
-                    if (timer >= 9'd4 && host_quiet == '1) begin
+                    if (at_least(32'(timer), 4) && host_quiet == '1) begin
                         members        <= host_member;
                         second_sweep   <= 1'b0;
                         start_position <= phase_position;
@@ -378,7 +391,7 @@ module emmc_phase_calibrator #(
                         table_address <= step_index;
                         table_word    <= second_sweep ? '0 : {round_cmd, round_data};
                         state         <= C_STEP;
-                    end else if (!step_busy && timer >= 9'(SETTLE_CYCLES - 1)) begin
+                    end else if (!step_busy && at_least(32'(timer), SETTLE_CYCLES - 1)) begin
                         state <= C_PROBE;
                     end
 
@@ -474,7 +487,7 @@ module emmc_phase_calibrator #(
                         end else begin
                             state <= C_SCAN;
                         end
-                    end else if (included == '0 || best_length >= 7'(MIN_WINDOW)
+                    end else if (included == '0 || at_least(32'(best_length), MIN_WINDOW)
                                  || (included & (included - 1'b1)) == '0) begin
                         state <= C_CHOOSE;
                     end else begin
@@ -518,7 +531,7 @@ module emmc_phase_calibrator #(
 
                         // beyond the trim range the two ends share the shortfall
                         PLAN_TARGET: begin
-                            target_u   <= highest - lowest <= 7'(MAX_TRIM_STEPS) ? highest
+                            target_u   <= !at_least(32'(highest - lowest), MAX_TRIM_STEPS + 1) ? highest
                                         : 7'((8'(highest) + 8'(lowest) + 8'(MAX_TRIM_STEPS)) >> 1);
                             plan_phase <= PLAN_TRIM;
                         end
@@ -530,8 +543,8 @@ module emmc_phase_calibrator #(
                                 trim_steps[plan_device] <= trim_now;
                             else begin
                                 plan_device             <= plan_device + 1'b1;
-                                cmd_rising[plan_device] <= included[plan_device] && cmd_offset > 7'(HALF / 2)
-                                                           && cmd_offset < 7'(STEPS - HALF / 2);
+                                cmd_rising[plan_device] <= included[plan_device] && at_least(32'(cmd_offset), HALF / 2 + 1)
+                                                           && !at_least(32'(cmd_offset), STEPS - HALF / 2);
                             end
                             if (plan_edge && plan_device == 2'(DEVICES - 1)) begin
                                 span_start   <= wrap_sub(wrap_add(target_u, reference), 7'(HALF + SPAN / 2));
@@ -543,7 +556,7 @@ module emmc_phase_calibrator #(
                     endcase
 
                 C_CHOOSE: begin
-                    if (included != '0 && best_length >= 7'(MIN_WINDOW)) begin
+                    if (included != '0 && at_least(32'(best_length), MIN_WINDOW)) begin
                         calibrated_phase <= wrap_add(start_position, middle);
                         window_width     <= best_length;
                         device_pass      <= included;

@@ -57,6 +57,16 @@ package emmc_pkg;
     localparam logic [3:0] DEVICE_STATE_TRANSFER = 4'd4;
     localparam logic [3:0] DEVICE_STATE_DATA     = 4'd5;
 
+    // value >= limit against a constant limit, built as an AND/OR chain that
+    // maps to a few LUTs, where a >= would take a carry chain
+    function automatic logic at_least(input logic [31:0] value, input logic [31:0] limit);
+        logic reached;
+        reached = 1'b1;
+        for (int i = 0; i < 32; i++)
+            reached = limit[i] ? value[i] && reached : value[i] || reached;
+        return reached;
+    endfunction
+
     // CRC7, x^7 + x^3 + 1, one bit
     function automatic logic [6:0] crc7_step(input logic [6:0] crc, input logic bit_in);
         logic feedback;
