@@ -23,7 +23,7 @@ mutants=(
     'emmc_host.sv|assign stream_next = next_valid && next_count|assign stream_next = 1'"'"'b0 && next_valid && next_count'
     'emmc_host.sv|\n                         && next_block == block_address + 32'"'"'(blocks_left);|;'
     'emmc_host.sv|if (stop_countdown == 6'"'"'d1 && !stream_next)\n                    clock_hold <= 1'"'"'b1;|if (stop_countdown == 6'"'"'d1 && !stream_next)\n                    clock_hold <= 1'"'"'b0;'
-    'emmc_host.sv|next_valid || cal_hold || pause_timeout)|next_valid || cal_hold || pause_timeout && 1'"'"'b0)'
+    'emmc_host.sv|pause_timeout) begin|pause_timeout && 1'"'"'b0) begin'
     'emmc_host.sv|drain_number  <= status_valid ? status_number : load_number;|drain_number  <= load_number;'
     'emmc_host.sv|                        consume_stop     <= 1'"'"'b1;\n                        ring_rollback    <= 1'"'"'b1;\n                        stop_needed      <= 1'"'"'b1;\n                        block_retries    <= block_retries + 1'"'"'b1;|                        consume_stop     <= 1'"'"'b1;\n                        stop_needed      <= 1'"'"'b1;\n                        block_retries    <= block_retries + 1'"'"'b1;'
     'emmc_host.sv|if (dec_reset && in_load)|if (dec_reset && in_load && state != H_RECEIVE)'
