@@ -61,6 +61,10 @@ module emmc_device #(
     int unsigned command_timeouts = 0;
     int timeout_index = -1;
     int unsigned data_timeouts = 0;
+    // From block fail_block on the device is dead: every block at or after
+    // it and every single-block read goes out with a bad CRC.
+    int fail_block = -1;
+    bit dead = 0;
     int unsigned blocks_sent = 0;
     int unsigned reads_started = 0;
     int unsigned stops = 0;
@@ -534,11 +538,14 @@ module emmc_device #(
                         reads_past_end++;
                         break;
                     end
+                    if (fail_block >= 0 && int'(address) == fail_block)
+                        dead = 1;
                     corrupt = crc_error_block == int'(address) && crc_error_times > 0;
-                    if (corrupt) begin
+                    if (corrupt)
                         crc_error_times--;
+                    corrupt = corrupt || (dead && (int'(address) >= fail_block || !read_multiple));
+                    if (corrupt)
                         crc_errors_injected++;
-                    end
                     send_block(address, corrupt);
                     if (!stop_request)
                         blocks_sent++;
