@@ -4,7 +4,7 @@ BUILD  ?= build
 PYTHON ?= python3
 JOBS   ?= 3
 
-.PHONY: ci docs unit-checks model-build model-test cases cases-check model lint tb-short tb-full mutants full
+.PHONY: ci docs unit-checks model-build model-test cases cases-check model lint tb-short tb-full coverage mutants full
 
 ci:
 	$(PYTHON) tools/ci.py --log-dir $(BUILD)/ci
@@ -49,6 +49,12 @@ tb-short:
 
 tb-full:
 	$(PYTHON) tb/run_tests.py --jobs $(JOBS) --build $(BUILD)/tests
+
+# line coverage of every Verilator test, outside CI. The report runs even when
+# a test fails, and the target then fails with the tests.
+coverage:
+	$(PYTHON) tb/run_tests.py --simulator verilator --coverage --jobs $(JOBS) --build $(BUILD)/coverage; \
+	    tests=$$?; $(PYTHON) tools/coverage_report.py --build $(BUILD)/coverage --require 90 || exit 1; exit $$tests
 
 # planted faults
 mutants:

@@ -236,34 +236,6 @@ class Runner:
         return test, True, detail.strip(), seconds
 
 
-def line_coverage(build_dir, root):
-    """Merge the coverage of every test and return lines per rtl file, or an error."""
-    coverage_dir = os.path.join(build_dir, "coverage")
-    data = sorted(glob.glob(os.path.join(coverage_dir, "*.dat")))
-    if not data:
-        return None, "no coverage data written"
-    if shutil.which("verilator_coverage") is None:
-        return None, "tool missing: verilator_coverage"
-    info = os.path.join(coverage_dir, "merged.info")
-    result = subprocess.run(["verilator_coverage", "--write-info", info] + data,
-                            capture_output=True, text=True)
-    if result.returncode != 0 or not os.path.exists(info):
-        return None, "verilator_coverage failed: " + result.stderr.strip()[:200]
-    files = {}
-    current = None
-    with open(info) as handle:
-        for line in handle:
-            if line.startswith("SF:"):
-                path = os.path.relpath(os.path.realpath(line[3:].strip()), os.path.realpath(root))
-                current = files.setdefault(path, {}) if path.startswith("rtl" + os.sep) else None
-            elif line.startswith("DA:") and current is not None:
-                number, count = line[3:].strip().split(",")[:2]
-                current[int(number)] = max(current.get(int(number), 0), int(count))
-    if not files:
-        return None, "no rtl lines in the coverage data"
-    return files, None
-
-
 def read_known_misses(path):
     """Return {test name: reason} from the known-miss list, empty if there is none."""
     misses = {}
@@ -367,28 +339,21 @@ def main():
     if misses:
         print(f"{misses} known misses, listed in the README's known issues", flush=True)
     if args.coverage:
-        files, problem = line_coverage(build_dir, os.path.abspath(args.rtl_root))
-        if problem:
-            print(f"FAIL coverage ({problem})")
+        # per unit and per file in BUILD/coverage/report.txt and lines.txt
+        command = [sys.executable, os.path.join(ROOT, "tools", "coverage_report.py"), "--build", build_dir,
+                   "--root", os.path.abspath(args.rtl_root)]
+        if args.names or args.short:
+            command.append("--partial")
+        result = subprocess.run(command, capture_output=True, text=True)
+        verdict = [line for line in result.stdout.splitlines() if line.startswith(("PASS coverage", "FAIL coverage"))]
+        report = os.path.join(build_dir, "coverage", "report.txt")
+        if report.startswith(ROOT + os.sep):
+            report = os.path.relpath(report, ROOT)
+        print(f"{verdict[-1]}, per unit in {report}" if verdict
+              else f"FAIL coverage (no verdict from the report, exit {result.returncode}: {result.stdout.strip()[-200:]})",
+              flush=True)
+        if result.returncode != 0 or not verdict:
             failed += 1
-        else:
-            report = os.path.join(build_dir, "coverage", "lines.txt")
-            hit = sum(1 for lines in files.values() for count in lines.values() if count > 0)
-            total = sum(len(lines) for lines in files.values())
-            with open(report, "w") as handle:
-                for path in sorted(files):
-                    lines = files[path]
-                    covered = sum(1 for count in lines.values() if count > 0)
-                    handle.write(f"{100.0 * covered / len(lines):6.1f}%  {covered:5d}/{len(lines):<5d} {path}\n")
-                handle.write(f"{100.0 * hit / total:6.1f}%  {hit:5d}/{total:<5d} total of the files run\n")
-                # files of the image that no test compiled have no line count at all
-                image, _ = expand(["@rtl/top/files.txt"], os.path.abspath(args.rtl_root))
-                unseen = [os.path.relpath(path, os.path.abspath(args.rtl_root)) for path in image]
-                unseen = [path for path in unseen if path not in files and not path.endswith("_pkg.sv")]
-                for path in unseen:
-                    handle.write(f"    not run  {path}\n")
-            print(f"line coverage of rtl/: {100.0 * hit / total:.1f}% ({hit} of {total} lines in the files run), "
-                  f"{len(unseen)} files of the image not run, per file in {os.path.relpath(report, ROOT)}")
     if args.verbose:
         print(f"wall time {time.time() - started:.0f} s")
     print(f"{passed} passed, {failed} failed")
