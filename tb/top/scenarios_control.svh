@@ -198,14 +198,43 @@
         expect_log_empty("after reading every record");
     endtask
 
-    // Registers, counters and status
-    // The startup values of the epoch, drop and clock-loss counters depend on
-    // how the link came up, so the first full read takes them as a baseline
-    // and later reads check the change since then.
-    bit          baseline_taken = 0;
-    int unsigned baseline_epochs, baseline_drops, baseline_losses;
-    int unsigned baseline_naks, baseline_own_drops, baseline_seen_drops;
+    // Frames as the SoC parses them. A DATA or STATUS frame counts as sent
+    // again when it is not past the last one seen since the last drop, and
+    // a TRAIN frame marks a drop.
+    bit          trace_frames_again = 0;
+    initial trace_frames_again = $test$plusargs("frames_again_trace");
+    int unsigned frames_seen = 0;
+    int unsigned frames_again = 0;
+    bit          frame_seen_since_drop = 0;
+    logic [15:0] last_frame_chunk;
+    int unsigned last_frame_number;
 
+    always @(negedge soc.in_frame) begin
+        logic [3:0]  kind;
+        logic [15:0] chunk;
+        int unsigned number;
+        kind = soc.frame_words[0][11:8];
+        chunk = soc.frame_words[0][31:16];
+        number = soc.frame_words[1][5:0];
+        if (kind == 4'd3)
+            frame_seen_since_drop = 0;
+        else if (kind == 4'd1 || kind == 4'd2) begin
+            frames_seen++;
+            if (frame_seen_since_drop && !(soc.sequence_before(last_frame_chunk, chunk)
+                                           || (chunk == last_frame_chunk && number > last_frame_number))) begin
+                frames_again++;
+                if (trace_frames_again)
+                    $display("top: %0.3f us frame %0d of chunk %0d sent again, after frame %0d of chunk %0d",
+                             $realtime / 1.0e6, number, chunk, last_frame_number, last_frame_chunk);
+            end else begin
+                last_frame_chunk = chunk;
+                last_frame_number = number;
+                frame_seen_since_drop = 1;
+            end
+        end
+    end
+
+    // Registers, counters and status
     task automatic check_ctrl_registers();
         logic [31:0] data;
         logic [7:0]  status;
@@ -286,31 +315,26 @@
     endtask
 
     // Every counter and status register
+    // Every drop of the image in these scenarios is one the SoC caused by
+    // stopping its clock or one it saw as a training block, and every NAK
+    // leads to one rewind. The power-up start counts as one epoch change,
+    // because the dispatcher handles a drop after every sys reset.
     task automatic check_all_registers();
         logic [31:0] data;
-        int unsigned lower, upper, naks, own_drops, seen_drops, drops;
+        int unsigned lower, upper, naks, drops;
         check_dec_registers();
         check_ctrl_registers();
         expect_register(CONTROL_STATUS, 32'h0000_000F, "STATUS, forwarded clock active");
         naks = soc.naks_sent;
-        own_drops = soc.own_drops;
-        seen_drops = soc.drops_seen;
+        drops = soc.own_drops + soc.drops_seen;
 
         // dec counters of the link
         expect_register(CONTROL_DEC_COUNTER + 10, naks, "DEC_COUNTER[10], rewinds on a NAK");
-        read_register(CONTROL_DEC_COUNTER + 11, data, "DEC_COUNTER[11], epoch changes");
-        if (!baseline_taken) begin
-            // after a sys reset the dispatcher always handles a drop
-            check(data >= 1 + naks, $sformatf("DEC_COUNTER[11] %0d epoch changes at the baseline, %0d NAKs", data, naks));
-            baseline_epochs = data;
-        end else
-            check(data - baseline_epochs == naks - baseline_naks + own_drops + seen_drops - baseline_own_drops - baseline_seen_drops,
-                  $sformatf("DEC_COUNTER[11] %0d epoch changes since the baseline, expected %0d NAKs and %0d drops",
-                            data - baseline_epochs, naks - baseline_naks,
-                            own_drops + seen_drops - baseline_own_drops - baseline_seen_drops));
+        expect_register(CONTROL_DEC_COUNTER + 11, 1 + naks + drops, "DEC_COUNTER[11], epoch changes");
         read_register(CONTROL_DEC_COUNTER + 12, data, "DEC_COUNTER[12], entries of an older session");
-        check(own_drops + seen_drops != 0 || data == 0,
-              $sformatf("DEC_COUNTER[12] %0d entries of an older session without any drop", data));
+        // Entries of the session before a drop are dropped only if dec reads
+        // them after it has taken the new session, which depends on timing.
+        check(drops != 0 || data == 0, $sformatf("DEC_COUNTER[12] %0d entries of an older session without any drop", data));
         expect_register(CONTROL_DEC_COUNTER + 13, 0, "DEC_COUNTER[13], storage entries of a load not pending");
         expect_register(CONTROL_DEC_COUNTER + 14, frame_fifo_full_cycles, "DEC_COUNTER[14], frame FIFO full");
 
@@ -321,43 +345,30 @@
         end
 
         // sys counters
-        read_register(CONTROL_SYS_COUNTER + 1, data, "SYS_COUNTER[1], frames sent again");
-        check((naks == 0) ? data == 0 : data >= naks, $sformatf("SYS_COUNTER[1] %0d frames sent again after %0d NAKs", data, naks));
-        expect_register(CONTROL_SYS_COUNTER + 0, expected_frames + data, "SYS_COUNTER[0], DATA and STATUS frames");
-        read_register(CONTROL_SYS_COUNTER + 2, data, "SYS_COUNTER[2], link drops");
-        if (!baseline_taken)
-            baseline_drops = data;
-        else
-            check(data - baseline_drops == own_drops + seen_drops - baseline_own_drops - baseline_seen_drops,
-                  $sformatf("SYS_COUNTER[2] %0d drops since the baseline, the SoC stopped its clock %0d times and saw %0d drops",
-                            data - baseline_drops, own_drops - baseline_own_drops, seen_drops - baseline_seen_drops));
+        if (naks == 0 && drops == 0)
+            check(frames_seen == expected_frames,
+                  $sformatf("the SoC saw %0d DATA and STATUS frames, the model gives %0d", frames_seen, expected_frames));
+        expect_register(CONTROL_SYS_COUNTER + 0, frames_seen, "SYS_COUNTER[0], DATA and STATUS frames");
+        expect_register(CONTROL_SYS_COUNTER + 1, frames_again, "SYS_COUNTER[1], frames sent again");
+        expect_register(CONTROL_SYS_COUNTER + 2, drops, "SYS_COUNTER[2], link drops");
         expect_register(CONTROL_SYS_COUNTER + 3, soc.agreements, "SYS_COUNTER[3], trainings");
         // a message frozen in the receiver by a clock stop is never counted
         lower = soc_messages - soc.messages_spoiled;
-        lower = (lower > 2 + 2 * own_drops) ? lower - 2 - 2 * own_drops : 0;
+        lower = (lower > 2 + 2 * soc.own_drops) ? lower - 2 - 2 * soc.own_drops : 0;
         read_register(CONTROL_SYS_COUNTER + 4, data, "SYS_COUNTER[4], good messages");
         upper = soc_messages - soc.messages_spoiled;
         check(data >= lower && data <= upper,
               $sformatf("SYS_COUNTER[4] %0d good messages, the SoC sent %0d to %0d during the read", data, lower, upper));
         expect_register(CONTROL_SYS_COUNTER + 5, soc.messages_spoiled, "SYS_COUNTER[5], damaged messages");
         expect_register(CONTROL_SYS_COUNTER + 6, naks, "SYS_COUNTER[6], NAKs");
-        read_register(CONTROL_SYS_COUNTER + 7, data, "SYS_COUNTER[7], forwarded-clock losses");
-        if (!baseline_taken)
-            baseline_losses = data;
-        else
-            check(data - baseline_losses == own_drops - baseline_own_drops,
-                  $sformatf("SYS_COUNTER[7] %0d clock losses since the baseline, the SoC stopped its clock %0d times",
-                            data - baseline_losses, own_drops - baseline_own_drops));
+        expect_register(CONTROL_SYS_COUNTER + 7, soc.own_drops, "SYS_COUNTER[7], forwarded-clock losses");
 
-        // receiver status word
+        // receiver status word: running in the SoC's session, aligned and
+        // agreed, the unused bits zero
         read_register(CONTROL_RX_STATUS, data, "RX_STATUS");
-
-        if (!baseline_taken) begin
-            baseline_taken = 1;
-            baseline_naks = naks;
-            baseline_own_drops = own_drops;
-            baseline_seen_drops = seen_drops;
-        end
+        check(data[31:28] == soc.session_copy && data[26:24] == 3'd5 && data[17] && data[16]
+              && (data & 32'h08CC_8080) == 0,
+              $sformatf("RX_STATUS %08h, expected session %0d, step 5 (running), agreed and aligned", data, soc.session_copy));
     endtask
 
     // Scenarios on the chunk path
@@ -381,6 +392,7 @@
             end
             "log_overflow": begin
                 int unsigned lengths [4] = '{0, 37, 16385, 65535};
+                soc.hold_requests = 1;
                 soc.request_stop = int'(soc.plan_count) + LOG_RECORDS + 14;
                 for (int i = 0; i < LOG_RECORDS + 17; i++)
                     soc.plan_add(-1, lengths[i % 4]);
@@ -417,6 +429,7 @@
             "log_overflow": begin
                 // 270 records into an empty log: the first 256 are kept
                 expect_log_empty("before the overflow");
+                soc.hold_requests = 0;
                 wait_chunks(LOG_RECORDS + 14);
                 #5000000;
                 check(log_records.size() == LOG_RECORDS && log_dropped == 14,
