@@ -61,6 +61,10 @@ module emmc_host #(
     output logic [15:0] retry_count,
     output logic [15:0] crc_error_count,
 
+    // counted events
+    output logic        block_delivered,
+    output logic        load_failed,
+
     // pins
     output logic        clock_rise,
     output logic        clock_fall,
@@ -986,6 +990,33 @@ module emmc_host #(
     end
 
     assign entry_valid = (drain_pending || status_pending) && !abort_flag && !dec_reset;
+
+    // Counted events
+    // A block counts when its last word is written as an entry. Blocks lie
+    // in the ring back to back from where the last drop left the drain, so
+    // the last word of each sits at the ring position just before that
+    // point, modulo 128. drain_previous trails the drain pointer by one word
+    // and gives that position without an adder.
+    logic [6:0] drain_previous, block_last;
+    logic       drain_block_end;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            drain_previous  <= 7'h7F;
+            block_last      <= 7'h7F;
+            drain_block_end <= 1'b0;
+            block_delivered <= 1'b0;
+            load_failed     <= 1'b0;
+        end else begin
+            if (drain_issue)
+                drain_previous <= drain_pointer[6:0];
+            if (ring_drop)
+                block_last <= drain_previous;
+            drain_block_end <= drain_issue && drain_pointer[6:0] == block_last;
+            block_delivered <= entry_valid && !status_pending && drain_block_end;
+            load_failed     <= entry_valid && status_pending && status_error;
+        end
+    end
     assign entry       = status_pending ? {1'b1, status_error, status_number, 32'd0}
                                         : {1'b0, 1'b0, drain_number, ring_data};
 

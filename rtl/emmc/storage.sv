@@ -58,7 +58,11 @@ module storage #(
     output logic [6:0]                status_window,
     output logic [6:0]                status_phase_position,
     output logic [DEVICES-1:0]        status_phase_devices,
-    output logic [7:0]                status_calibrations
+    output logic [7:0]                status_calibrations,
+
+    // counted events, emmc
+    output logic [DEVICES-1:0]        event_block_delivered,
+    output logic [DEVICES-1:0]        event_load_failed
 );
 
     logic capture_rst;
@@ -176,6 +180,7 @@ module storage #(
             .retry_limit(setting_retry_limit), .probe_block(setting_probe_block),
             .init_state(status_init_state[device]), .last_error(status_last_error[device]),
             .retry_count(status_retry_count[device]), .crc_error_count(status_crc_errors[device]),
+            .block_delivered(event_block_delivered[device]), .load_failed(event_load_failed[device]),
             .clock_rise(clock_rise), .clock_fall(clock_fall),
             .cmd_out(emmc_cmd_out[device]), .cmd_oe(emmc_cmd_oe[device]), .rst_n(emmc_rst_n[device]),
             .fast_mode(fast_mode), .receive_enable(receive_enable), .receive_epoch(receive_epoch),

@@ -59,7 +59,13 @@ module link #(
 
     // sys status
     output logic [15:0] drop_count,
-    output logic        underrun
+    output logic        underrun,
+
+    // counted events and status, dec counters 10 to 12 and 14 and sys counters 0 to 7
+    output logic [3:0]  dec_events,
+    output logic [7:0]  sys_events,
+    output logic        rx_clock_active,
+    output logic [31:0] rx_status
 );
 
     // frame FIFO, dec to sys
@@ -123,6 +129,7 @@ module link #(
     logic       epoch_request, epoch_acknowledge, epoch_acknowledge_dec;
     logic       link_up_sys, drop_toggle, drop_acknowledge, drop_request;
     logic [1:0] link_state_dec;
+    logic [2:0] dispatcher_events;
 
     cdc_sync #(.WIDTH(3)) dec_sync (
         .clk(dec_clk), .rst(dec_rst),
@@ -146,8 +153,16 @@ module link #(
         .epoch, .epoch_request, .epoch_acknowledge(epoch_acknowledge_dec),
         .link_up_sys(link_state_dec[1]), .drop_toggle(link_state_dec[0]), .session,
         .drop_acknowledge, .drop_request,
-        .flush, .link_up, .protocol_error, .internal_error
+        .flush, .link_up, .protocol_error, .internal_error,
+        .events(dispatcher_events)
     );
+
+    // dec cycles with the frame FIFO full
+    logic frame_fifo_full;
+    always_ff @(posedge dec_clk)
+        frame_fifo_full <= !dec_rst && frame_write_level == ($clog2(FRAME_FIFO_DEPTH) + 1)'(FRAME_FIFO_DEPTH);
+
+    assign dec_events = {frame_fifo_full, dispatcher_events};
 
     // sys side
     logic epoch_request_sys;
@@ -156,7 +171,9 @@ module link #(
     logic dec_in_reset;
     assign dec_in_reset = dec_rst;
 
-    logic        rx_clock_toggle, rx_message_toggle, rx_error_toggle, rx_pattern_toggle;
+    logic        rx_clock_toggle, rx_message_toggle, rx_error_toggle, rx_pattern_toggle, rx_nak_toggle;
+    logic [5:0]  control_events;
+    logic        frame_sent, frame_sent_again;
     logic        rx_aligned, rx_peer_agreed;
     logic        train_agreed, link_training, link_running, drop, rx_ready;
     logic [15:0] frame_limit;
@@ -164,12 +181,13 @@ module link #(
     link_control control (
         .clk(sys_clk), .rst(sys_rst),
         .rx_clock_toggle, .rx_message_toggle, .rx_error_toggle, .rx_aligned, .rx_peer_agreed, .rx_pattern_toggle,
+        .rx_nak_toggle,
         .rx_reset(rx_reset_request),
         .credit_valid, .credit_ready, .credit_data,
         .drop_request, .drop_acknowledge, .dec_in_reset,
         .drop_toggle, .link_up(link_up_sys), .session,
         .train_agreed, .link_training, .link_running, .drop, .rx_ready, .frame_limit,
-        .drop_count
+        .drop_count, .events(control_events), .rx_clock_active
     );
 
     link_transmitter transmitter (
@@ -177,8 +195,10 @@ module link #(
         .fifo_valid(frame_read_valid), .fifo_ready(frame_read_ready), .fifo_data(frame_read_data),
         .dispatcher_epoch(epoch), .epoch_request(epoch_request_sys), .epoch_acknowledge,
         .link_training, .link_running, .drop, .rx_ready, .session, .frame_limit,
-        .train_agreed, .underrun, .tx_data
+        .train_agreed, .underrun, .frame_sent, .frame_sent_again, .tx_data
     );
+
+    assign sys_events = {control_events, frame_sent_again, frame_sent};
 
     // rx side
     link_receiver #(
@@ -190,8 +210,8 @@ module link #(
         .notice_write_valid, .notice_write_data,
         .credit_write_valid, .credit_write_data,
         .clock_toggle(rx_clock_toggle), .message_toggle(rx_message_toggle),
-        .error_toggle(rx_error_toggle), .pattern_toggle(rx_pattern_toggle),
-        .aligned(rx_aligned), .peer_agreed(rx_peer_agreed)
+        .error_toggle(rx_error_toggle), .pattern_toggle(rx_pattern_toggle), .nak_toggle(rx_nak_toggle),
+        .aligned(rx_aligned), .peer_agreed(rx_peer_agreed), .status(rx_status)
     );
 
 endmodule

@@ -17,6 +17,7 @@ module link_control #(
     input  logic        rx_aligned,
     input  logic        rx_peer_agreed,
     input  logic        rx_pattern_toggle,
+    input  logic        rx_nak_toggle,
     output logic        rx_reset,
 
     // credit FIFO from rx
@@ -40,19 +41,23 @@ module link_control #(
     output logic        rx_ready,
     output logic [15:0] frame_limit,
 
-    output logic [15:0] drop_count
+    output logic [15:0] drop_count,
+
+    // counted events and the forwarded clock's state
+    output logic [5:0]  events,
+    output logic        rx_clock_active
 );
 
-    logic clock_toggle_sync, message_toggle_sync, error_toggle_sync, pattern_toggle_sync;
+    logic clock_toggle_sync, message_toggle_sync, error_toggle_sync, pattern_toggle_sync, nak_toggle_sync;
     logic aligned_sync, peer_agreed_sync;
     logic drop_request_sync, drop_acknowledge_sync, dec_reset_sync;
 
-    cdc_sync #(.WIDTH(9)) receiver_sync (
+    cdc_sync #(.WIDTH(10)) receiver_sync (
         .clk(clk), .rst(rst),
-        .async_in({rx_clock_toggle, rx_message_toggle, rx_error_toggle, rx_pattern_toggle, rx_aligned,
-                   rx_peer_agreed, drop_request, drop_acknowledge, dec_in_reset}),
-        .sync_out({clock_toggle_sync, message_toggle_sync, error_toggle_sync, pattern_toggle_sync, aligned_sync,
-                   peer_agreed_sync, drop_request_sync, drop_acknowledge_sync, dec_reset_sync})
+        .async_in({rx_clock_toggle, rx_message_toggle, rx_error_toggle, rx_pattern_toggle, rx_nak_toggle,
+                   rx_aligned, rx_peer_agreed, drop_request, drop_acknowledge, dec_in_reset}),
+        .sync_out({clock_toggle_sync, message_toggle_sync, error_toggle_sync, pattern_toggle_sync, nak_toggle_sync,
+                   aligned_sync, peer_agreed_sync, drop_request_sync, drop_acknowledge_sync, dec_reset_sync})
     );
 
     // event detection
@@ -61,6 +66,12 @@ module link_control #(
     logic [$clog2(CLOCK_LOSS_CYCLES):0]   clock_idle;
     logic [$clog2(MESSAGE_LOSS_CYCLES):0] message_idle;
     logic [$clog2(RX_START_CYCLES):0]     clock_active;
+
+    // The sys reset can end without a sys edge inside it, since sys only
+    // starts with the link PLL's lock, and then this block starts from its
+    // power-up values. clock_active gives rx_clock_active to ctrl, so it
+    // gets a power-up value of its own.
+    initial clock_active = '0;
 
     // The loss flag is registered to keep the count compare off the drop
     // path, which resets most of this block. A cycle late is nothing against
@@ -124,8 +135,10 @@ module link_control #(
             // A training message shows the SoC is alive while it waits for
             // RX_READY. The interval starts only at alignment, because a
             // full delay sweep takes far longer than the interval itself.
+            // Once the link is up it runs whatever the receiver reports, so
+            // a receiver restarted by an rx reset alone drops the link.
             if (message_toggle_sync != message_toggle_seen || pattern_toggle_sync != pattern_toggle_seen
-                || state == LINK_DOWN || !aligned_sync)
+                || state == LINK_DOWN || (!aligned_sync && state != LINK_UP))
                 message_idle <= '0;
             else if (!message_full)
                 message_idle <= message_idle + 1'b1;
@@ -174,5 +187,37 @@ module link_control #(
             end
         end
     end
+
+    // Counted events: drop, training completed, good, damaged and NAK
+    // messages, forwarded clock lost. Toggles are counted only once the
+    // synchronizers have settled after a reset, because their first value
+    // is no event.
+    logic nak_toggle_seen, clock_was_stopped, settled;
+    assign settled = start_wait == 2'd3;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            nak_toggle_seen   <= 1'b0;
+            clock_was_stopped <= 1'b0;
+            events            <= '0;
+        end else begin
+            nak_toggle_seen   <= nak_toggle_sync;
+            clock_was_stopped <= clock_stopped;
+            events <= {clock_stopped && !clock_was_stopped,
+                       settled && nak_toggle_sync != nak_toggle_seen,
+                       settled && error_toggle_sync != error_toggle_seen,
+                       settled && message_toggle_sync != message_toggle_seen,
+                       state == LINK_TRAINING && peer_agreed_sync && train_agreed && !drop_cause,
+                       drop_cause};
+        end
+    end
+
+    // registered for its synchronizer in ctrl, and cleared at once by the
+    // reset, since ctrl reads it before the link PLL has locked
+    always_ff @(posedge clk or posedge rst)
+        if (rst)
+            rx_clock_active <= 1'b0;
+        else
+            rx_clock_active <= clock_active == ($clog2(RX_START_CYCLES) + 1)'(RX_START_CYCLES);
 
 endmodule

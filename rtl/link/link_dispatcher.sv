@@ -73,7 +73,10 @@ module link_dispatcher
     input  logic        flush,
     output logic        link_up,
     output logic        protocol_error,
-    output logic        internal_error
+    output logic        internal_error,
+
+    // counted events: NAK rewind, epoch change, entry of an older session dropped
+    output logic [2:0]  events
 );
 
     localparam int SLOTS = 2 * LANES;
@@ -342,18 +345,22 @@ module link_dispatcher
                            || request_distance[15]);
     assign request_gap      = inbound_request_valid && !request_in_order && !request_stale;
 
+    // A stale request waits a cycle while an acknowledgement of another
+    // session is dropped, so the two are counted one a cycle.
+    logic message_take, message_stale;
+    assign message_stale = message_take && message_session != current_session;
+
     assign request_valid       = request_in_order;
     assign request_sequence    = inbound_sequence;
     assign request_device      = inbound_request_data[17:16];
     assign request_start_block = inbound_request_data[49:18];
     assign request_length      = inbound_request_data[65:50];
-    assign inbound_request_ready = (request_in_order && request_ready) || request_stale;
+    assign inbound_request_ready = (request_in_order && request_ready) || (request_stale && !message_stale);
 
     // acknowledgement FIFO is read whenever no epoch change or release is running
     // A message is never taken while a drop is seen: the drop branch below and
     // the message branch would both act in that cycle, and a NAK or TRAIN of
     // the old session would outlive the drop.
-    logic message_take;
     assign message_take = message_held && epoch_state == EPOCH_IDLE && !rewind_pending && !releasing
                        && !drop_seen && !drop_in_progress
                        && write_state != WRITE_TRAIN && write_state != WRITE_TRAIN_PAYLOAD;
@@ -646,6 +653,19 @@ module link_dispatcher
                 flushed        <= 1'b1;
                 free_entries   <= CREDIT_BITS'(REQUEST_QUEUE_DEPTH);
             end
+        end
+    end
+
+    // counted events
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            events <= '0;
+        end else begin
+            events[0] <= rewind_pending && epoch_state == EPOCH_IDLE && !releasing && !drop_seen && !flush;
+            events[1] <= epoch_state == EPOCH_DRAIN && !stage1_valid && !stage2_valid && !issue_read
+                         && write_state != WRITE_DESCRIPTOR;
+            events[2] <= message_stale
+                         || (inbound_request_valid && inbound_request_ready && inbound_session != current_session);
         end
     end
 

@@ -31,8 +31,10 @@ module link_receiver
     output logic        message_toggle,
     output logic        error_toggle,
     output logic        pattern_toggle,
+    output logic        nak_toggle,
     output logic        aligned,
-    output logic        peer_agreed
+    output logic        peer_agreed,
+    output logic [31:0] status
 );
 
     localparam logic [127:0] TRAINING_MESSAGE = {{28{4'h5}}, {4{4'hF}}};
@@ -44,6 +46,15 @@ module link_receiver
     initial clock_toggle = 1'b0;
     always_ff @(posedge clk)
         clock_toggle <= !clock_toggle;
+
+    // The event toggles take no reset. A reset that returned a toggle to zero
+    // would look like one more event to sys, which counts them.
+    initial begin
+        message_toggle = 1'b0;
+        error_toggle   = 1'b0;
+        pattern_toggle = 1'b0;
+        nak_toggle     = 1'b0;
+    end
 
     // sample history, one slot deep
     logic [31:0][3:0] history;
@@ -137,9 +148,6 @@ module link_receiver
             notice_write_data   <= '0;
             credit_write_valid  <= 1'b0;
             credit_write_data   <= '0;
-            message_toggle      <= 1'b0;
-            error_toggle        <= 1'b0;
-            pattern_toggle      <= 1'b0;
             aligned             <= 1'b0;
             peer_agreed         <= 1'b0;
         end else begin
@@ -283,6 +291,8 @@ module link_receiver
                     error_toggle <= !error_toggle;
                 end else begin
                     message_toggle     <= !message_toggle;
+                    if (message_type == MESSAGE_NAK)
+                        nak_toggle <= !nak_toggle;
                     credit_write_valid <= 1'b1;
                     credit_write_data  <= {session, message_limit};
 
@@ -312,5 +322,9 @@ module link_receiver
             end
         end
     end
+
+    // status word for the register bus
+    assign status = {session, 1'b0, state, 2'b00, phase_shift, 2'b00, peer_agreed, aligned,
+                     1'b0, 7'(center_target[1]), 1'b0, 7'(center_target[0])};
 
 endmodule

@@ -29,6 +29,8 @@ module link_transmitter
     input  logic [15:0] frame_limit,
     output logic        train_agreed,
     output logic        underrun,
+    output logic        frame_sent,
+    output logic        frame_sent_again,
 
     output logic [31:0] tx_data
 );
@@ -379,6 +381,44 @@ module link_transmitter
                 if (send_state == SEND_PAYLOAD && payload_from_fifo)
                     aborting <= 1'b1;
             end
+        end
+    end
+
+    // Frames sent whole
+    // A DATA or STATUS frame counts when its CRC goes out unaborted. It is
+    // sent again when its chunk and frame are not past the last frame sent
+    // whole since the last drop, which is what a NAK rewind produces. After a
+    // drop the high mark is forgotten, so the resumed chunk does not count.
+    logic        high_valid;
+    logic [15:0] high_chunk;
+    logic [5:0]  high_frame;
+    logic [15:0] chunk_behind;
+    logic        frame_behind;
+    assign chunk_behind = high_chunk - sent_chunk;
+    assign frame_behind = high_valid && (chunk_behind == 16'd0 ? sent_frame <= high_frame : !chunk_behind[15]);
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            frame_sent       <= 1'b0;
+            frame_sent_again <= 1'b0;
+            high_valid       <= 1'b0;
+            high_chunk       <= '0;
+            high_frame       <= '0;
+        end else begin
+            frame_sent       <= 1'b0;
+            frame_sent_again <= 1'b0;
+            if (send_state == SEND_CRC && payload_from_fifo && !aborting) begin
+                frame_sent <= 1'b1;
+                if (frame_behind) begin
+                    frame_sent_again <= 1'b1;
+                end else begin
+                    high_valid <= 1'b1;
+                    high_chunk <= sent_chunk;
+                    high_frame <= sent_frame;
+                end
+            end
+            if (drop)
+                high_valid <= 1'b0;
         end
     end
 

@@ -52,7 +52,9 @@ module request_scheduler #(
     output logic [2:0][15:0]  chunk_length,
     output logic [2:0][7:0]   chunk_status,
     input  logic [2:0]        slot_free_valid,
-    input  logic [2:0][1:0]   slot_free_slot
+    input  logic [2:0][1:0]   slot_free_slot,
+
+    output logic              entry_dropped
 );
 
     localparam int LANES = 3;
@@ -271,16 +273,29 @@ module request_scheduler #(
                     write_grant[lane] = 4'b0001 << 2'(last_grant[lane] + 2'(k));
         end
 
+    // Entries of a load that is not pending are dropped one a cycle, lowest
+    // device first, so the dec counter sees every one.
+    logic [3:0] drop_ready, drop_turn;
+
     always_comb begin
         granted = '0;
         for (int lane = 0; lane < LANES; lane++)
             granted |= write_grant[lane];
+        for (int d = 0; d < DEVICES; d++)
+            drop_ready[d] = entry_valid[d] && !head_settle[d] && !read_match[d];
+        drop_turn = '0;
+        for (int d = DEVICES - 1; d >= 0; d--)
+            if (drop_ready[d])
+                drop_turn = 4'b0001 << d;
         for (int d = 0; d < DEVICES; d++) begin
             read_word[d]  = read_match[d] && !entry_last[d] && (granted[d] || read_overflow[d]);
             entry_take[d] = entry_valid[d] && !head_settle[d]
-                            && (!read_match[d] || entry_last[d] || read_overflow[d] || granted[d]);
+                            && (read_match[d] ? entry_last[d] || read_overflow[d] || granted[d] : drop_turn[d]);
         end
     end
+
+    always_ff @(posedge clk)
+        entry_dropped <= !rst && drop_turn != '0;
 
     always_ff @(posedge clk)
         for (int lane = 0; lane < LANES; lane++) begin

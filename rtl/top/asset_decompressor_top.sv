@@ -124,6 +124,7 @@ module asset_decompressor_top (
     logic [2:0][31:0]  slot_write_data;
     logic [2:0][15:0]  chunk_sequence, chunk_length;
     logic [2:0][7:0]   chunk_status;
+    logic              entry_dropped;
 
     request_scheduler scheduler (
         .clk(dec_clk), .rst(dec_rst), .hard_rst(dec_hard_rst), .storage_reset(storage_reset),
@@ -142,7 +143,8 @@ module asset_decompressor_top (
         .slot_write_address(slot_write_address), .slot_write_data(slot_write_data),
         .chunk_valid(chunk_valid), .chunk_ready(chunk_ready), .chunk_slot(chunk_slot),
         .chunk_sequence(chunk_sequence), .chunk_length(chunk_length), .chunk_status(chunk_status),
-        .slot_free_valid(slot_free_valid), .slot_free_slot(slot_free_slot)
+        .slot_free_valid(slot_free_valid), .slot_free_slot(slot_free_slot),
+        .entry_dropped(entry_dropped)
     );
 
     // storage side
@@ -154,6 +156,7 @@ module asset_decompressor_top (
     logic [6:0]        status_phase, status_window, status_phase_position;
     logic [3:0]        status_phase_devices;
     logic [7:0]        status_calibrations;
+    logic [3:0]        event_block_delivered, event_load_failed;
     logic [2:0]        emmc_retry_limit;
     logic [31:0]       emmc_probe_block;
     logic              emmc_calibrate;
@@ -175,7 +178,8 @@ module asset_decompressor_top (
         .status_retry_count(status_retry_count), .status_crc_errors(status_crc_errors),
         .status_phase_valid(status_phase_valid), .status_phase(status_phase),
         .status_window(status_window), .status_phase_position(status_phase_position),
-        .status_phase_devices(status_phase_devices), .status_calibrations(status_calibrations)
+        .status_phase_devices(status_phase_devices), .status_calibrations(status_calibrations),
+        .event_block_delivered(event_block_delivered), .event_load_failed(event_load_failed)
     );
 
     assign {emmc3_clk, emmc2_clk, emmc1_clk, emmc0_clk}         = emmc_clock;
@@ -221,6 +225,10 @@ module asset_decompressor_top (
     logic        link_up;
     logic        protocol_error, internal_error, underrun;
     logic [15:0] drop_count;
+    logic [3:0]  link_dec_events;
+    logic [7:0]  sys_events;
+    logic        rx_clock_active;
+    logic [31:0] rx_status;
 
     link link_unit (
         .dec_clk(dec_clk), .dec_rst(dec_rst), .sys_clk(sys_clk), .sys_rst(sys_rst),
@@ -240,7 +248,9 @@ module asset_decompressor_top (
         .protocol_error(protocol_error), .internal_error(internal_error),
         .tx_data(tx_data), .rx_data(rx_data),
         .delay_load(delay_load), .delay_move(delay_move), .delay_direction(delay_direction),
-        .drop_count(drop_count), .underrun(underrun)
+        .drop_count(drop_count), .underrun(underrun),
+        .dec_events(link_dec_events), .sys_events(sys_events),
+        .rx_clock_active(rx_clock_active), .rx_status(rx_status)
     );
 
     // dec counters and error records
@@ -277,6 +287,9 @@ module asset_decompressor_top (
             dec_events    <= '0;
             error_valid   <= 1'b0;
             dec_events[6] <= request_valid && request_ready;
+            dec_events[12:10] <= link_dec_events[2:0];
+            dec_events[13]    <= entry_dropped;
+            dec_events[14]    <= link_dec_events[3];
 
             if (report_any) begin
                 dec_events[4'(report_lane)]     <= 1'b1;
@@ -304,7 +317,6 @@ module asset_decompressor_top (
     logic [3:0]  qspi_io_out;
     logic        qspi_io_enable;
     logic [23:0] loss_interval;
-    logic        rx_clock_active;
 
     control control_unit (
         .ctrl_clk(ctrl_clk), .ctrl_rst(ctrl_rst),
@@ -317,7 +329,7 @@ module asset_decompressor_top (
         .error_valid(error_valid), .error_status(error_status),
         .error_sequence(error_sequence), .error_lane(error_lane),
         .budget_cycles(budget_cycles),
-        .emmc_clk(emmc_clk), .emmc_rst(emmc_rst), .emmc_events('0),
+        .emmc_clk(emmc_clk), .emmc_rst(emmc_rst), .emmc_events({event_load_failed, event_block_delivered}),
         .emmc_init_state(status_init_state), .emmc_last_error(status_last_error),
         .emmc_retry_count(status_retry_count), .emmc_crc_errors(status_crc_errors),
         .emmc_phase_valid(status_phase_valid), .emmc_phase(status_phase),
@@ -325,10 +337,10 @@ module asset_decompressor_top (
         .emmc_phase_devices(status_phase_devices), .emmc_calibrations(status_calibrations),
         .emmc_retry_limit(emmc_retry_limit), .emmc_probe_block(emmc_probe_block),
         .emmc_calibrate(emmc_calibrate),
-        .sys_clk(sys_clk), .sys_rst(sys_rst), .sys_events('0),
+        .sys_clk(sys_clk), .sys_rst(sys_rst), .sys_events(sys_events),
         .link_up(link_up), .rx_clock_active(rx_clock_active),
         .loss_interval(loss_interval),
-        .rx_clk(rx_clock_p), .rx_rst(rx_rst), .rx_status('0),
+        .rx_clk(rx_clock_p), .rx_rst(rx_rst), .rx_status(rx_status),
         .flash_cs_n(flash_cs_n), .flash_mosi(flash_mosi), .flash_miso(flash_miso)
     );
 
@@ -338,11 +350,8 @@ module asset_decompressor_top (
     assign flash_wp_n   = 1'b1;
     assign flash_hold_n = 1'b1;
 
-    // The link's status and the loss interval have no counter or register in
-    // the control unit yet, and no clock-activity flag reaches ctrl, so
-    // receiver reads return STALE.
-    assign rx_clock_active = 1'b0;
-
+    // The loss interval setting does not reach the link yet, which keeps its
+    // fixed 1,024 sys cycles.
     /* verilator lint_off UNUSEDSIGNAL */
     logic unused_outputs;
     assign unused_outputs = ^{loss_interval, delay_limit, protocol_error, internal_error, underrun, drop_count};

@@ -67,6 +67,8 @@ module tb_storage;
     logic [6:0]               status_phase_position;
     logic [DEVICES-1:0]       status_phase_devices;
     logic [7:0]               status_calibrations;
+    logic [DEVICES-1:0]       event_block_delivered;
+    logic [DEVICES-1:0]       event_load_failed;
 
     // Power-up is cut to 200 us, which still gives the 74 bus clocks before CMD0.
     storage #(
@@ -167,6 +169,39 @@ module tb_storage;
 
     always @(posedge emmc_clk)
         emmc_cycles <= emmc_cycles + 1;
+
+    // Counted events: a block pulse for every 128 data words the dec side
+    // takes, and a failed-load pulse for every status with the error flag.
+    // Exact only without a dec reset, which flushes entries already counted.
+    int unsigned block_pulses [DEVICES];
+    int unsigned failed_pulses [DEVICES];
+    int unsigned data_taken [DEVICES];
+    int unsigned errors_taken [DEVICES];
+
+    initial
+        for (int d = 0; d < DEVICES; d++) begin
+            block_pulses[d] = 0;
+            failed_pulses[d] = 0;
+            data_taken[d] = 0;
+            errors_taken[d] = 0;
+        end
+
+    always @(posedge emmc_clk)
+        for (int d = 0; d < DEVICES; d++) begin
+            if (event_block_delivered[d])
+                block_pulses[d]++;
+            if (event_load_failed[d])
+                failed_pulses[d]++;
+        end
+
+    always @(posedge dec_clk)
+        for (int d = 0; d < DEVICES; d++)
+            if (!dec_rst && read_valid[d] && read_ready[d]) begin
+                if (!read_last[d])
+                    data_taken[d]++;
+                else if (read_error[d])
+                    errors_taken[d]++;
+            end
 
     int unsigned dec_reset_edges = 0;
     always @(posedge dec_clk)
@@ -402,6 +437,14 @@ module tb_storage;
         end
         else
             check(stale_entries == 0, $sformatf("%0d entries with a load number not pending", stale_entries));
+        for (int d = 0; d < DEVICES; d++) begin
+            $display("storage: device %0d, %0d block and %0d failed-load pulses, %0d data words and %0d error statuses taken",
+                     d, block_pulses[d], failed_pulses[d], data_taken[d], errors_taken[d]);
+            if (reset_words == 0)
+                check(block_pulses[d] * 128 == data_taken[d] && failed_pulses[d] == errors_taken[d],
+                      $sformatf("device %0d: %0d block pulses for %0d words, %0d failed-load pulses for %0d error statuses",
+                                d, block_pulses[d], data_taken[d], failed_pulses[d], errors_taken[d]));
+        end
         $display("storage: %0d words compared, %0d loads failed, %0d blocks sent", words_checked, loads_failed,
                  device[0].model.blocks_sent + device[1].model.blocks_sent + device[2].model.blocks_sent + device[3].model.blocks_sent);
         finish();

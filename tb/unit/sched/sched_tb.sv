@@ -47,6 +47,7 @@ module sched_tb;
     logic [2:0][7:0]   chunk_status;
     logic [2:0]        slot_free_valid;
     logic [2:0][1:0]   slot_free_slot;
+    logic              entry_dropped;
 
     request_scheduler dut (.*);
 
@@ -147,6 +148,33 @@ module sched_tb;
     int            orphan_entries [4];
     bit            failed [4];
     logic [3:0]    orphan_number [4];
+
+    // Dropped entries
+    // Every entry the scheduler takes without using it must give exactly one
+    // entry_dropped pulse, a cycle later. Stray and orphan entries carry
+    // their own data words, and each one taken must be dropped, except one
+    // that a dec reset clears from the entry register.
+    int drops_seen = 0, drops_pulsed = 0, marked_taken = 0, marked_dropped = 0, marked_cleared = 0;
+
+    function automatic bit marked(logic [31:0] data);
+        return data == 32'hbad0_0000 || data == 32'hdead_beef;
+    endfunction
+
+    always @(posedge clk) begin
+        if (entry_dropped)
+            drops_pulsed++;
+        for (int d = 0; d < 4; d++) begin
+            if (!rst && dut.entry_take[d] && !dut.read_match[d]) begin
+                drops_seen++;
+                if (marked(dut.entry_data[d]))
+                    marked_dropped++;
+            end
+            if (!rst && read_valid[d] && read_ready[d] && marked(read_data[d]))
+                marked_taken++;
+            if (rst && dut.entry_valid[d] && marked(dut.entry_data[d]))
+                marked_cleared++;
+        end
+    end
 
     // Entries wait in a 16-entry queue like the storage FIFO, and a device
     // takes its next load while the previous load's entries still drain.
@@ -433,6 +461,11 @@ module sched_tb;
         if (cut_loads == 0 || aborted_loads == 0 || status_count[1] == 0 || status_count[2] == 0
             || loads_over_drain == 0)
             fail("a case was not reached");
+        repeat (4) @(posedge clk);
+        $display("%0d entries dropped, %0d pulses; %0d stray or orphan entries taken, %0d dropped, %0d cleared by the reset",
+                 drops_seen, drops_pulsed, marked_taken, marked_dropped, marked_cleared);
+        if (drops_pulsed != drops_seen || marked_dropped + marked_cleared != marked_taken || marked_dropped == 0)
+            fail("dropped entries and their pulses do not agree");
 
         if (errors == 0)
             $display("1 passed, 0 failed");
