@@ -315,8 +315,33 @@ with status ``0x00``.
      - page buffer, bytes ``4w`` to ``4w+3``, byte ``4w`` in bits 7 to 0
 
 The eMMC status words are taken from the storage unit's status outputs as
-they are, and the fields of ``RX_STATUS`` are those of the receiver's status
-word in the link specification.
+they are. ``RX_STATUS`` is the receiver's status word:
+
+.. list-table:: ``RX_STATUS``
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - 31 to 28
+     - session the receiver tags its entries with
+   * - 26 to 24
+     - training step: 0 delay sweep, 1 centring, 2 bit phase, 3 marker
+       search, 4 marker check, 5 running
+   * - 21 to 20
+     - bit-phase shift of pair 1 and pair 0
+   * - 17
+     - a TRAIN with ``AGREED`` of the current session has been received
+   * - 16
+     - aligned (``RX_READY``)
+   * - 14 to 8
+     - delay tap of pair 1
+   * - 6 to 0
+     - delay tap of pair 0
+
+The taps are the middle of each pair's widest passing run in the last
+sweep, and mean something from the bit-phase step on. The other bits read
+zero.
 
 Settings and soft resets
 ------------------------
@@ -365,7 +390,8 @@ when the reset values are sent.
    * - 2
      - link up
    * - 3
-     - forwarded clock active, as seen by sys
+     - forwarded clock active, as seen by sys: it has toggled for 64 sys
+       cycles since it was last seen stopped
    * - 8 to 11
      - dec, emmc, sys and rx in reset
 
@@ -430,18 +456,30 @@ reset.
    * - 9
      - chunks ended by ``STORAGE``
    * - 10
-     - rewinds on a negative acknowledgement
+     - rewinds on a negative acknowledgement: a NAK of the current session
+       that moves the frame writer back to the named frame. A NAK that
+       breaks a rule drops the link instead, and a rewind that a drop or a
+       flush cancels before it happens is not counted.
    * - 11
-     - epoch changes
+     - epoch changes. The dispatcher makes one for each NAK it accepts, even
+       if a drop then cancels the rewind, and one for each link drop it
+       handles (a flush drops the link too).
    * - 12
-     - inbound entries dropped for an older session
+     - inbound request and acknowledgement entries dropped because their
+       session is not the current one. Requests dropped for another reason
+       (before the numbers are agreed, or already accepted) are not
+       counted.
    * - 13
-     - storage entries dropped for a load number not pending
+     - storage entries (data words and statuses) dropped because no load
+       with their number is in flight on their device
    * - 14
-     - dec cycles in which the frame FIFO was full
+     - dec cycles in which the frame FIFO held all 512 entries
    * - 15
-     - error records dropped before the log (FIFO full, ctrl in reset, or
-       within three dec cycles after the dec reset ends)
+     - error records that the log's crossing did not take, because it was
+       full or in reset. It is in reset during a dec or ctrl reset and for
+       a few dec cycles after the reset ends (at most 16 in simulation). A
+       record taken in the three dec cycles after a ctrl reset starts is
+       lost with the log and not counted.
 
 .. list-table:: eMMC counters (``EMMC_COUNTER[n]``)
    :header-rows: 1
@@ -450,9 +488,12 @@ reset.
    * - n
      - Counts
    * - 0 to 3
-     - 512-byte blocks delivered by device 0 to 3
+     - 512-byte blocks delivered by device 0 to 3: blocks that passed their
+       CRC check and whose last word entered the crossing to dec. A block
+       read again after an error counts once.
    * - 4 to 7
-     - loads that ended in ``STORAGE`` on device 0 to 3
+     - loads that ended in ``STORAGE`` on device 0 to 3, counted as the
+       host sends their error status to dec
 
 .. list-table:: sys counters (``SYS_COUNTER[n]``)
    :header-rows: 1
@@ -461,21 +502,31 @@ reset.
    * - n
      - Counts
    * - 0
-     - DATA and STATUS frames sent
+     - DATA and STATUS frames sent whole, counted as their CRC goes out. A
+       frame aborted on the line is not counted, and a frame sent again is
+       counted again.
    * - 1
-     - frames sent again after a negative acknowledgement
+     - frames sent again after a negative acknowledgement: DATA and STATUS
+       frames sent whole whose chunk and frame number are not past the last
+       frame sent whole since the last link drop. The frames resent from
+       the resume chunk after a drop are counted only in counter 0.
    * - 2
-     - link drops
+     - drops of a link that was training or up. A sys reset is not
+       counted.
    * - 3
-     - trainings completed
+     - trainings completed, the link going from training to up
    * - 4
-     - good inbound messages
+     - good inbound messages, CRC and type correct, of any session.
+       Training patterns are not counted, nor is a message cut off by a
+       clock stop.
    * - 5
-     - damaged or illegal inbound messages
+     - damaged or illegal inbound messages, a bad CRC or an unknown type
    * - 6
-     - negative acknowledgements received
+     - negative acknowledgements received, good NAK messages of any session
    * - 7
-     - forwarded-clock losses
+     - forwarded-clock losses: the clock seen stopped for 64 sys cycles,
+       once per stop. A clock that is not running when a sys reset ends
+       counts once.
 
 Error log
 ---------

@@ -496,7 +496,8 @@ The link control in sys drops the link on any of these events:
      - no toggle of an rx divide-by-two for 64 sys cycles (427 ns)
    * - no valid message for the loss interval
      - no good message or training message for 1,024 sys cycles, once the
-       receiver is aligned
+       receiver is aligned, and while the link is up whatever the receiver
+       reports (so a receiver restarted by an rx reset is seen)
    * - damaged or illegal message
      - the receiver, signalled to sys by a toggle
    * - sequence gap or other rule broken
@@ -921,6 +922,87 @@ alone retrains the link as the table of domain resets says. Besides the lane, sc
      - out, sys
      - pulse, the transmitter ran dry inside a frame and aborted it. This
        happens when the dispatcher drops a frame it was writing.
+   * - ``dec_events[3:0]``
+     - out, dec
+     - pulses for the dec counters: bit 0 a NAK rewind, bit 1 an epoch
+       change, bit 2 an inbound entry of another session dropped, bit 3 a
+       cycle with the frame FIFO full
+   * - ``sys_events[7:0]``
+     - out, sys
+     - pulses for the sys counters 0 to 7, below
+   * - ``rx_clock_active``
+     - out, sys
+     - the forwarded clock has toggled for 64 sys cycles since it was last
+       seen stopped
+   * - ``rx_status[31:0]``
+     - out, rx
+     - the receiver's status word, below
+
+The events come from the units that see them. The dispatcher counts a NAK
+rewind when the writer moves back to the named frame, so a NAK whose rewind
+a drop or flush cancels is not counted, and an epoch change when it raises
+the epoch. It drops every inbound request or acknowledgement entry of
+another session (section Drop procedure). In a cycle in which it drops such
+an acknowledgement entry it leaves a stale request for the next cycle, so
+that at most one of these events comes per cycle. The transmitter and the
+link control give the sys events:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Bit
+     - Pulse
+   * - 0
+     - a DATA or STATUS frame sent whole, in the cycle its CRC goes out. An
+       aborted frame is not counted.
+   * - 1
+     - such a frame whose chunk and frame number are not past the last frame
+       sent whole since the last drop, which is a frame sent again after a
+       NAK. The frames resumed after a drop are not counted here.
+   * - 2
+     - a drop of a link that was training or up
+   * - 3
+     - a training completed, the link going from training to up
+   * - 4
+     - a good message, CRC and type correct, training patterns excluded
+   * - 5
+     - a damaged message, bad CRC or unknown type
+   * - 6
+     - a good NAK message, whatever its session
+   * - 7
+     - the forwarded clock seen stopped (64 sys cycles without a toggle),
+       once per stop
+
+The receiver's toggles for messages, damaged messages, training patterns
+and NAKs take no reset, because a toggle returned to zero by a reset would
+be one more event. The link control counts them only once its synchronizers
+have settled after a sys reset.
+
+.. list-table:: Receiver status word (``rx_status``)
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - 31:28
+     - the session the receiver tags its entries with
+   * - 26:24
+     - training step: 0 delay sweep, 1 centring, 2 bit phase, 3 marker
+       search, 4 marker check, 5 running
+   * - 21:20
+     - bit-phase shift of pair 1 and pair 0
+   * - 17
+     - TRAIN with ``AGREED`` of the current session received
+   * - 16
+     - aligned (``RX_READY``)
+   * - 14:8
+     - delay tap of pair 1, the middle of its widest passing run
+   * - 6:0
+     - delay tap of pair 0
+
+The other bits are zero. The taps are those of the last sweep and are
+meaningful from the bit-phase step on.
 
 Parameters are ``LANES`` (3), ``REQUEST_QUEUE_DEPTH`` (64, also the depth
 of the request FIFO), ``FRAME_FIFO_DEPTH`` (512 entries of 72 bits) and the

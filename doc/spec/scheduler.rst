@@ -52,6 +52,9 @@ those of the storage unit, one per device, packed as ``[lane]`` or
    * - ``load_*[3:0]``, ``read_*[3:0]``, ``host_idle[3:0]``
      - out, in
      - to and from devices 0 to 3
+   * - ``entry_dropped``
+     - out
+     - pulse, a storage entry of a load that is not in flight was dropped
 
 .. list-table::
    :header-rows: 1
@@ -121,7 +124,8 @@ load in flight, and it goes up by one with each status entry. Only entries
 that carry it reach a slot, and every other entry is taken and dropped, so
 the tail of a load cut short by a reset can never land in a new load's
 slot. At most nine loads of a device are in flight, well inside the 16
-numbers.
+numbers. Dropped entries are taken one a cycle, lowest device first, and
+each one gives a pulse on ``entry_dropped`` for the dec counter.
 
 For example, device 2 holds loads for chunks 6 and 10. Chunk 6 goes out as
 load 3 and, as soon as the host can take another load, chunk 10 as load 4.

@@ -217,6 +217,13 @@ read through the control unit's snapshot handshake.
    * - ``status_calibrations[7:0]``
      - out
      - sweeps completed since the emmc reset, wrapping
+   * - ``event_block_delivered[3:0]``
+     - out
+     - pulse per device, a block's last word went into the FIFO to dec
+   * - ``event_load_failed[3:0]``
+     - out
+     - pulse per device, a status entry with ``read_error`` went into the
+       FIFO to dec
 
 Parameters give the timeouts in emmc cycles. The defaults below are the
 values of the image. A testbench may shorten them.

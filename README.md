@@ -115,10 +115,6 @@ by a review or a probe, with its reason.
    not data. A read can run past the last block of a device, so the packer
    never uses a device's last block. The streaming change has not had an
    independent review yet.
-4. **Several dec, eMMC and sys counters are not wired.** The dec counters 10
-   to 14, all eMMC and sys counters and the receiver status read zero or
-   `STALE`, because the units do not bring those events out yet. The dec
-   counters 0 to 9 and the error log are wired.
 6. **Hold timing is not analysed**, because nextpnr-ecp5 0.11 reports no
    hold figures. The routed delays of the clock crossings and the skew of
    the eight transmit pairs are not reported yet, and the SoC receiver
