@@ -350,6 +350,11 @@ module tb_top #(
         case (scenario)
             "plain", "bad_request_length": ;
 
+            "dec_reset_read", "sys_reset_read", "rx_reset_read", "emmc_reset_read",
+            "ctrl_reset_mid_traffic", "board_reset_mid_traffic", "storage_states", "storage_retries",
+            "device_fails_mid_traffic", "storage_data_timeout":
+                reset_disturb(scenario);
+
             "credit_starvation": begin
                 soc.hold_percent = 50;
                 soc.hold_slots = 200;
@@ -667,6 +672,9 @@ module tb_top #(
                 disturbance_done = 1;
             end
         join_none
+        fork
+            reset_watch(scenario);
+        join_none
         while (!(disturbance_done && soc.chunks_done == soc.plan_count && soc.state == SOC_UP) && waited < limit_us) begin
             #1000000;
             waited++;
@@ -679,6 +687,7 @@ module tb_top #(
                         scenario, soc.chunks_done - phase_chunks_before, soc.plan_count - phase_plan_before, waited,
                         soc.state, soc.frames_good, soc.train_frames, soc.agreements));
         check_scenario(scenario);
+        reset_check(scenario);
         // a sys reset clears the drop count, so the difference can be negative
         $display("top: %s: %0d chunks in %0.1f us, %0d retrains, %0d NAKs, %0d drops in the image, %0d protocol errors, %0d damaged frames, %0d replayed, %0d orphans",
                  scenario, soc.chunks_done - phase_chunks_before, ($realtime - started) / 1.0e6,
@@ -691,6 +700,9 @@ module tb_top #(
         default_knobs();
     endtask
 
+    // found through the testbench include path, tb/common
+    `include "../top/scenarios_resets.svh"
+
     initial begin
         string set_directory;
         int unsigned seed_value = 1;
@@ -702,6 +714,7 @@ module tb_top #(
         void'($value$plusargs("watch_us=%d", watch_time));
         void'($value$plusargs("bringup_us=%d", bringup_limit_us));
         seed(seed_value);
+        reset_setup();
         flash.fill(8'hFF);
         if ($value$plusargs("set=%s", set_directory))
             load_devices(set_directory);
