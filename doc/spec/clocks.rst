@@ -162,9 +162,10 @@ The rx resets release only on edges of the forwarded clock, so while the
 clock is stopped they stay asserted. The link keeps its own receiver reset,
 which sys raises on a link drop and which releases 16 forwarded-clock edges
 after sys lets it go (see the link specification, section Drop procedure).
-``rx_rst`` of this block resets only the control unit's receiver snapshot.
-A soft rx reset therefore does not yet reach the link's receiver, which
-needs a reset input on the link to fix.
+``rx_rst`` resets the control unit's receiver snapshot and also reaches the
+link, where it joins the link control's request at the receiver's reset
+synchronizer. A soft rx reset alone therefore restarts the receiver, sys
+sees no more messages and the link retrains.
 
 A reset of one domain alone
 ---------------------------
@@ -206,6 +207,107 @@ No port accepts a transfer while the logic behind it is in reset. Every
 unit holds its ready outputs, and the scheduler also its valid outputs, low
 while its reset is asserted. A dual-clock FIFO is flushed when either side
 resets (see the section Dual-clock FIFOs).
+
+The capture domain has no reset of its own. Its reset synchronizer takes
+``emmc_rst``, so it is reset with emmc and only then. ``dec_hard_rst`` comes
+only with a lost core PLL lock or the board reset, and ``phase_rst`` only
+with a lost core PLL lock.
+
+Testing a domain reset
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top-level testbench resets each domain alone while chunks are in
+flight. The SoC model compares every chunk after the reset with the model,
+byte for byte and in request order, so a chunk that is lost or sent twice
+fails the test, and a reset that drops dec must be followed by an exchange
+with ``FLUSHED``. In the first cycle after the reset ends, the testbench
+makes an access at each port of the domain:
+
+* A register read over quad-SPI is timed so that the target starts the
+  read's snapshot in the first ctrl cycle after the domain's reset ends. For
+  this the testbench holds the domain in reset at the input of its reset
+  synchronizer, where the soft reset enters, and lets it go three domain
+  edges before that ctrl edge. The answer must be ``STALE`` with zero data
+  or a good answer, and a later read of the same register must be good
+  (dec, emmc and sys).
+* A request or an acknowledgement at the dispatcher is an entry placed on
+  the dispatcher's side of the receive FIFO for one dec cycle. The FIFO is
+  idle then, and its read pointer must not move.
+* A quad-SPI transaction of the ctrl domain starts with CS_N falling 5 ns
+  after the ctrl reset ends.
+
+Throughout every top-level test a monitor fails the run on any transfer at
+a port whose logic is in reset. It watches the scheduler's request port,
+the storage load and read ports, the inbound request and acknowledgement
+FIFOs, both sides of the frame FIFO and the receiver's FIFO writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 34 24
+
+   * - Reset
+     - Access in the first cycle
+     - Outcome
+     - Test (scenario)
+   * - dec
+     - read of ``DEC_COUNTER[6]``, a request and an acknowledgement at the
+       dispatcher, the storage load port
+     - read ``STALE`` or good, both entries dropped, no host that was busy
+       at the reset offers a load. After the retrain, a request of the
+       session before it, with the number the dispatcher expects next, is
+       dropped.
+     - ``top_dec_reset`` (``dec_reset``, ``flush_mid_frame``),
+       ``top_domain_resets`` (``dec_reset_read``)
+   * - emmc, with ``storage_reset`` and capture
+     - read of ``EMMC_STATE[0]``, the load port in dec, the eMMC pins
+     - read ``STALE`` or good, state ``RESET`` a few microseconds later, no
+       load offered or taken until the host reports idle again, RST_N low.
+       Every device is brought up again and the dropped loads are issued
+       again.
+     - ``top_emmc_reset`` (``emmc_reset_mid_traffic``),
+       ``top_emmc_reset_read`` (``emmc_reset_read``)
+   * - sys
+     - read of ``SYS_COUNTER[0]``
+     - read ``STALE`` or good, one retrain that the SoC sees as one drop
+     - ``top_sys_reset_mid_frame``, ``top_dec_reset``
+       (``sys_reset_mid_frame``), ``top_domain_resets``
+       (``sys_reset_read``)
+   * - rx
+     - read of ``RX_STATUS``, the RX pins as the link's receiver leaves its
+       reset
+     - read ``STALE`` or good. Nothing is written into the receive FIFOs
+       before the receiver is aligned again, and the link retrains once.
+     - ``top_rx_reset`` (``rx_reset_mid_traffic``), ``top_domain_resets``
+       (``rx_reset_read``)
+   * - ctrl
+     - a write in progress when the reset ends, a write and a read whose
+       CS_N falls in the first ctrl cycle
+     - the first write ignored, the others carried out whole or ignored
+       whole. Registers at their reset values, settings applied again, and
+       traffic runs on with no retrain.
+     - ``top_domain_resets`` (``ctrl_reset_mid_traffic``)
+   * - board
+     - a read whose CS_N falls in the first ctrl cycle after ``ctrl_rst``
+       ends
+     - carried out whole or ignored whole, every device brought up again,
+       one retrain with ``FLUSHED``, ``SCRATCH`` zero
+     - ``top_board_reset`` (``board_reset_mid_traffic``)
+
+A ctrl reset has no soft source, so the testbench holds it at its reset
+synchronizer. ``phase_rst`` is not tested at the top level, because the
+PLL models do not lose lock.
+
+What the RX pins carry as the receiver leaves its reset depends on how the
+link dropped. The soft rx reset of ``top_rx_reset`` is short, and the
+receiver left it while the SoC sent an IDLE message, which carries an
+acknowledgement. The receiver's event toggles return to zero with its
+reset, though, and when its training toggle was high, sys takes the change
+as a training message while the link is up and drops the link a few sys
+cycles after the rx reset starts. That is the drop the table of the
+previous section asks for, only sooner than the loss interval. With the
+rx reset of ``rx_reset_read`` held for 2.4 us, the SoC had seen the
+training blocks by then and sent the training pattern. A REQUEST message in
+that cycle was not arranged.
 
 Dual-clock FIFOs
 ----------------
