@@ -61,4 +61,5 @@ mutants:
 	$(PYTHON) tools/mutants.py run --table tests/mutants.tsv --build $(BUILD)/mutants --jobs $(JOBS)
 
 include syn/flow.mk
+include tb/gate/gate.mk
 include tb/rate/rate.mk
