@@ -56,26 +56,37 @@ when the array is Huffman coded.
      - ``length0``, the byte length of stream 0
    * - 5
      - 2
-     - ``length1``, the byte length of stream 1
+     - ``length1``, the byte length of stream 1, used by the literal array
+       only
    * - 7
      - 128
      - Huffman only: code lengths of symbols 0 to 255, two per byte, the
        even symbol in the low nibble
 
-The streams follow the last descriptor with no gaps, in the order literal
-stream 0, literal stream 1, token stream 0, and so on to length stream 1.
-The header is therefore 38 bytes for four raw arrays and 550 bytes for four
-Huffman arrays, and ``compressed_size`` must equal the header size plus the
-sum of the eight stream lengths.
+A chunk has five streams. The literal array has two, and the token, offset
+and length arrays have one each, whatever their mode, so ``length1`` must
+be zero on those three. The streams follow the last descriptor with no
+gaps, in the order literal stream 0, literal stream 1, token, offset and
+length. The header is therefore 38 bytes for four raw arrays and 550 bytes
+for four Huffman arrays, and ``compressed_size`` must equal the header size
+plus the sum of the stream lengths.
 
 A raw array stores its symbols as plain bytes in stream 0. Its ``length0``
 must equal ``count`` and its ``length1`` must be zero.
 
-A Huffman array splits its symbols between two streams. Symbols at even
-positions (0, 2, 4 and so on) are coded in stream 0 and symbols at odd
-positions in stream 1, so stream 0 holds ``(count + 1) / 2`` symbols and
-stream 1 ``count / 2``. This lets one decoder run two independent lookup
-loops. An array with ``count`` of zero has both stream lengths zero.
+A Huffman literal array splits its symbols between its two streams. Symbols
+at even positions (0, 2, 4 and so on) are coded in stream 0 and symbols at
+odd positions in stream 1, so stream 0 holds ``(count + 1) / 2`` symbols and
+stream 1 ``count / 2``. This lets the literal decoder run two independent
+lookup loops and take two symbols a cycle. A Huffman token, offset or length
+array codes all ``count`` symbols in its one stream. An array with
+``count`` of zero has both stream lengths zero.
+
+For example, five literals ``ABCDE`` coded with Huffman put ``A``, ``C``
+and ``E`` in literal stream 0 and ``B`` and ``D`` in literal stream 1. Five
+tokens coded with Huffman all go in the token stream, and the token
+descriptor gives the byte length of that stream in ``length0`` and zero in
+``length1``.
 
 The CRC-32 field is reserved for a check of the decoded bytes (the IEEE
 802.3 polynomial, reflected, initial value and final XOR of ``0xFFFFFFFF``).
@@ -142,9 +153,9 @@ Status
 Every chunk ends with exactly one status. A malformed chunk is given the
 first failing check in the order of the table, so the status depends only on
 the chunk's bytes and never on how the lanes, the output or the link were
-timed. The hardware runs all four decoders to the end of their arrays, or to
-their own first error, even when the match copier has stopped, so that it
-can apply the same order.
+timed. The hardware runs every stream to its end, or to its own first
+error, even when the match copier has stopped, so that it can apply the
+same order.
 
 .. list-table::
    :header-rows: 1
@@ -165,8 +176,9 @@ can apply the same order.
        from the header size plus the stream lengths, is above 16,384, a
        reserved bit or byte is set, ``crc32`` is non-zero while
        ``CRC_PRESENT`` is clear, a ``mode`` is neither 0 nor 1, a ``count``
-       is above 16,384, a raw array has ``length0`` unequal to ``count`` or
-       ``length1`` non-zero, or a descriptor or its code lengths extend past
+       is above 16,384, a raw array has ``length0`` unequal to ``count``,
+       a raw array or the token, offset or length array has ``length1``
+       non-zero, or a descriptor or its code lengths extend past
        ``compressed_size``. These are checked in header order, and the first
        one ends the checks.
    * - 0x03
@@ -225,9 +237,10 @@ The order of the checks is:
    which case no byte of the chunk is read.
 2. ``SIZE``, then the ``HEADER`` checks.
 3. ``TABLE`` for the literal, token, offset and length arrays in turn.
-4. The streams in the order literal 0, literal 1, token 0, token 1,
-   offset 0, offset 1, length 0, length 1. Each stream is decoded on its
-   own until its symbol count is reached, and its status is the first of
+4. The streams in the order literal 0, literal 1, token, offset, length.
+   The length stream is the last of the five, although the copier takes
+   its bytes in step with the tokens. Each stream is decoded on its own
+   until its symbol count is reached, and its status is the first of
    ``BAD_CODE``, ``STREAM_OVERRUN`` or ``STREAM_LEFTOVER`` that it meets.
    Each symbol is checked for an unassigned codeword before its end is
    checked, so an unassigned value that includes zero fill from past the
@@ -240,6 +253,11 @@ The order of the checks is:
    extension (``LENGTH_UNDERRUN``) and ``OUTPUT_OVERRUN`` for the match.
    After the last token comes ``TRAILING``, which is also the status of a
    chunk with no tokens.
+
+For example, take a chunk of 1,000 tokens whose token 200 is an unassigned
+codeword and whose length stream is one byte short. The token stream comes
+before the length stream, so the chunk ends with ``BAD_CODE``, even when
+the lane meets the end of the short length stream first.
 
 ``STORAGE``, ``BAD_REQUEST`` and ``FLUSHED`` are raised before any byte of
 the chunk is decoded, and ``TIMEOUT`` replaces whatever the lane would have
