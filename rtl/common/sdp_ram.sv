@@ -1,9 +1,8 @@
 // Simple dual-port RAM with registered read, one clock
 //
 // COLLISION_FREE tells synthesis that no read in the cycle of a write to the
-// same address is ever used, which saves the bypass logic Yosys otherwise
-// builds around the block RAM. Simulation then returns unknown data for such
-// a read, as the block RAM does, so a user that relies on it fails its tests.
+// same address ever happens, which saves the bypass logic Yosys otherwise
+// builds around the block RAM. In simulation such a read stops the run.
 module sdp_ram #(
     parameter int WIDTH = 36,
     parameter int DEPTH = 512,
@@ -28,15 +27,31 @@ module sdp_ram #(
         always_ff @(posedge clk) begin
             if (write_enable)
                 memory[write_address] <= write_data;
-`ifdef SYNTHESIS
             if (read_enable)
                 read_word <= memory[read_address];
-`else
-            // the block RAM returns undefined data on a collision
-            if (read_enable)
-                read_word <= write_enable && write_address == read_address ? 'x : memory[read_address];
-`endif
         end
+
+`ifndef SYNTHESIS
+        // read-during-write check
+        // The block RAM returns undefined data here, so the read is an error.
+        // A testbench that plants one on purpose gives +count_collisions and
+        // checks the count instead of stopping.
+        int  collisions = 0;
+        bit  count_only;
+
+        initial count_only = $test$plusargs("count_collisions");
+
+        always @(posedge clk)
+            if (read_enable && write_enable && read_address == write_address) begin
+                collisions <= collisions + 1;
+                if (count_only) begin
+                    $display("%m: read of address %0d in the cycle of its write, counted", read_address);
+                end else begin
+                    $error("read of address %0d in the cycle of its write (COLLISION_FREE)", read_address);
+                    $fatal(1, "read during write in a COLLISION_FREE memory");
+                end
+            end
+`endif
     end else begin : checked_memory
         logic [WIDTH-1:0] memory [DEPTH];
 
