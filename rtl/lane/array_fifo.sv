@@ -16,28 +16,26 @@ module array_fifo #(
     localparam int AW = $clog2(DEPTH);
 
     logic [WIDTH-1:0] memory [DEPTH];
-    logic [AW-1:0]    write_pointer;
-    logic [AW-1:0]    read_pointer;
-    logic [AW:0]      level;
+    logic [AW:0]      write_pointer;
+    logic [AW:0]      read_pointer;
 
     always_ff @(posedge clk)
         if (write_enable)
-            memory[write_pointer] <= write_data;
+            memory[write_pointer[AW-1:0]] <= write_data;
 
-    assign read_data = memory[read_pointer];
-    assign not_empty = level != '0;
+    assign read_data = memory[read_pointer[AW-1:0]];
+    assign not_empty = write_pointer != read_pointer;
 
+    // the pointers carry a wrap bit, so no level count is needed
     always_ff @(posedge clk) begin
         if (rst || clear) begin
             write_pointer <= '0;
             read_pointer <= '0;
-            level <= '0;
         end else begin
             if (write_enable)
                 write_pointer <= write_pointer + 1'b1;
             if (read_enable)
                 read_pointer <= read_pointer + 1'b1;
-            level <= level + (AW + 1)'(write_enable) - (AW + 1)'(read_enable);
         end
     end
 

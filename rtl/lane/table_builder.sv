@@ -1,32 +1,59 @@
-// Canonical code table builder for one array
+// Canonical code table builder for one array, with its active table
 //
 // The 32 length words go into a small distributed RAM, and a count pass reads
 // them back one byte (two symbols) a cycle, even and odd symbols into separate
 // counter RAMs so that the two increments of a byte never meet. Eleven steps
-// turn the counts into the left-justified limits and the rank bases, and a
-// last pass writes every used symbol into the symbol RAM at its rank. Bad
-// lengths leave all limits at zero, so every codeword of that table decodes
-// as unassigned.
+// turn the counts into the limits and the rank bases, and a last pass writes
+// every used symbol into the shadow bank of the symbol RAM at its rank. Bad
+// lengths leave all limits at zero, so every codeword of that table decodes as
+// unassigned. A raw array gets a table of 8-bit codes that rank as their own
+// value, so the lookup loop handles it like any other.
 module table_builder (
-    input  logic             clk,
-    input  logic             rst,
+    input  logic              clk,
+    input  logic              rst,
 
-    input  logic             build_start,
-    input  logic             build_huffman,
-    input  logic             build_lengths_valid,
-    input  logic [31:0]      build_lengths,
-    input  logic             swap,
-    output logic             build_done,
-    output logic             build_error,
+    input  logic              build_start,
+    input  logic              build_huffman,
+    input  logic              build_lengths_valid,
+    input  logic [31:0]       build_lengths,
+    input  logic              swap,
+    output logic              build_done,
+    output logic              build_error,
 
-    output logic             table_huffman,
+    output logic              table_huffman,
     output logic [11:1][11:0] table_limit,
     output logic [11:1][7:0]  table_base,
+    output logic              table_bank,
 
-    output logic             symbol_write_enable,
-    output logic [7:0]       symbol_write_rank,
-    output logic [7:0]       symbol_write_symbol
+    output logic              symbol_write_enable,
+    output logic [8:0]        symbol_write_address,
+    output logic [7:0]        symbol_write_symbol
 );
+
+    // The limit of length l is a multiple of 2^(11-l), so only its top l+1
+    // bits are kept, in bits l to 0. Raw codes are all eight bits long.
+    function automatic logic [11:1][11:0] raw_limits();
+        for (int length = 1; length <= 11; length++)
+            raw_limits[length] = length >= 8 ? 12'(1) << length : 12'd0;
+    endfunction
+
+    logic              shadow_huffman;
+    logic [11:1][11:0] shadow_limit;
+    logic [11:1][7:0]  shadow_base;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            table_huffman <= 1'b0;
+            table_limit <= '0;
+            table_base <= '0;
+            table_bank <= 1'b0;
+        end else if (swap) begin
+            table_huffman <= shadow_huffman;
+            table_limit <= shadow_limit;
+            table_base <= shadow_base;
+            table_bank <= !table_bank;
+        end
+    end
 
     typedef enum logic [2:0] {
         IDLE,
@@ -122,7 +149,7 @@ module table_builder (
     logic [3:0]  pending_length;
 
     assign symbol_write_enable = symbol_pending && pending_length != '0;
-    assign symbol_write_rank = even_value[7:0];
+    assign symbol_write_address = {!table_bank, even_value[7:0]};
     assign symbol_write_symbol = pending_symbol;
 
     // one address per counter RAM, chosen by phase
@@ -172,9 +199,9 @@ module table_builder (
             clear_index <= '0;
             build_done <= 1'b0;
             build_error <= 1'b0;
-            table_huffman <= 1'b0;
-            table_limit <= '0;
-            table_base <= '0;
+            shadow_huffman <= 1'b0;
+            shadow_limit <= '0;
+            shadow_base <= '0;
             symbol_pending <= 1'b0;
             words_stored <= '0;
             loading <= 1'b0;
@@ -190,7 +217,11 @@ module table_builder (
             clear_index <= '0;
             build_done <= !build_huffman;
             build_error <= 1'b0;
-            table_huffman <= build_huffman;
+            shadow_huffman <= build_huffman;
+            if (!build_huffman) begin
+                shadow_limit <= raw_limits();
+                shadow_base <= '0;
+            end
             words_stored <= {5'b0, build_lengths_valid && build_huffman};
             loading <= build_huffman;
             count_byte <= '0;
@@ -219,7 +250,7 @@ module table_builder (
                             phase <= COUNT;
                         else
                             phase <= IDLE;
-                        if (!count_next && table_huffman)
+                        if (!count_next && shadow_huffman)
                             build_done <= 1'b1;
                     end
                 end
@@ -244,8 +275,8 @@ module table_builder (
                     step_ready <= 1'b0;
                     for (int length = 1; length <= 11; length++)
                         if (step == 4'(length)) begin
-                            table_limit[length] <= 12'(code_end << (11 - length));
-                            table_base[length] <= rank_total[7:0] - first_code[7:0];
+                            shadow_limit[length] <= 12'(code_end) & 12'((13'd2 << length) - 13'd1);
+                            shadow_base[length] <= rank_total[7:0] - first_code[7:0];
                         end
                     if (code_end > span)
                         oversubscribed <= 1'b1;
@@ -261,7 +292,7 @@ module table_builder (
                     count_next <= 1'b0;
                     clear_index <= '0;
                     if (length_bad || oversubscribed) begin
-                        table_limit <= '0;
+                        shadow_limit <= '0;
                         build_error <= 1'b1;
                         phase <= CLEAR;
                     end else begin

@@ -1,0 +1,223 @@
+// Symbol lookup behind one compare loop: rank, stream checks, symbol RAM, FIFO
+//
+// A code issued by the loop is turned into its rank among the used symbols
+// one stage later, and the rank reads the symbol RAM in the stage after,
+// beside the stream's bit checks. A code that fails its check is read but
+// never written to the FIFO. With two streams (token and length) each stream
+// has its own table, symbol RAM and FIFO, and the stages carry the stream.
+module array_lookup #(
+    parameter int STREAMS = 1,
+    parameter int FIFO_DEPTH = 16
+) (
+    input  logic                            clk,
+    input  logic                            rst,
+
+    input  logic                            start,
+    input  logic                            dropping,
+    input  logic [STREAMS-1:0][14:0]        stream_symbols,
+    input  logic [STREAMS-1:0][17:0]        stream_bits,
+
+    input  logic [STREAMS-1:0]              table_huffman,
+    input  logic [STREAMS-1:0][11:1][7:0]   table_base,
+    input  logic [STREAMS-1:0]              table_bank,
+    input  logic [STREAMS-1:0]              symbol_write_enable,
+    input  logic [STREAMS-1:0][8:0]         symbol_write_address,
+    input  logic [STREAMS-1:0][7:0]         symbol_write_symbol,
+
+    input  logic                            issue,
+    input  logic                            issue_stream,
+    input  logic [11:1]                     issue_below,
+    input  logic [10:0]                     issue_head,
+    input  logic                            issue_pair,
+    input  logic                            issue_check,
+
+    output logic [STREAMS-1:0]              has_symbols,
+    output logic [STREAMS-1:0]              one_left,
+    output logic [STREAMS-1:0]              credit,
+    output logic [STREAMS-1:0]              finished,
+    output logic [STREAMS-1:0]              error,
+    output logic [STREAMS-1:0][7:0]         status,
+
+    output logic [STREAMS-1:0]              fifo_valid,
+    output logic [STREAMS-1:0][7:0]         fifo_data,
+    input  logic [STREAMS-1:0]              fifo_pop,
+    output logic                            idle
+);
+
+    localparam int AW = $clog2(FIFO_DEPTH);
+
+    // per-stream values widened to two streams, so a stream index of one
+    // bit can select them in both forms
+    logic [1:0][11:1][7:0] base_of;
+    logic [1:0]            one_left_of;
+    logic [1:0]            two_left_of;
+    logic [1:0]            passed_of;
+    logic [STREAMS-1:0]    two_left;
+    logic [STREAMS-1:0]    passed;
+
+    assign base_of = {table_base[STREAMS-1], table_base[0]};
+    assign one_left_of = 2'(one_left);
+    assign two_left_of = 2'(two_left);
+    assign passed_of = 2'(passed);
+
+    // lookup stage
+    logic          lookup_valid;
+    logic          lookup_stream;
+    logic [11:1]   lookup_below;
+    logic [10:0]   lookup_head;
+    logic          lookup_pair;
+    logic          lookup_check;
+    logic          lookup_last;
+
+    logic          stream_now;
+    logic [STREAMS-1:0][1:0] issued;
+
+    assign stream_now = STREAMS > 1 && issue_stream;
+
+    always_comb
+        for (int stream = 0; stream < STREAMS; stream++)
+            issued[stream] = issue && issue_check && stream_now == 1'(stream)
+                             ? (issue_pair ? 2'd2 : 2'd1) : 2'd0;
+
+    always_ff @(posedge clk) begin
+        if (rst || start)
+            lookup_valid <= 1'b0;
+        else
+            lookup_valid <= issue;
+        lookup_stream <= stream_now;
+        lookup_below <= issue_below;
+        lookup_head <= issue_head;
+        lookup_pair <= issue_pair;
+        lookup_check <= issue_check;
+        lookup_last <= issue_pair ? two_left_of[stream_now] : one_left_of[stream_now];
+    end
+
+    // Rank stage. The thermometer marks every length from the code's own up,
+    // so its lowest set bit selects the base and the code bits.
+    logic [11:1] length_select;
+    logic [7:0]  selected_base;
+    logic [7:0]  code_offset;
+    logic [3:0]  code_length;
+
+    assign length_select = lookup_below & ~{lookup_below[10:1], 1'b0};
+
+    always_comb begin
+        selected_base = '0;
+        code_offset = '0;
+        code_length = '0;
+        for (int length = 1; length <= 11; length++) begin
+            if (length_select[length]) begin
+                selected_base = selected_base | base_of[lookup_stream][length];
+                code_offset = code_offset | 8'(lookup_head >> (11 - length));
+                code_length = code_length | 4'(length);
+            end
+        end
+    end
+
+    logic          check_valid;
+    logic          check_stream;
+    logic          check_bad;
+    logic [4:0]    check_length;
+    logic          check_last;
+    logic          check_check;
+    logic [7:0]    rank;
+
+    always_ff @(posedge clk) begin
+        if (rst || start)
+            check_valid <= 1'b0;
+        else
+            check_valid <= lookup_valid;
+        check_stream <= lookup_stream;
+        check_bad <= !lookup_below[11];
+        check_length <= lookup_pair ? 5'd16 : {1'b0, code_length};
+        check_last <= lookup_last;
+        check_check <= lookup_check;
+        rank <= selected_base + code_offset;
+    end
+
+    // stream checks, beside the symbol read
+    logic check_passed;
+
+    for (genvar stream = 0; stream < STREAMS; stream++) begin : streams
+        stream_checker check (
+            .clk, .rst, .start,
+            .symbols(stream_symbols[stream]),
+            .bits(stream_bits[stream]),
+            .issued(issued[stream]),
+            .has_symbols(has_symbols[stream]),
+            .one_left(one_left[stream]),
+            .two_left(two_left[stream]),
+            .check_valid(check_valid && check_check && check_stream == 1'(stream)),
+            .check_bad,
+            .check_length,
+            .check_last,
+            .passed(passed[stream]),
+            .finished(finished[stream]),
+            .error(error[stream]),
+            .status(status[stream])
+        );
+    end
+
+    assign check_passed = !check_check || passed_of[check_stream];
+
+    // symbol read
+    logic          read_valid;
+    logic          read_stream;
+    logic [7:0]    read_rank;
+
+    always_ff @(posedge clk) begin
+        if (rst || start)
+            read_valid <= 1'b0;
+        else
+            read_valid <= check_valid && check_passed;
+        read_stream <= check_stream;
+        read_rank <= rank;
+    end
+
+    // Output FIFOs. A loop issues into a FIFO only while it has room for
+    // every symbol in flight, so the FIFO never overflows and nothing stalls
+    // inside the pipeline. Once the output is dropped, issue runs free.
+    logic [STREAMS-1:0] fifo_write;
+
+    for (genvar stream = 0; stream < STREAMS; stream++) begin : outputs
+        logic [7:0] read_symbol;
+        logic [AW:0] outstanding;
+        logic [AW:0] outstanding_next;
+
+        sdp_ram #(.WIDTH(8), .DEPTH(512), .COLLISION_FREE(1)) symbols (
+            .clk,
+            .write_enable(symbol_write_enable[stream]),
+            .write_address(symbol_write_address[stream]),
+            .write_data(symbol_write_symbol[stream]),
+            .read_enable(check_valid && check_stream == 1'(stream)),
+            .read_address({table_bank[stream], rank}),
+            .read_data(read_symbol)
+        );
+
+        assign fifo_write[stream] = read_valid && read_stream == 1'(stream) && !dropping;
+
+        array_fifo #(.WIDTH(8), .DEPTH(FIFO_DEPTH)) fifo (
+            .clk, .rst,
+            .clear(start || dropping),
+            .write_enable(fifo_write[stream]),
+            .write_data(table_huffman[stream] ? read_symbol : read_rank),
+            .read_enable(fifo_pop[stream]),
+            .read_data(fifo_data[stream]),
+            .not_empty(fifo_valid[stream])
+        );
+
+        assign outstanding_next = outstanding + (AW + 1)'(issue && stream_now == 1'(stream))
+                                  - (AW + 1)'(fifo_pop[stream]);
+
+        always_ff @(posedge clk) begin
+            if (rst || start || dropping)
+                outstanding <= '0;
+            else
+                outstanding <= outstanding_next;
+            credit[stream] <= !rst && !start && (dropping || !outstanding_next[AW]);
+        end
+    end
+
+    assign idle = !lookup_valid && !check_valid && !read_valid && fifo_valid == '0;
+
+endmodule
