@@ -1,34 +1,36 @@
-# Array decoder unit testbench: make -C tb/unit/decoder [run|mutant]
-ROOT := $(abspath ../../..)
+# Array decoder unit testbench: make -C tb/unit/decoder [run|mutants]
+ROOT  := $(abspath ../../..)
 BUILD ?= $(ROOT)/build/decoder/unit
-RTL := $(ROOT)/rtl/lane/array_decoder.sv $(ROOT)/rtl/lane/array_bit_buffer.sv \
-       $(ROOT)/rtl/lane/table_builder.sv $(ROOT)/rtl/lane/array_fifo.sv $(ROOT)/rtl/common/sdp_ram.sv
-VERILATOR_FLAGS := --cc --exe --build -j 3 -Wall -Wno-fatal --top-module array_decoder \
-                   -CFLAGS "-O1 -std=c++17"
+JOBS  ?= 3
 
-.PHONY: run clean
+# every decoder source, which is rtl/lane less the lane's own files
+LANE_FILES := array_decoder bit_fetcher chunk_parser decode_lane lane_fifo match_copier output_window
+RTL := $(filter-out $(patsubst %,$(ROOT)/rtl/lane/%.sv,$(LANE_FILES)),$(wildcard $(ROOT)/rtl/lane/*.sv)) \
+       $(ROOT)/rtl/common/sdp_ram.sv
 
-run: $(BUILD)/single/Vdecoder_single $(BUILD)/dual/Vdecoder_dual
-	$(BUILD)/single/Vdecoder_single
-	$(BUILD)/dual/Vdecoder_dual
+FORMS := literal offset token_length
+form_literal      := 0
+form_offset       := 1
+form_token_length := 2
 
-$(BUILD)/single/Vdecoder_single: $(RTL) decoder_tb.cpp
-	mkdir -p $(BUILD)/single
-	verilator $(VERILATOR_FLAGS) -GDUAL=0 --prefix Vdecoder_single -Mdir $(BUILD)/single \
-	    -CFLAGS '-DDECODER_HEADER=\"Vdecoder_single.h\" -DDECODER_CLASS=Vdecoder_single -DDECODER_DUAL=0' \
-	    $(RTL) $(abspath decoder_tb.cpp)
+VERILATOR_FLAGS := --cc --exe --build -j $(JOBS) -Wall -Wno-fatal -CFLAGS "-O1 -std=c++17"
 
-$(BUILD)/dual/Vdecoder_dual: $(RTL) decoder_tb.cpp
-	mkdir -p $(BUILD)/dual
-	verilator $(VERILATOR_FLAGS) -GDUAL=1 --prefix Vdecoder_dual -Mdir $(BUILD)/dual \
-	    -CFLAGS '-DDECODER_HEADER=\"Vdecoder_dual.h\" -DDECODER_CLASS=Vdecoder_dual -DDECODER_DUAL=1' \
-	    $(RTL) $(abspath decoder_tb.cpp)
+.PHONY: run clean mutants
+
+# every form runs, and the target fails if any of them failed
+run: $(patsubst %,$(BUILD)/%/Vdecoder,$(FORMS))
+	failed=0; for form in $(FORMS); do $(BUILD)/$$form/Vdecoder || failed=1; done; exit $$failed
+
+$(BUILD)/%/Vdecoder: $(RTL) decoder_tb.cpp
+	rm -rf $(BUILD)/$* && mkdir -p $(BUILD)/$*
+	verilator $(VERILATOR_FLAGS) --top-module $*_decoder --prefix Vdecoder -Mdir $(BUILD)/$* \
+	    -CFLAGS '-DDECODER_HEADER=\"Vdecoder.h\" -DDECODER_CLASS=Vdecoder -DDECODER_FORM=$(form_$*)' \
+	    $(RTL) $(abspath decoder_tb.cpp) > $(BUILD)/$*.build.log 2>&1 \
+	    || { tail -30 $(BUILD)/$*.build.log; exit 1; }
 
 clean:
 	rm -rf $(BUILD)
 
-
-# Planted bugs: every mutant copy of the RTL must make the testbench fail
-.PHONY: mutants
+# planted bugs: every mutant copy of the RTL must make the testbench fail
 mutants:
-	BUILD=$(BUILD) ./mutants.sh
+	BUILD=$(BUILD) JOBS=$(JOBS) ./mutants.sh
