@@ -1,11 +1,12 @@
 // Chunk parser
 //
-// Reads the fixed header and walks the four array descriptors through the
-// fetcher, applying the SIZE and HEADER checks in header order. Only when the
-// whole header is consistent does it start the four table builds and send
-// each Huffman array's code lengths, 32 transfers of four bytes, one array
-// after another. The result waits as one record until the lane control takes
-// it, which is also when the shadow tables are swapped in.
+// Walks the header once from byte 0, through aligned words from the fetcher,
+// and reads it four bytes at a time at any byte offset. It makes the SIZE and
+// HEADER checks in header order, starts each array's table build as soon as
+// its descriptor has passed and sends a Huffman array's code lengths right
+// behind it, 32 transfers of four bytes. The stream addresses and the total
+// check follow the last descriptor. The result waits as one record until the
+// lane control takes it, which is also when the shadow tables are swapped in.
 module chunk_parser (
     input  logic         clk,
     input  logic         rst,
@@ -19,8 +20,6 @@ module chunk_parser (
 
     output logic         fetch_start,
     output logic [1:0]   fetch_slot,
-    output logic [13:0]  fetch_address,
-    output logic [7:0]   fetch_bytes,
     input  logic         fetch_word_valid,
     output logic         fetch_word_ready,
     input  logic [127:0] fetch_word,
@@ -39,8 +38,8 @@ module chunk_parser (
     output logic [7:0]   record_status,
     output logic [14:0]  record_decoded_size,
     output logic [14:0]  record_count [4],
-    output logic [13:0]  record_stream_address [8],
-    output logic [14:0]  record_stream_bytes [8]
+    output logic [13:0]  record_stream_address [5],
+    output logic [14:0]  record_stream_bytes [5]
 );
 
     localparam logic [7:0] SIZE        = 8'h01;
@@ -50,83 +49,124 @@ module chunk_parser (
 
     typedef enum logic [3:0] {
         IDLE,
-        FIXED,
-        DESCRIPTOR_FETCH,
-        DESCRIPTOR,
-        TOTAL,
+        FIRST,
+        FIXED_SIZES,
+        FIXED_FLAGS,
+        FIXED_CRC,
+        DESCRIPTOR_HEAD,
+        DESCRIPTOR_TAIL,
+        LENGTHS,
         STARTS,
-        BUILD,
-        TABLE_SEND,
+        TOTAL,
         BUILD_WAIT,
         RECORD
     } state_t;
 
-    state_t      state;
-    logic [15:0] compressed_size;
-    logic [9:0]  position;
-    logic [19:0] stream_total;
-    logic [1:0]  array_index;
-    logic [2:0]  stream_index;
-    logic [3:0]  huffman;
-    logic [9:0]  table_position [4];
-    logic [15:0] stream_length [8];
-    logic [1:0]  send_index;
-    logic [2:0]  word_index;
-    logic [127:0] table_word;
-    logic        table_word_valid;
-    logic [1:0]  settle;
-    logic        table_fits;
+    state_t state;
 
-    function automatic logic [7:0] word_byte(input logic [127:0] word, input int index);
-        return word[127 - 8 * index -: 8];
-    endfunction
+    // Header window: the aligned word at the cursor is held, the next one is
+    // picked from the fetcher's word, and four bytes are read from the cursor.
+    logic [3:0][7:0] held;
+    logic [3:0][7:0] next_word;
+    logic [7:0][7:0] window;
+    logic [3:0][7:0] field;
+    logic [7:0] word_index;
+    logic [1:0] offset;
+    logic [1:0] next_index;
+    logic [2:0] step;
+    logic       stepping;
+    logic [2:0] advanced;
 
-    // descriptor fields
-    logic [7:0]  descriptor_mode;
-    logic [15:0] descriptor_count;
-    logic [15:0] descriptor_length0;
-    logic [15:0] descriptor_length1;
-
-    assign descriptor_mode    = word_byte(fetch_word, 0);
-    assign descriptor_count   = {word_byte(fetch_word, 2), word_byte(fetch_word, 1)};
-    assign descriptor_length0 = {word_byte(fetch_word, 4), word_byte(fetch_word, 3)};
-    assign descriptor_length1 = {word_byte(fetch_word, 6), word_byte(fetch_word, 5)};
-
-    // fixed header fields
-    logic [15:0] header_decoded_size;
-    logic [15:0] header_compressed_size;
-    logic [7:0]  header_flags;
-    logic [31:0] header_crc;
-    logic        header_fields_bad;
-    logic [15:0] chunk_length_held;
-
-    assign header_decoded_size    = {word_byte(fetch_word, 1), word_byte(fetch_word, 0)};
-    assign header_compressed_size = {word_byte(fetch_word, 3), word_byte(fetch_word, 2)};
-    assign header_flags = word_byte(fetch_word, 4);
-    assign header_crc   = {word_byte(fetch_word, 9), word_byte(fetch_word, 8),
-                           word_byte(fetch_word, 7), word_byte(fetch_word, 6)};
-    assign header_fields_bad = header_compressed_size != chunk_length_held
-                               || header_compressed_size > 16'd16384
-                               || header_flags[7:1] != 7'd0
-                               || word_byte(fetch_word, 5) != 8'd0
-                               || (!header_flags[0] && header_crc != 32'd0);
-
-    // one table word gives four transfers. It is copied out of the fetcher
-    // first, so the next word is read during the transfers.
-    assign build_lengths = {word_byte(table_word, 4 * send_index + 3), word_byte(table_word, 4 * send_index + 2),
-                            word_byte(table_word, 4 * send_index + 1), word_byte(table_word, 4 * send_index)};
+    assign next_index = word_index[1:0] + 2'd1;
 
     always_comb begin
-        build_lengths_valid = '0;
-        if (state == TABLE_SEND && table_word_valid)
-            build_lengths_valid[array_index] = 1'b1;
+        for (int position = 0; position < 4; position++)
+            next_word[position] = fetch_word[127 - 8 * (4 * 32'(next_index) + position) -: 8];
+        for (int position = 0; position < 4; position++) begin
+            window[position]     = held[position];
+            window[position + 4] = next_word[position];
+        end
+        for (int position = 0; position < 4; position++)
+            field[position] = window[32'(offset) + position];
     end
 
-    assign fetch_word_ready = (state == FIXED || state == DESCRIPTOR)
-                              || (state == TABLE_SEND && (!table_word_valid || send_index == 2'd3));
-    assign chunk_ready      = !rst && state == IDLE;
-    assign record_valid     = state == RECORD;
-    assign fetch_slot       = record_slot;
+    // bytes moved past in this cycle
+    always_comb begin
+        case (state)
+            FIXED_CRC:       step = 3'd2;
+            DESCRIPTOR_TAIL: step = 3'd3;
+            default:         step = 3'd4;
+        endcase
+    end
+
+    assign advanced         = 3'(offset) + step;
+    assign fetch_word_ready = stepping && advanced[2] && word_index[1:0] == 2'd2;
+
+    // header bytes from the cursor to compressed_size
+    logic [15:0] remaining;
+    logic [15:0] remaining_base;
+
+    assign remaining_base = state == FIXED_SIZES ? {field[3], field[2]} : remaining;
+
+    // fixed header
+    logic [15:0] compressed_size;
+    logic [15:0] chunk_length_held;
+    logic        size_bad;
+    logic        fixed_bad;
+    logic        crc_present;
+
+    // descriptors
+    logic [1:0]  array_index;
+    logic [7:0]  mode;
+    logic [15:0] count;
+    logic [7:0]  length0_low;
+    logic [15:0] length0;
+    logic [15:0] length1;
+    logic        fits;
+    logic        table_fits;
+    logic        descriptor_bad;
+    logic [3:0]  huffman;
+    logic [3:0]  started;
+    logic [15:0] stream_length [5];
+    logic [4:0]  transfer;
+    logic        header_bad;
+
+    assign length0 = {field[0], length0_low};
+    assign length1 = {field[2], field[1]};
+
+    // Compares with a constant are made bit by bit from the top, which Yosys
+    // keeps as a LUT tree where the relational operators give a carry chain.
+    function automatic logic at_least(input logic [15:0] value, input logic [15:0] limit);
+        logic decided;
+        logic result;
+
+        decided = 1'b0;
+        result  = 1'b1;
+        for (int position = 15; position >= 0; position--)
+            if (!decided && value[position] != limit[position]) begin
+                decided = 1'b1;
+                result  = value[position];
+            end
+        return result;
+    endfunction
+
+    function automatic logic above_16384(input logic [15:0] value);
+        return at_least(value, 16'd16385);
+    endfunction
+
+    assign fits           = at_least(remaining, 16'd7);
+    assign descriptor_bad = mode[7:1] != 7'd0 || above_16384(count)
+                            || (mode == 8'd0 && (length0 != count || length1 != 16'd0))
+                            || (array_index != 2'd0 && length1 != 16'd0)
+                            || length0[15:14] != 2'd0 || length1[15:14] != 2'd0
+                            || (mode == 8'd1 && !table_fits);
+
+    // stream addresses and the total check
+    logic [2:0]  stream_index;
+    logic [16:0] stream_end;
+    logic [16:0] stream_base;
+
+    assign stream_base = stream_index == 3'd0 ? 17'({word_index, offset}) : stream_end;
 
     // any Huffman array whose build failed
     logic table_failed;
@@ -138,9 +178,36 @@ module chunk_parser (
                 table_failed = 1'b1;
     end
 
+    logic [1:0] settle;
+
+    assign chunk_ready  = !rst && state == IDLE;
+    assign record_valid = state == RECORD;
+    assign fetch_slot   = record_slot;
+
+    always_comb begin
+        case (state)
+            FIXED_SIZES, FIXED_FLAGS, FIXED_CRC, DESCRIPTOR_TAIL, LENGTHS:
+                stepping = fetch_word_valid;
+            DESCRIPTOR_HEAD:
+                stepping = fetch_word_valid && fits;
+            default:
+                stepping = 1'b0;
+        endcase
+    end
+
     always_ff @(posedge clk) begin
-        fetch_start <= 1'b0;
-        build_start <= '0;
+        fetch_start         <= 1'b0;
+        build_start         <= '0;
+        build_lengths_valid <= '0;
+
+        if (stepping) begin
+            offset    <= advanced[1:0];
+            remaining <= remaining_base - 16'(step);
+            if (advanced[2]) begin
+                word_index <= word_index + 8'd1;
+                held       <= next_word;
+            end
+        end
 
         if (rst) begin
             state <= IDLE;
@@ -155,142 +222,142 @@ module chunk_parser (
                         if (chunk_status != 8'h00) begin
                             record_status <= chunk_status;
                             state         <= RECORD;
-                        end else if (chunk_length < 16'd38 || chunk_length > 16'd16384) begin
+                        end else if (!at_least(chunk_length, 16'd38) || above_16384(chunk_length)) begin
                             record_status <= BAD_REQUEST;
                             state         <= RECORD;
                         end else begin
-                            fetch_start   <= 1'b1;
-                            fetch_address <= 14'd0;
-                            fetch_bytes   <= 8'd16;
-                            state         <= FIXED;
+                            fetch_start <= 1'b1;
+                            state       <= FIRST;
                         end
                     end
 
-                FIXED:
-                    if (fetch_word_valid) begin
-                        record_decoded_size <= header_decoded_size[14:0];
-                        compressed_size     <= header_compressed_size;
-                        position            <= 10'd10;
-                        stream_total        <= '0;
-                        array_index         <= '0;
-                        if (header_decoded_size == 16'd0 || header_decoded_size > 16'd16384) begin
+                // the fetcher still shows the last chunk's word while fetch_start is high
+                FIRST:
+                    if (fetch_word_valid && !fetch_start) begin
+                        for (int position = 0; position < 4; position++)
+                            held[position] <= fetch_word[127 - 8 * position -: 8];
+                        word_index  <= '0;
+                        offset      <= '0;
+                        array_index <= '0;
+                        started     <= '0;
+                        huffman     <= '0;
+                        header_bad  <= 1'b0;
+                        state       <= FIXED_SIZES;
+                    end
+
+                FIXED_SIZES:
+                    if (stepping) begin
+                        record_decoded_size <= {field[1][6:0], field[0]};
+                        compressed_size     <= {field[3], field[2]};
+                        size_bad            <= {field[1], field[0]} == 16'd0 || above_16384({field[1], field[0]});
+                        fixed_bad           <= {field[3], field[2]} != chunk_length_held
+                                               || above_16384({field[3], field[2]});
+                        state               <= FIXED_FLAGS;
+                    end
+
+                FIXED_FLAGS:
+                    if (stepping) begin
+                        fixed_bad   <= fixed_bad || field[0][7:1] != 7'd0 || field[1] != 8'd0
+                                       || (!field[0][0] && {field[3], field[2]} != 16'd0);
+                        crc_present <= field[0][0];
+                        state       <= FIXED_CRC;
+                    end
+
+                FIXED_CRC:
+                    if (stepping) begin
+                        if (size_bad) begin
                             record_status <= SIZE;
                             state         <= RECORD;
-                        end else if (header_fields_bad) begin
+                        end else if (fixed_bad || (!crc_present && {field[1], field[0]} != 16'd0)) begin
                             record_status <= HEADER;
                             state         <= RECORD;
                         end else begin
-                            state <= DESCRIPTOR_FETCH;
+                            state <= DESCRIPTOR_HEAD;
                         end
                     end
 
-                DESCRIPTOR_FETCH:
-                    if (16'(position) + 16'd7 > compressed_size) begin
-                        record_status <= HEADER;
-                        state         <= RECORD;
-                    end else begin
-                        fetch_start   <= 1'b1;
-                        fetch_address <= 14'(position);
-                        fetch_bytes   <= 8'd16;
-                        table_fits    <= 16'(position) + 16'd135 <= compressed_size;
-                        state         <= DESCRIPTOR;
+                DESCRIPTOR_HEAD:
+                    if (!fits) begin
+                        header_bad <= 1'b1;
+                        settle     <= '0;
+                        state      <= BUILD_WAIT;
+                    end else if (stepping) begin
+                        mode        <= field[0];
+                        count       <= {field[2], field[1]};
+                        length0_low <= field[3];
+                        table_fits  <= at_least(remaining, 16'd135);
+                        state       <= DESCRIPTOR_TAIL;
                     end
 
-                DESCRIPTOR:
-                    if (fetch_word_valid) begin
-                        huffman[array_index]            <= descriptor_mode[0];
-                        record_count[array_index]       <= descriptor_count[14:0];
-                        stream_length[2 * array_index]     <= descriptor_length0;
-                        stream_length[2 * array_index + 1] <= descriptor_length1;
-                        stream_total   <= stream_total + 20'(descriptor_length0) + 20'(descriptor_length1);
-                        table_position[array_index] <= position + 10'd7;
-                        position       <= position + (descriptor_mode[0] ? 10'd135 : 10'd7);
-                        array_index    <= array_index + 2'd1;
-                        if (array_index == 2'd3)
-                            state <= TOTAL;
-                        else
-                            state <= DESCRIPTOR_FETCH;
-                        if (descriptor_mode > 8'd1 || descriptor_count > 16'd16384
-                            || (descriptor_mode == 8'd0
-                                && (descriptor_length0 != descriptor_count || descriptor_length1 != 16'd0))
-                            || (descriptor_mode == 8'd1 && !table_fits)) begin
-                            record_status <= HEADER;
-                            state         <= RECORD;
-                        end
-                    end
-
-                TOTAL: begin
-                    stream_index <= '0;
-                    record_stream_address[0] <= 14'(position);
-                    if (20'(position) + stream_total != 20'(compressed_size)) begin
-                        record_status <= HEADER;
-                        state         <= RECORD;
-                    end else begin
-                        state <= STARTS;
-                    end
-                end
-
-                // the total check bounds every stream by 16,384 bytes
-                STARTS: begin
-                    record_stream_bytes[stream_index] <= stream_length[stream_index][14:0];
-                    if (stream_index != 3'd7)
-                        record_stream_address[stream_index + 3'd1] <= record_stream_address[stream_index]
-                                                                      + stream_length[stream_index][13:0];
-                    stream_index <= stream_index + 3'd1;
-                    if (stream_index == 3'd7) begin
-                        build_start   <= 4'hf;
-                        build_huffman <= huffman;
-                        array_index   <= '0;
-                        state         <= BUILD;
-                    end
-                end
-
-                BUILD:
-                    if (huffman[array_index]) begin
-                        fetch_start   <= 1'b1;
-                        fetch_address <= 14'(table_position[array_index]);
-                        fetch_bytes   <= 8'd128;
-                        send_index       <= '0;
-                        word_index       <= '0;
-                        table_word_valid <= 1'b0;
-                        state            <= TABLE_SEND;
-                    end else if (array_index == 2'd3) begin
-                        settle <= '0;
-                        state  <= BUILD_WAIT;
-                    end else begin
-                        array_index <= array_index + 2'd1;
-                    end
-
-                TABLE_SEND: begin
-                    if (table_word_valid && send_index == 2'd3)
-                        table_word_valid <= 1'b0;
-                    if (fetch_word_valid && fetch_word_ready) begin
-                        table_word       <= fetch_word;
-                        table_word_valid <= 1'b1;
-                    end
-                    if (table_word_valid) begin
-                        send_index <= send_index + 2'd1;
-                        if (send_index == 2'd3) begin
-                            word_index <= word_index + 3'd1;
-                            if (word_index == 3'd7) begin
-                                if (array_index == 2'd3) begin
-                                    settle <= '0;
-                                    state  <= BUILD_WAIT;
-                                end else begin
-                                    array_index <= array_index + 2'd1;
-                                    state       <= BUILD;
-                                end
+                DESCRIPTOR_TAIL:
+                    if (stepping) begin
+                        if (descriptor_bad) begin
+                            header_bad <= 1'b1;
+                            settle     <= '0;
+                            state      <= BUILD_WAIT;
+                        end else begin
+                            build_start[array_index]   <= 1'b1;
+                            build_huffman[array_index] <= mode[0];
+                            started[array_index]       <= 1'b1;
+                            huffman[array_index]       <= mode[0];
+                            record_count[array_index]  <= count[14:0];
+                            stream_length[array_index == 2'd0 ? 0 : 32'(array_index) + 1] <= length0;
+                            if (array_index == 2'd0)
+                                stream_length[1] <= length1;
+                            transfer <= '0;
+                            if (mode[0])
+                                state <= LENGTHS;
+                            else if (array_index == 2'd3) begin
+                                stream_index <= '0;
+                                state        <= STARTS;
+                            end else begin
+                                array_index <= array_index + 2'd1;
+                                state       <= DESCRIPTOR_HEAD;
                             end
                         end
                     end
+
+                LENGTHS:
+                    if (stepping) begin
+                        build_lengths_valid[array_index] <= 1'b1;
+                        build_lengths <= {field[3], field[2], field[1], field[0]};
+                        transfer      <= transfer + 5'd1;
+                        if (transfer == 5'd31) begin
+                            if (array_index == 2'd3) begin
+                                stream_index <= '0;
+                                state        <= STARTS;
+                            end else begin
+                                array_index <= array_index + 2'd1;
+                                state       <= DESCRIPTOR_HEAD;
+                            end
+                        end
+                    end
+
+                // The streams start at the cursor, which is the header size.
+                // Every length is below 16,384 here, so 17 bits hold the sum.
+                STARTS: begin
+                    record_stream_address[stream_index] <= stream_base[13:0];
+                    record_stream_bytes[stream_index]   <= stream_length[stream_index][14:0];
+                    stream_end   <= stream_base + 17'(stream_length[stream_index]);
+                    stream_index <= stream_index + 3'd1;
+                    if (stream_index == 3'd4)
+                        state <= TOTAL;
+                end
+
+                TOTAL: begin
+                    header_bad <= stream_end != 17'(compressed_size);
+                    settle     <= '0;
+                    state      <= BUILD_WAIT;
                 end
 
                 // build_done may still show the last table for a cycle after a start
                 BUILD_WAIT:
                     if (settle != 2'd3)
                         settle <= settle + 2'd1;
-                    else if (&build_done) begin
-                        if (table_failed)
+                    else if (&(build_done | ~started)) begin
+                        if (header_bad)
+                            record_status <= HEADER;
+                        else if (table_failed)
                             record_status <= TABLE;
                         state <= RECORD;
                     end

@@ -1,12 +1,13 @@
 // Decode lane
 //
-// The parser reads a chunk's header and builds its tables in the decoders'
-// shadow banks while the previous chunk decodes. The control then takes the
-// chunk with a free window half, swaps the tables in, starts the four
-// decoders, the stream fetch and the match copier, and waits until every
-// decoder is done and the copier has finished or stopped. The status is the
-// first failing check in the format's order, or TIMEOUT when the cycle budget
-// ran out first.
+// The parser reads a chunk's header and builds its five tables in the
+// decoders' shadow banks while the previous chunk decodes. The control then
+// takes the chunk with a free window half, swaps the tables in, starts the
+// three decoders, the five stream fetches and the match copier, and waits
+// until every stream has ended and the copier has finished or stopped. The
+// first error of any stream stops the copier and makes every decoder discard,
+// so the status is the first failing check in the format's order whatever
+// the timing, or TIMEOUT when the cycle budget ran out first.
 module decode_lane (
     input  logic         clk,
     input  logic         rst,
@@ -47,16 +48,22 @@ module decode_lane (
     localparam logic [7:0] OK      = 8'h00;
     localparam logic [7:0] TIMEOUT = 8'h12;
 
+    // arrays in header order, and the decoder outputs
     localparam int LITERAL = 0;
     localparam int TOKEN   = 1;
     localparam int OFFSET  = 2;
     localparam int LENGTH  = 3;
 
+    // streams in check order
+    localparam int STREAMS        = 5;
+    localparam int LITERAL_STREAM = 0;
+    localparam int TOKEN_STREAM   = 2;
+    localparam int OFFSET_STREAM  = 3;
+    localparam int LENGTH_STREAM  = 4;
+
     // parser
     logic         fetch_start;
     logic [1:0]   fetch_slot;
-    logic [13:0]  fetch_address;
-    logic [7:0]   fetch_bytes;
     logic         fetch_word_valid;
     logic         fetch_word_ready;
     logic [127:0] fetch_word;
@@ -75,14 +82,13 @@ module decode_lane (
     logic [7:0]   record_status;
     logic [14:0]  record_decoded_size;
     logic [14:0]  record_count [4];
-    logic [13:0]  record_stream_address [8];
-    logic [14:0]  record_stream_bytes [8];
+    logic [13:0]  record_stream_address [STREAMS];
+    logic [14:0]  record_stream_bytes [STREAMS];
 
     chunk_parser parser (
         .clk, .rst,
         .chunk_valid, .chunk_ready, .chunk_slot, .chunk_sequence, .chunk_length, .chunk_status,
-        .fetch_start, .fetch_slot, .fetch_address, .fetch_bytes,
-        .fetch_word_valid, .fetch_word_ready, .fetch_word,
+        .fetch_start, .fetch_slot, .fetch_word_valid, .fetch_word_ready, .fetch_word,
         .build_start, .build_huffman, .build_lengths_valid, .build_lengths, .build_done, .build_error,
         .record_valid, .record_ready, .record_slot, .record_sequence, .record_status,
         .record_decoded_size, .record_count, .record_stream_address, .record_stream_bytes
@@ -103,10 +109,10 @@ module decode_lane (
     logic [7:0]  status_held;
     logic [14:0] decoded_size_held;
     logic [14:0] count_held [4];
-    logic [13:0] stream_address_held [8];
-    logic [14:0] stream_bytes_held [8];
+    logic [13:0] stream_address_held [STREAMS];
+    logic [14:0] stream_bytes_held [STREAMS];
     logic        half_held;
-    logic [23:0] budget_used;
+    logic [23:0] budget_left;
     logic        timed_out;
     logic [1:0]  settle;
     logic        discard;
@@ -136,112 +142,183 @@ module decode_lane (
     // symbols count only while a chunk decodes
     assign drop = discard || state != DECODE;
 
-    // decoders
-    logic [7:0]   stream_word_valid;
-    logic [7:0]   stream_word_ready;
-    logic [127:0] stream_word [8];
-    logic [3:0]   symbol_valid;
-    logic [3:0]   symbol_ready;
-    logic [3:0]   symbol_two;
-    logic [15:0]  symbol_data [4];
-    logic [3:0]   decoder_done;
-    logic [7:0]   stream_status [8];
+    // stream fetch
+    logic [STREAMS-1:0] granule_valid;
+    logic [STREAMS-1:0] granule_ready;
+    logic [15:0]        granule [STREAMS];
 
-    for (genvar array = 0; array < 4; array++) begin : decoders
-        array_decoder #(.DUAL(array == LITERAL)) decoder (
-            .clk                 (clk),
-            .rst                 (rst),
-            .build_start         (build_start[array]),
-            .build_huffman       (build_huffman[array]),
-            .build_lengths_valid (build_lengths_valid[array]),
-            .build_lengths       (build_lengths),
-            .build_done          (build_done[array]),
-            .build_error         (build_error[array]),
-            .swap                (swap),
-            .start               (start),
-            .symbol_count        (count_held[array]),
-            .stream0_bits        ({stream_bytes_held[2 * array], 3'd0}),
-            .stream1_bits        ({stream_bytes_held[2 * array + 1], 3'd0}),
-            .stream0_word_valid  (stream_word_valid[2 * array]),
-            .stream0_word_ready  (stream_word_ready[2 * array]),
-            .stream0_word        (stream_word[2 * array]),
-            .stream1_word_valid  (stream_word_valid[2 * array + 1]),
-            .stream1_word_ready  (stream_word_ready[2 * array + 1]),
-            .stream1_word        (stream_word[2 * array + 1]),
-            .symbol_valid        (symbol_valid[array]),
-            .symbol_ready        (symbol_ready[array]),
-            .symbol_two          (symbol_two[array]),
-            .symbol_data         (symbol_data[array]),
-            .discard             (discard),
-            .done                (decoder_done[array]),
-            .stream0_status      (stream_status[2 * array]),
-            .stream1_status      (stream_status[2 * array + 1])
-        );
-    end
+    bit_fetcher fetcher (
+        .clk, .rst,
+        .slot_write_valid, .slot_write_slot, .slot_write_address, .slot_write_data,
+        .parser_start         (fetch_start),
+        .parser_slot          (fetch_slot),
+        .parser_word_valid    (fetch_word_valid),
+        .parser_word_ready    (fetch_word_ready),
+        .parser_word          (fetch_word),
+        .streams_start        (streams_start),
+        .streams_abort        (flush),
+        .streams_slot         (chunk_slot_held),
+        .stream_address       (stream_address_held),
+        .stream_bytes         (stream_bytes_held),
+        .stream_granule_valid (granule_valid),
+        .stream_granule_ready (granule_ready),
+        .stream_granule       (granule)
+    );
+
+    // decoders
+    logic [3:0]         symbol_valid;
+    logic [3:0]         symbol_ready;
+    logic               literal_two;
+    logic [15:0]        literal_symbols;
+    logic [7:0]         symbol_data [4];
+    logic [2:0]         decoder_done;
+    logic [STREAMS-1:0] stream_done;
+    logic [7:0]         stream_status [STREAMS];
+
+    function automatic logic [17:0] bits_of(input logic [14:0] bytes);
+        return {bytes, 3'd0};
+    endfunction
+
+    literal_decoder literal_decoder (
+        .clk, .rst,
+        .build_start           (build_start[LITERAL]),
+        .build_huffman         (build_huffman[LITERAL]),
+        .build_lengths_valid   (build_lengths_valid[LITERAL]),
+        .build_lengths         (build_lengths),
+        .build_done            (build_done[LITERAL]),
+        .build_error           (build_error[LITERAL]),
+        .swap, .start,
+        .symbol_count          (count_held[LITERAL]),
+        .stream0_bits          (bits_of(stream_bytes_held[LITERAL_STREAM])),
+        .stream1_bits          (bits_of(stream_bytes_held[LITERAL_STREAM + 1])),
+        .stream0_granule_valid (granule_valid[LITERAL_STREAM]),
+        .stream0_granule_ready (granule_ready[LITERAL_STREAM]),
+        .stream0_granule       (granule[LITERAL_STREAM]),
+        .stream1_granule_valid (granule_valid[LITERAL_STREAM + 1]),
+        .stream1_granule_ready (granule_ready[LITERAL_STREAM + 1]),
+        .stream1_granule       (granule[LITERAL_STREAM + 1]),
+        .symbol_valid          (symbol_valid[LITERAL]),
+        .symbol_ready          (symbol_ready[LITERAL]),
+        .symbol_two            (literal_two),
+        .symbol_data           (literal_symbols),
+        .discard,
+        .stream0_done          (stream_done[LITERAL_STREAM]),
+        .stream0_status        (stream_status[LITERAL_STREAM]),
+        .stream1_done          (stream_done[LITERAL_STREAM + 1]),
+        .stream1_status        (stream_status[LITERAL_STREAM + 1]),
+        .done                  (decoder_done[0])
+    );
+
+    offset_decoder offset_decoder (
+        .clk, .rst,
+        .build_start          (build_start[OFFSET]),
+        .build_huffman        (build_huffman[OFFSET]),
+        .build_lengths_valid  (build_lengths_valid[OFFSET]),
+        .build_lengths        (build_lengths),
+        .build_done           (build_done[OFFSET]),
+        .build_error          (build_error[OFFSET]),
+        .swap, .start,
+        .symbol_count         (count_held[OFFSET]),
+        .stream_bits          (bits_of(stream_bytes_held[OFFSET_STREAM])),
+        .stream_granule_valid (granule_valid[OFFSET_STREAM]),
+        .stream_granule_ready (granule_ready[OFFSET_STREAM]),
+        .stream_granule       (granule[OFFSET_STREAM]),
+        .symbol_valid         (symbol_valid[OFFSET]),
+        .symbol_ready         (symbol_ready[OFFSET]),
+        .symbol_data          (symbol_data[OFFSET]),
+        .discard,
+        .stream_done          (stream_done[OFFSET_STREAM]),
+        .stream_status        (stream_status[OFFSET_STREAM]),
+        .done                 (decoder_done[1])
+    );
+
+    token_length_decoder token_length_decoder (
+        .clk, .rst,
+        .token_build_start         (build_start[TOKEN]),
+        .token_build_huffman       (build_huffman[TOKEN]),
+        .token_build_lengths_valid (build_lengths_valid[TOKEN]),
+        .length_build_start        (build_start[LENGTH]),
+        .length_build_huffman      (build_huffman[LENGTH]),
+        .length_build_lengths_valid(build_lengths_valid[LENGTH]),
+        .build_lengths             (build_lengths),
+        .token_build_done          (build_done[TOKEN]),
+        .token_build_error         (build_error[TOKEN]),
+        .length_build_done         (build_done[LENGTH]),
+        .length_build_error        (build_error[LENGTH]),
+        .swap, .start,
+        .token_count               (count_held[TOKEN]),
+        .length_count              (count_held[LENGTH]),
+        .token_bits                (bits_of(stream_bytes_held[TOKEN_STREAM])),
+        .length_bits               (bits_of(stream_bytes_held[LENGTH_STREAM])),
+        .token_granule_valid       (granule_valid[TOKEN_STREAM]),
+        .token_granule_ready       (granule_ready[TOKEN_STREAM]),
+        .token_granule             (granule[TOKEN_STREAM]),
+        .length_granule_valid      (granule_valid[LENGTH_STREAM]),
+        .length_granule_ready      (granule_ready[LENGTH_STREAM]),
+        .length_granule            (granule[LENGTH_STREAM]),
+        .token_valid               (symbol_valid[TOKEN]),
+        .token_ready               (symbol_ready[TOKEN]),
+        .token_data                (symbol_data[TOKEN]),
+        .length_valid              (symbol_valid[LENGTH]),
+        .length_ready              (symbol_ready[LENGTH]),
+        .length_data               (symbol_data[LENGTH]),
+        .discard,
+        .token_done                (stream_done[TOKEN_STREAM]),
+        .token_status              (stream_status[TOKEN_STREAM]),
+        .length_done               (stream_done[LENGTH_STREAM]),
+        .length_status             (stream_status[LENGTH_STREAM]),
+        .done                      (decoder_done[2])
+    );
 
     // Every decoder output passes a register slice with a spare entry, so the
     // packers and FIFO enables start from registers. The decoders are placed
     // far from the FIFOs, and the direct path crossed the lane twice.
-    logic [3:0]   slice_valid;
-    logic [3:0]   slice_ready;
-    logic [3:0]   slice_two;
-    logic [15:0]  slice_data [4];
+    logic [3:0]  slice_valid;
+    logic [3:0]  slice_ready;
+    logic        slice_two;
+    logic [15:0] slice_literals;
+    logic [7:0]  slice_data [4];
 
-    for (genvar array = 0; array < 4; array++) begin : slices
-        logic        output_valid;
-        logic        output_two;
-        logic [15:0] output_data;
-        logic        spare_valid;
-        logic        spare_two;
-        logic [15:0] spare_data;
+    for (genvar output_index = 0; output_index < 4; output_index++) begin : slices
+        localparam int WIDTH = output_index == LITERAL ? 17 : 8;
 
-        assign symbol_ready[array] = !spare_valid;
-        assign slice_valid[array]  = output_valid;
-        assign slice_two[array]    = output_two;
-        assign slice_data[array]   = output_data;
+        logic [WIDTH-1:0] symbol_in;
+        logic             output_valid;
+        logic [WIDTH-1:0] output_data;
+        logic             spare_valid;
+        logic [WIDTH-1:0] spare_data;
+
+        if (output_index == LITERAL) begin : literal_slice
+            assign symbol_in      = {literal_two, literal_symbols};
+            assign slice_two      = output_data[16];
+            assign slice_literals = output_data[15:0];
+        end else begin : byte_slice
+            assign symbol_in = symbol_data[output_index];
+        end
+
+        assign symbol_ready[output_index] = !spare_valid;
+        assign slice_valid[output_index]  = output_valid;
+        assign slice_data[output_index]   = output_data[7:0];
 
         always_ff @(posedge clk) begin
             if (rst || flush) begin
                 output_valid <= 1'b0;
                 spare_valid  <= 1'b0;
-            end else if (slice_ready[array] || !output_valid) begin
+            end else if (slice_ready[output_index] || !output_valid) begin
                 if (spare_valid) begin
                     output_valid <= 1'b1;
-                    output_two   <= spare_two;
                     output_data  <= spare_data;
                     spare_valid  <= 1'b0;
                 end else begin
-                    output_valid <= symbol_valid[array];
-                    output_two   <= symbol_two[array];
-                    output_data  <= symbol_data[array];
+                    output_valid <= symbol_valid[output_index];
+                    output_data  <= symbol_in;
                 end
-            end else if (symbol_valid[array] && !spare_valid) begin
+            end else if (symbol_valid[output_index] && !spare_valid) begin
                 spare_valid <= 1'b1;
-                spare_two   <= symbol_two[array];
-                spare_data  <= symbol_data[array];
+                spare_data  <= symbol_in;
             end
         end
     end
-
-    bit_fetcher fetcher (
-        .clk, .rst,
-        .slot_write_valid, .slot_write_slot, .slot_write_address, .slot_write_data,
-        .parser_start      (fetch_start),
-        .parser_slot       (fetch_slot),
-        .parser_address    (fetch_address),
-        .parser_bytes      (fetch_bytes),
-        .parser_word_valid (fetch_word_valid),
-        .parser_word_ready (fetch_word_ready),
-        .parser_word       (fetch_word),
-        .streams_start     (streams_start),
-        .streams_abort     (flush),
-        .streams_slot      (chunk_slot_held),
-        .stream_address    (stream_address_held),
-        .stream_bytes      (stream_bytes_held),
-        .stream_word_valid (stream_word_valid),
-        .stream_word_ready (stream_word_ready),
-        .stream_word       (stream_word)
-    );
 
     // literal symbols packed into words of four, the last one padded
     logic        literal_write_valid;
@@ -255,7 +332,7 @@ module decode_lane (
     logic        literal_taken;
     logic        literal_flush;
 
-    assign literal_in_count = slice_two[LITERAL] ? 3'd2 : 3'd1;
+    assign literal_in_count = slice_two ? 3'd2 : 3'd1;
     assign literal_taken    = slice_valid[LITERAL] && slice_ready[LITERAL] && !drop;
     assign literal_flush    = !literal_taken && literal_pack_count != 2'd0
                               && literals_packed == count_held[LITERAL];
@@ -264,7 +341,7 @@ module decode_lane (
         literal_joined = 40'(literal_pack);
         for (int index = 0; index < 2; index++)
             if (index < 32'(literal_in_count))
-                literal_joined[8 * (32'(literal_pack_count) + index) +: 8] = slice_data[LITERAL][8 * index +: 8];
+                literal_joined[8 * (32'(literal_pack_count) + index) +: 8] = slice_literals[8 * index +: 8];
     end
 
     assign slice_ready[LITERAL] = drop || literal_write_ready;
@@ -304,7 +381,7 @@ module decode_lane (
             offset_low_held <= 1'b0;
         else if (slice_valid[OFFSET] && slice_ready[OFFSET] && !drop) begin
             offset_low_held <= !offset_low_held;
-            offset_low      <= slice_data[OFFSET][7:0];
+            offset_low      <= slice_data[OFFSET];
         end
     end
 
@@ -331,7 +408,7 @@ module decode_lane (
         .clk, .rst, .flush,
         .write_valid (slice_valid[TOKEN] && !drop),
         .write_ready (token_write_ready),
-        .write_data  (slice_data[TOKEN][7:0]),
+        .write_data  (slice_data[TOKEN]),
         .read_valid  (token_valid),
         .read_ready  (token_ready),
         .read_data   (token_data)
@@ -351,7 +428,7 @@ module decode_lane (
         .clk, .rst, .flush,
         .write_valid (offset_write_valid),
         .write_ready (offset_write_ready),
-        .write_data  ({slice_data[OFFSET][7:0], offset_low}),
+        .write_data  ({slice_data[OFFSET], offset_low}),
         .read_valid  (offset_valid),
         .read_ready  (offset_ready),
         .read_data   (offset_data)
@@ -361,7 +438,7 @@ module decode_lane (
         .clk, .rst, .flush,
         .write_valid (slice_valid[LENGTH] && !drop),
         .write_ready (length_write_ready),
-        .write_data  (slice_data[LENGTH][7:0]),
+        .write_data  (slice_data[LENGTH]),
         .read_valid  (length_valid),
         .read_ready  (length_ready),
         .read_data   (length_data)
@@ -374,7 +451,7 @@ module decode_lane (
     logic [7:0]  copier_write_enable;
     logic [10:0] copier_write_address [8];
     logic [63:0] copier_write_data;
-    logic        copier_read_enable;
+    logic [7:0]  copier_read_enable;
     logic [10:0] copier_read_address [8];
     logic [63:0] copier_read_data;
 
@@ -417,30 +494,34 @@ module decode_lane (
         .dispatch_read_data    (window_read_data)
     );
 
-    // status in check order
-    logic       stream_failed;
-    logic [7:0] first_stream_status;
+    // First error of any stream. The copier stops and the decoders discard
+    // from the next cycle, and every other stream still runs to its own end,
+    // so the status below does not depend on which stream failed first.
+    logic [STREAMS-1:0] stream_error;
+    logic               stream_failed;
+    logic [7:0]         first_stream_status;
+    logic               decoders_settled;
+    logic               all_finished;
 
-    always_comb begin
-        stream_failed       = 1'b0;
-        first_stream_status = OK;
-        for (int index = 7; index >= 0; index--)
-            if (decoder_done[index / 2] && stream_status[index] != OK) begin
-                stream_failed       = 1'b1;
-                first_stream_status = stream_status[index];
-            end
+    for (genvar stream = 0; stream < STREAMS; stream++) begin : errors
+        assign stream_error[stream] = stream_done[stream] && stream_status[stream] != OK;
     end
 
-    logic decoders_settled;
-
     assign decoders_settled = state == DECODE && settle == 2'd3;
-    always_ff @(posedge clk)
-        copier_stop <= decoders_settled && (stream_failed || timed_out) && !complete;
-    // both conditions hold until the next start, so they may be seen a cycle late
-    logic all_finished;
 
     always_ff @(posedge clk)
+        copier_stop <= decoders_settled && (|stream_error || timed_out) && !complete;
+
+    // Statuses are final once their stream is done, and completion comes a
+    // cycle after the last done at the earliest, so both may be registered.
+    always_ff @(posedge clk) begin
+        stream_failed       <= |stream_error;
+        first_stream_status <= OK;
+        for (int stream = STREAMS - 1; stream >= 0; stream--)
+            if (stream_error[stream])
+                first_stream_status <= stream_status[stream];
         all_finished <= &decoder_done && !copier_busy;
+    end
 
     assign complete = decoders_settled && all_finished;
 
@@ -471,13 +552,13 @@ module decode_lane (
                         decoded_size_held   <= record_decoded_size;
                         for (int array = 0; array < 4; array++)
                             count_held[array] <= record_count[array];
-                        for (int stream = 0; stream < 8; stream++) begin
+                        for (int stream = 0; stream < STREAMS; stream++) begin
                             stream_address_held[stream] <= record_stream_address[stream];
                             stream_bytes_held[stream]   <= record_stream_bytes[stream];
                         end
                         half_held           <= free_half;
                         owner[free_half]    <= HALF_LANE;
-                        budget_used         <= '0;
+                        budget_left         <= budget_cycles;
                         timed_out           <= 1'b0;
                         settle              <= '0;
                         if (record_status == OK) begin
@@ -505,7 +586,7 @@ module decode_lane (
                     if (settle != 2'd3)
                         settle <= settle + 2'd1;
                     // held until the next chunk starts, so no late symbol reaches a flushed FIFO
-                    if (decoders_settled && (stream_failed || timed_out || !copier_busy))
+                    if (decoders_settled && (|stream_error || timed_out || !copier_busy))
                         discard <= 1'b1;
                     if (complete) begin
                         status_held     <= timed_out ? TIMEOUT
@@ -531,12 +612,12 @@ module decode_lane (
                     state <= IDLE;
             endcase
 
-            // cycle budget, counted from the take of the half
+            // cycle budget, counted down from the take of the half
             if (state == SWAP || state == START || (state == DECODE && !complete)) begin
-                if (budget_used >= budget_cycles)
+                if (budget_left == 24'd0)
                     timed_out <= 1'b1;
                 else
-                    budget_used <= budget_used + 24'd1;
+                    budget_left <= budget_left - 24'd1;
             end
 
             if (done_valid && done_ready) begin

@@ -40,7 +40,7 @@ module match_copier (
     output logic [7:0]   window_write_enable,
     output logic [10:0]  window_write_address [8],
     output logic [63:0]  window_write_data,
-    output logic         window_read_enable,
+    output logic [7:0]   window_read_enable,
     output logic [10:0]  window_read_address [8],
     input  logic [63:0]  window_read_data
 );
@@ -409,10 +409,15 @@ module match_copier (
     // lanes below the first lane hold the next word
     logic [7:0] read_wrapped;
 
-    // reads follow the registered head only, to keep the group decision off the RAM enables
-    assign window_read_enable = head.valid && head.is_match;
-    assign read_wrapped       = ~(8'hff << head.source[2:0]);
+    // Reads follow the registered head only, to keep the group decision off
+    // the RAM enables. Only the four lanes from the source on are read,
+    // because the other four may hold bytes written in this very cycle.
+    logic [15:0] read_lanes;
+
+    assign read_wrapped = ~(8'hff << head.source[2:0]);
+    assign read_lanes   = 16'h000f << head.source[2:0];
     for (genvar lane = 0; lane < 8; lane++) begin : read_addresses
+        assign window_read_enable[lane]  = head.valid && head.use_window && (read_lanes[lane] || read_lanes[lane + 8]);
         assign window_read_address[lane] = head.source[13:3] + 11'(read_wrapped[lane]);
     end
 

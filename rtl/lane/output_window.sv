@@ -7,7 +7,7 @@ module output_window (
     input  logic [7:0]   copier_write_enable,
     input  logic [10:0]  copier_write_address [8],
     input  logic [63:0]  copier_write_data,
-    input  logic         copier_read_enable,
+    input  logic [7:0]   copier_read_enable,
     input  logic [10:0]  copier_read_address [8],
     output logic [63:0]  copier_read_data,
 
@@ -32,7 +32,7 @@ module output_window (
                 .write_enable  (copier_here && copier_write_enable[lane]),
                 .write_address (copier_write_address[lane]),
                 .write_data    (copier_write_data[8 * lane +: 8]),
-                .read_enable   (copier_here ? copier_read_enable
+                .read_enable   (copier_here ? copier_read_enable[lane]
                                             : dispatch_read_enable && dispatch_half == 1'(half)),
                 .read_address  (copier_here ? copier_read_address[lane] : dispatch_read_address),
                 .read_data     (half_data[half][8 * lane +: 8])
