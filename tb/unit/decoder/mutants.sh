@@ -1,55 +1,64 @@
 #!/usr/bin/env bash
-# Builds the dual testbench on mutant copies of the RTL; each must fail
+# Runs the decoder bench on mutant copies of the decoder RTL; each must fail
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-build=${BUILD:-$root/build/decoder/unit}
-rtl=(rtl/lane/array_decoder.sv rtl/lane/array_bit_buffer.sv rtl/lane/table_builder.sv
-     rtl/lane/array_fifo.sv rtl/common/sdp_ram.sv)
+build=${BUILD:-$root/build/decoder/unit}/mutants
+jobs=${JOBS:-3}
 
-# file|sed edit, one planted bug each
+# the decoder sources, as the Makefile takes them
+lane_files=" array_decoder bit_fetcher chunk_parser decode_lane lane_fifo match_copier output_window "
+sources=("$root/rtl/common/sdp_ram.sv")
+for path in "$root"/rtl/lane/*.sv; do
+    name=$(basename "$path" .sv)
+    [[ $lane_files == *" $name "* ]] || sources+=("$path")
+done
+
+# forms|file|sed edit, one planted bug each
 mutants=(
-    'array_decoder.sv|s/(!under\[10\] \&\& under\[11\])/(under[10] \&\& under[11])/'
-    'array_bit_buffer.sv|s/thermometer\[2\] ? by_length\[2\] : by_length\[3\]/thermometer[2] ? by_length[3] : by_length[2]/'
-    'table_builder.sv|s/if (code_end > span)/if (code_end >= span)/'
-    "array_decoder.sv|s/low_after\[lane\] >= 5'd8/low_after[lane] >= 5'd9/"
-    "array_bit_buffer.sv|s/11'((stream_bits + 18'd127) >> 7)/11'(stream_bits >> 7)/"
-    'array_bit_buffer.sv|s/assign word_ready = !rst \&\& /assign word_ready = /' 
+    'literal offset token_length|limit_compare.sv|s/< limit\[length\]\[length:0\]/<= limit[length][length:0]/'
+    "literal offset token_length|stream_checker.sv|s/low_after\[4:3\] != 2'b00/low_after[4] != 1'b0/"
+    "literal offset token_length|stream_checker.sv|s/assign overrun = few \&\& borrow;/assign overrun = 1'b0;/"
+    'literal offset token_length|decoder_state.sv|s/discarding <= discarding || discard;/discarding <= discard;/'
+    "token_length|token_length_decoder.sv|s/.error(error != '0),/.error(error == 2'b11),/"
+    'literal offset token_length|array_bit_buffer.sv|s/granule_ready <= !rst \&\& !back_valid_next;/granule_ready <= !back_valid_next;/'
+    'literal offset token_length|table_builder.sv|s/if (code_end > span)/if (code_end >= span)/'
+    'literal|literal_decoder.sv|s/assign symbol_data = turn ? {fifo_data\[0\], fifo_data\[1\]}/assign symbol_data = turn ? {fifo_data[1], fifo_data[0]}/'
 )
-
-# Refilling below 32 instead of 33 was tried and passes every case: the head
-# then goes invalid for a cycle after a length-11 code taken at fill 32, which
-# costs rate (1.844 symbols a cycle against 1.988) but no data, and the bench
-# prints its rate without checking it.
 
 caught=0
 total=0
 for mutant in "${mutants[@]}"; do
     total=$((total + 1))
-    file=${mutant%%|*}
-    edit=${mutant#*|}
+    forms=${mutant%%|*}
+    rest=${mutant#*|}
+    file=${rest%%|*}
+    edit=${rest#*|}
     dir=$build/mutant$total
     rm -rf "$dir"
     mkdir -p "$dir/rtl"
-    for source in "${rtl[@]}"; do cp "$root/$source" "$dir/rtl/"; done
+    cp "${sources[@]}" "$dir/rtl/"
     sed -i "$edit" "$dir/rtl/$file"
     if cmp -s "$dir/rtl/$file" "$root/rtl/lane/$file"; then
         echo "mutant $total ($file): edit did not apply"
         continue
     fi
-    if ! verilator --cc --exe --build -j 3 -Wno-fatal --top-module array_decoder -GDUAL=1 \
-            --prefix Vdecoder_dual -Mdir "$dir/obj" -CFLAGS "-O1 -std=c++17" \
-            -CFLAGS '-DDECODER_HEADER=\"Vdecoder_dual.h\" -DDECODER_CLASS=Vdecoder_dual -DDECODER_DUAL=1' \
-            "$dir"/rtl/*.sv "$here/decoder_tb.cpp" > "$dir/build.log" 2>&1; then
+    binaries=()
+    for form in $forms; do binaries+=("$dir/build/$form/Vdecoder"); done
+    if ! make -C "$here" "${binaries[@]}" RTL="$(echo "$dir"/rtl/*.sv)" BUILD="$dir/build" JOBS="$jobs" \
+            > "$dir/build.log" 2>&1; then
         echo "mutant $total ($file): build failed, see $dir/build.log"
         continue
     fi
-    if timeout 600 "$dir/obj/Vdecoder_dual" > "$dir/run.log" 2>&1; then
-        echo "mutant $total ($file): not caught"
-    else
-        caught=$((caught + 1))
-        echo "mutant $total ($file): caught, $(grep -c '^FAIL' "$dir/run.log") failures, first: $(grep -m1 '^FAIL' "$dir/run.log")"
-    fi
+    result="not caught"
+    for form in $forms; do
+        if ! timeout 600 "$dir/build/$form/Vdecoder" > "$dir/$form.log" 2>&1; then
+            result="caught by $form, $(grep -c '^FAIL' "$dir/$form.log") failing tests, first: $(grep -m1 '^FAIL' "$dir/$form.log")"
+            break
+        fi
+    done
+    [[ $result == caught* ]] && caught=$((caught + 1))
+    echo "mutant $total ($file): $result"
 done
-echo "$caught passed, $((total - caught)) failed"
+echo "$caught caught, $((total - caught)) missed"
 [ "$caught" -eq "$total" ]
