@@ -36,10 +36,13 @@ module sdp_ram #(
         // The block RAM returns undefined data here, so the read is an error.
         // A testbench that plants one on purpose gives +count_collisions and
         // checks the count instead of stopping.
-        int  collisions = 0;
+        int  collisions;
         bit  count_only;
 
-        initial count_only = $test$plusargs("count_collisions");
+        initial begin
+            collisions = 0;
+            count_only = $test$plusargs("count_collisions");
+        end
 
         always @(posedge clk)
             if (read_enable && write_enable && read_address == write_address) begin
