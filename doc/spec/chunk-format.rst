@@ -254,10 +254,11 @@ The order of the checks is:
    After the last token comes ``TRAILING``, which is also the status of a
    chunk with no tokens.
 
-For example, take a chunk of 1,000 tokens whose token 200 is an unassigned
-codeword and whose length stream is one byte short. The token stream comes
-before the length stream, so the chunk ends with ``BAD_CODE``, even when
-the lane meets the end of the short length stream first.
+For example, take a chunk of 1,000 tokens whose token stream is one byte
+short and whose first length byte is an unassigned codeword. The token
+stream comes before the length stream, so the chunk ends with
+``STREAM_OVERRUN``, although a lane meets the bad length byte long before
+the end of the token stream.
 
 ``STORAGE``, ``BAD_REQUEST`` and ``FLUSHED`` are raised before any byte of
 the chunk is decoded, and ``TIMEOUT`` replaces whatever the lane would have
