@@ -1,8 +1,10 @@
 #include "corruptor.h"
 
+#include <algorithm>
 #include <functional>
 #include <stdexcept>
 
+#include "datagen.h"
 #include "encoder.h"
 #include "model.h"
 
@@ -95,7 +97,7 @@ ChunkImage rebuild(const Work &work) {
     for (uint8_t symbol : symbols) frequency[symbol]++;
     std::array<uint8_t, 256> lengths = huffman_lengths(frequency);
     if (work.bad_code_at[a] >= 0) make_incomplete(lengths);
-    image.arrays[a] = encode_huffman(symbols, lengths, work.bad_code_at[a]);
+    image.arrays[a] = encode_huffman(symbols, lengths, stream_count(a), work.bad_code_at[a]);
   }
   return image;
 }
@@ -111,6 +113,33 @@ Arrays literal_run(const std::vector<uint8_t> &literals, size_t used) {
   append_token(arrays, literals.data(), used, 0, 0);
   arrays.symbols[LITERAL] = literals;
   return arrays;
+}
+
+// About 1,000 tokens with a length byte on every sixteenth, all four arrays
+// Huffman coded, so the length stream runs on far past any early token
+constexpr size_t kLongTokens = 1000;
+constexpr size_t kLongEvery = 16;
+
+void long_token_chunk(Work &w) {
+  Rng rng(25);
+  w.arrays = Arrays{};
+  size_t written = 0;
+  for (size_t t = 0; t < kLongTokens; t++) {
+    uint8_t literals[8];
+    size_t run = t == 0 ? 8 : rng.below(3);
+    for (size_t i = 0; i < run; i++) literals[i] = uint8_t('a' + rng.below(12));
+    written += run;
+    if (t + 1 == kLongTokens) {
+      append_token(w.arrays, literals, run, 0, 0);
+      break;
+    }
+    uint32_t offset = rng.range(1, uint32_t(std::min<size_t>(written, 300)));
+    uint32_t length = t % kLongEvery == kLongEvery / 2 ? rng.range(19, 40) : rng.range(4, 6);
+    append_token(w.arrays, literals, run, offset, length);
+    written += length;
+  }
+  w.decoded_size = written;
+  for (Coding &coding : w.coding) coding = Coding::HUFFMAN;
 }
 
 using Recipe = std::function<bool(Work &)>;
@@ -159,6 +188,25 @@ const std::vector<Entry> &entries() {
     add("header-raw-length1", HEADER, [](Work &w) {
       w.coding[OFFSET] = Coding::RAW;
       w.image_edit = [](ChunkImage &image) { image.arrays[OFFSET].stream[1] = {0x00}; };
+      return true;
+    });
+    add("header-length1-token", HEADER, [huffman](Work &w) {
+      huffman(w, TOKEN);
+      w.image_edit = [](ChunkImage &image) {
+        auto &stream = image.arrays[TOKEN].stream;
+        stream[1].push_back(stream[0].back());
+        stream[0].pop_back();
+      };
+      return true;
+    });
+    add("header-length1-offset-256", HEADER, [huffman](Work &w) {
+      huffman(w, OFFSET);
+      w.image_edit = [](ChunkImage &image) { image.arrays[OFFSET].stream[1].assign(256, 0); };
+      return true;
+    });
+    add("header-length1-length", HEADER, [huffman](Work &w) {
+      huffman(w, LENGTH);
+      w.image_edit = [](ChunkImage &image) { image.arrays[LENGTH].stream[1] = {0x80}; };
       return true;
     });
     add("header-count-over", HEADER, [huffman](Work &w) {
@@ -217,19 +265,29 @@ const std::vector<Entry> &entries() {
     });
 
     // Codes
-    add("bad-code-literal", BAD_CODE, [huffman](Work &w) {
+    add("bad-code-literal-stream1", BAD_CODE, [huffman](Work &w) {
       if (w.literals().size() < 2) return false;
       huffman(w, LITERAL);
-      w.bad_code_at[LITERAL] = long(w.literals().size() / 2);
+      w.bad_code_at[LITERAL] = long(w.literals().size() / 2) | 1;
       return true;
     });
-    add("bad-code-offset-stream1", BAD_CODE, [huffman](Work &w) {
+    add("bad-code-offset-last", BAD_CODE, [huffman](Work &w) {
       size_t count = w.offsets().size();
       if (count < 4) return false;
       huffman(w, OFFSET);
-      w.bad_code_at[OFFSET] = long(count % 2 ? count - 2 : count - 1);
+      w.bad_code_at[OFFSET] = long(count - 1);
       return true;
     });
+    add("token-bad-code-length-live", BAD_CODE, [](Work &w) {
+      long_token_chunk(w);
+      w.bad_code_at[TOKEN] = 200;
+      return true;
+    }, false);
+    add("length-bad-code-copier-waits", BAD_CODE, [](Work &w) {
+      long_token_chunk(w);
+      w.bad_code_at[LENGTH] = 30;
+      return true;
+    }, false);
     add("unassigned-codeword", BAD_CODE, [huffman](Work &w) {
       w.decoded_size = 400;
       w.arrays = literal_run(std::vector<uint8_t>(400, 'A'), 400);
@@ -249,7 +307,7 @@ const std::vector<Entry> &entries() {
     add("overrun-truncated-token-stream", STREAM_OVERRUN, [huffman](Work &w) {
       if (w.tokens().size() < 2) return false;
       huffman(w, TOKEN);
-      w.image_edit = [](ChunkImage &image) { image.arrays[TOKEN].stream[1].pop_back(); };
+      w.image_edit = [](ChunkImage &image) { image.arrays[TOKEN].stream[0].pop_back(); };
       return true;
     });
     add("overrun-count-length", STREAM_OVERRUN, [huffman](Work &w) {
@@ -274,7 +332,7 @@ const std::vector<Entry> &entries() {
       w.image_edit = [](ChunkImage &image) { image.arrays[LITERAL].stream[1].push_back(0); };
       return true;
     });
-    add("leftover-byte-length0", STREAM_LEFTOVER, [huffman](Work &w) {
+    add("leftover-byte-length", STREAM_LEFTOVER, [huffman](Work &w) {
       huffman(w, LENGTH);
       w.image_edit = [](ChunkImage &image) { image.arrays[LENGTH].stream[0].push_back(0x5A); };
       return true;
@@ -391,6 +449,12 @@ const std::vector<Entry> &entries() {
       w.image_edit = [](ChunkImage &image) { image.arrays[LENGTH].stream[0].pop_back(); };
       return true;
     });
+    add("two-faults-token-before-length", STREAM_OVERRUN, [](Work &w) {
+      long_token_chunk(w);
+      w.bad_code_at[LENGTH] = 0;
+      w.image_edit = [](ChunkImage &image) { image.arrays[TOKEN].stream[0].pop_back(); };
+      return true;
+    }, false);
     add("two-faults-offset-before-trailing", BAD_OFFSET, [](Work &w) {
       if (w.offsets().empty()) return false;
       put_offset(w.offsets(), 0, 0);

@@ -95,7 +95,7 @@ struct BitWriter {
 }  // namespace
 
 ArrayImage encode_huffman(const std::vector<uint8_t> &symbols, const std::array<uint8_t, 256> &lengths,
-                          long bad_code_at) {
+                          int streams, long bad_code_at) {
   ArrayImage array;
   array.mode = HUFFMAN;
   array.count = uint16_t(symbols.size());
@@ -103,21 +103,22 @@ ArrayImage encode_huffman(const std::vector<uint8_t> &symbols, const std::array<
   std::array<uint16_t, 256> codes = assign_codes(lengths);
   BitWriter writers[2];
   for (size_t i = 0; i < symbols.size(); i++) {
+    BitWriter &writer = writers[streams == 2 ? i & 1 : 0];
     if (long(i) == bad_code_at)
-      writers[i & 1].put((1u << kMaxCodeLength) - 1, kMaxCodeLength);
+      writer.put((1u << kMaxCodeLength) - 1, kMaxCodeLength);
     else
-      writers[i & 1].put(codes[symbols[i]], lengths[symbols[i]]);
+      writer.put(codes[symbols[i]], lengths[symbols[i]]);
   }
   array.stream[0] = writers[0].bytes;
   array.stream[1] = writers[1].bytes;
   return array;
 }
 
-ArrayImage encode_array(const std::vector<uint8_t> &symbols, Coding coding) {
+ArrayImage encode_array(const std::vector<uint8_t> &symbols, Coding coding, int streams) {
   if (coding == Coding::RAW || (coding == Coding::AUTO && symbols.empty())) return encode_raw(symbols);
   std::array<uint32_t, 256> frequency{};
   for (uint8_t symbol : symbols) frequency[symbol]++;
-  ArrayImage huffman = encode_huffman(symbols, huffman_lengths(frequency));
+  ArrayImage huffman = encode_huffman(symbols, huffman_lengths(frequency), streams);
   if (coding == Coding::HUFFMAN) return huffman;
   size_t huffman_size = kLengthTable + huffman.stream[0].size() + huffman.stream[1].size();
   return huffman_size < symbols.size() ? huffman : encode_raw(symbols);
@@ -131,7 +132,7 @@ ChunkImage build_image(const Arrays &arrays, size_t decoded_size, const EncodeOp
     image.flags = kCrcPresent;
     image.crc = crc32(decoded, decoded_size);
   }
-  for (int a = 0; a < 4; a++) image.arrays[a] = encode_array(arrays.symbols[a], options.coding[a]);
+  for (int a = 0; a < 4; a++) image.arrays[a] = encode_array(arrays.symbols[a], options.coding[a], stream_count(a));
   return image;
 }
 

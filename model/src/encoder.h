@@ -21,10 +21,11 @@ void append_token(Arrays &arrays, const uint8_t *literals, size_t literal_count,
 std::array<uint8_t, 256> huffman_lengths(const std::array<uint32_t, 256> &frequency, int limit = kMaxCodeLength);
 
 ArrayImage encode_raw(const std::vector<uint8_t> &symbols);
-// A symbol index of bad_code_at is written as eleven one bits instead of its code.
+// Symbols alternate between the streams when there are two. A symbol index of
+// bad_code_at is written as eleven one bits instead of its code.
 ArrayImage encode_huffman(const std::vector<uint8_t> &symbols, const std::array<uint8_t, 256> &lengths,
-                          long bad_code_at = -1);
-ArrayImage encode_array(const std::vector<uint8_t> &symbols, Coding coding);
+                          int streams, long bad_code_at = -1);
+ArrayImage encode_array(const std::vector<uint8_t> &symbols, Coding coding, int streams);
 
 ChunkImage build_image(const Arrays &arrays, size_t decoded_size, const EncodeOptions &options,
                        const uint8_t *decoded = nullptr);

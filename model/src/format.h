@@ -44,6 +44,9 @@ constexpr uint8_t kCrcPresent = 0x01;
 enum ArrayId { LITERAL = 0, TOKEN = 1, OFFSET = 2, LENGTH = 3 };
 enum Mode : uint8_t { RAW = 0, HUFFMAN = 1 };
 
+// Only the literal array has a second stream
+inline int stream_count(int array) { return array == LITERAL ? 2 : 1; }
+
 struct ArrayImage {
   uint8_t mode = RAW;
   uint16_t count = 0;

@@ -101,9 +101,9 @@ std::array<uint16_t, 256> assign_codes(const std::array<uint8_t, 256> &lengths) 
 
 namespace {
 
-// Decode one stream of a Huffman array into every second slot of out
+// Decode one stream of a Huffman array into every stride-th slot of out
 uint8_t decode_stream(const CanonicalCode &code, const uint8_t *bytes, size_t size, size_t symbols,
-                      uint8_t *out) {
+                      size_t stride, uint8_t *out) {
   const uint64_t total = uint64_t(size) * 8;
   uint64_t position = 0;
   for (size_t k = 0; k < symbols; k++) {
@@ -120,7 +120,7 @@ uint8_t decode_stream(const CanonicalCode &code, const uint8_t *bytes, size_t si
     if (position + length > total) return STREAM_OVERRUN;
 
     uint32_t rank = code.first_rank[length] + ((window - code.limit[length - 1]) >> (kMaxCodeLength - length));
-    out[2 * k] = code.symbols[rank];
+    out[stride * k] = code.symbols[rank];
     position += length;
   }
   if (total - position >= 8) return STREAM_LEFTOVER;
@@ -164,6 +164,7 @@ ParsedChunk parse_chunk(const uint8_t *data, size_t request_length) {
     stream_length[a][1] = read16(descriptor + 5);
     if (array.mode > HUFFMAN || array.count > kMaxCount) return fail(HEADER);
     if (array.mode == RAW && (stream_length[a][0] != array.count || stream_length[a][1] != 0)) return fail(HEADER);
+    if (stream_count(a) == 1 && stream_length[a][1] != 0) return fail(HEADER);
     position += kDescriptor;
     if (array.mode == HUFFMAN) {
       if (position + kLengthTable > compressed) return fail(HEADER);
@@ -192,21 +193,27 @@ ParsedChunk parse_chunk(const uint8_t *data, size_t request_length) {
     codes[a] = build_code(array.lengths);
   }
 
-  // Streams in order
-  for (int a = 0; a < 4; a++) {
+  // Stream bytes in layout order
+  for (int a = 0; a < 4; a++)
+    for (int s = 0; s < stream_count(a); s++) {
+      image.arrays[a].stream[s].assign(data + position, data + position + stream_length[a][s]);
+      position += stream_length[a][s];
+    }
+
+  // Stream checks: literal 0, literal 1, token, offset, length
+  for (int a : {LITERAL, TOKEN, OFFSET, LENGTH}) {
     ArrayImage &array = image.arrays[a];
     std::vector<uint8_t> &symbols = parsed.arrays.symbols[a];
     symbols.assign(array.count, 0);
-    for (int s = 0; s < 2; s++) {
-      array.stream[s].assign(data + position, data + position + stream_length[a][s]);
-      position += stream_length[a][s];
-      if (array.mode == RAW) {
-        if (s == 0 && array.count) std::memcpy(symbols.data(), array.stream[0].data(), array.count);
-        continue;
-      }
-      size_t in_stream = s == 0 ? (array.count + 1) / 2 : array.count / 2;
+    if (array.mode == RAW) {
+      if (array.count) std::memcpy(symbols.data(), array.stream[0].data(), array.count);
+      continue;
+    }
+    const int streams = stream_count(a);
+    for (int s = 0; s < streams; s++) {
+      size_t in_stream = streams == 1 ? array.count : s == 0 ? (array.count + 1) / 2 : array.count / 2;
       uint8_t status = decode_stream(codes[a], array.stream[s].data(), array.stream[s].size(), in_stream,
-                                     symbols.data() + s);
+                                     size_t(streams), symbols.data() + s);
       if (status != OK) return fail(status);
     }
   }

@@ -24,6 +24,12 @@ plants=(
   "descriptor-fit@src/model.cpp@s/if (position + kDescriptor > compressed) return fail(HEADER);//@fuzz"
   "checker-bytes@src/cases.cpp@s/!std::equal(result.bytes.begin()/false \&\& !std::equal(result.bytes.begin()/@checker"
   "smoke-seed@src/cases.cpp@s/{\"smoke\", 1}/{\"smoke\", 9}/@committed"
+  "length1-ignored@src/model.cpp@s/if (stream_count(a) == 1 \&\& stream_length\[a\]\[1\] != 0) return fail(HEADER);//@streams"
+  "two-token-streams@src/format.h@s/array == LITERAL ? 2 : 1/array <= TOKEN ? 2 : 1/@streams"
+  "length-stream-first@src/model.cpp@s/{LITERAL, TOKEN, OFFSET, LENGTH}/{LENGTH, LITERAL, TOKEN, OFFSET}/@streams"
+  "length-before-token@src/model.cpp@s/{LITERAL, TOKEN, OFFSET, LENGTH}/{LITERAL, LENGTH, TOKEN, OFFSET}/@named_cases"
+  "length-stream-ends-early@src/corruptor.cpp@s/t % kLongEvery == kLongEvery \/ 2/t % kLongEvery == kLongEvery \/ 2 \&\& t < 700/@named_cases"
+  "length-error-early@src/corruptor.cpp@s/bad_code_at\[LENGTH\] = 30/bad_code_at[LENGTH] = 2/@named_cases"
 )
 
 # Build and run one plant, result in its own folder

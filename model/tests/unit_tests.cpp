@@ -49,6 +49,12 @@ std::vector<uint8_t> chunk_of(const Arrays &arrays, size_t decoded_size, Coding 
   return serialize(build_image(arrays, decoded_size, options));
 }
 
+int unused_literal(const ChunkImage &image) {
+  for (int symbol = 0; symbol < 256; symbol++)
+    if (!image.arrays[LITERAL].lengths[symbol]) return symbol;
+  return 0;
+}
+
 const DataClass kClasses[] = {DataClass::TEXT,   DataClass::TABLE,       DataClass::RUNS, DataClass::INCOMPRESSIBLE,
                               DataClass::SKEWED, DataClass::MATCH_HEAVY, DataClass::MIXED};
 
@@ -207,6 +213,94 @@ void code_limits() {
   expect(decode_exact(chunk_with({0x00}, {}, 1, zero)).status == BAD_CODE, "all-zero lengths with count 1");
 }
 
+// Token, offset and length arrays have one stream each
+void streams() {
+  // The format's example with a Huffman token array, 0x00 coded 0 and 0x34 coded 1
+  Arrays example;
+  const uint8_t abc[] = {'a', 'b', 'c'};
+  append_token(example, abc, 3, 3, 8);
+  append_token(example, nullptr, 0, 0, 0);
+  ChunkImage image = build_image(example, 11, EncodeOptions{});
+  ArrayImage &tokens = image.arrays[TOKEN];
+  tokens.mode = HUFFMAN;
+  tokens.lengths[0x00] = 1;
+  tokens.lengths[0x34] = 1;
+  tokens.stream[0] = {0x80};
+  tokens.stream[1].clear();
+  DecodeResult result = decode_exact(serialize(image));
+  expect(result.status == OK && result.bytes == std::vector<uint8_t>{'a', 'b', 'c', 'a', 'b', 'c', 'a', 'b', 'c', 'a', 'b'},
+         "two Huffman tokens in one stream give status " + hex(result.status));
+
+  // A base with all five streams in use
+  std::vector<uint8_t> data = make_data(DataClass::RUNS, 3000, 81);
+  Arrays arrays = lz_parse(data.data(), data.size(), EncodeOptions{});
+  EncodeOptions huffman;
+  for (Coding &c : huffman.coding) c = Coding::HUFFMAN;
+  const ChunkImage base = build_image(arrays, data.size(), huffman);
+  const std::pair<int, int> order[5] = {{LITERAL, 0}, {LITERAL, 1}, {TOKEN, 0}, {OFFSET, 0}, {LENGTH, 0}};
+  for (const auto &[array, stream] : order)
+    expect(!base.arrays[array].stream[stream].empty(), "base lacks a stream of array " + std::to_string(array));
+  expect(decode_exact(serialize(base)).status == OK, "all-Huffman base does not decode");
+
+  // Stream sizes from the code lengths, worked out here apart from the encoder
+  for (int a = 0; a < 4; a++) {
+    uint64_t bits[2] = {};
+    for (size_t i = 0; i < arrays.symbols[a].size(); i++)
+      bits[a == LITERAL ? i & 1 : 0] += base.arrays[a].lengths[arrays.symbols[a][i]];
+    for (int s = 0; s < 2; s++)
+      expect(base.arrays[a].stream[s].size() == (bits[s] + 7) / 8,
+             "array " + std::to_string(a) + " stream " + std::to_string(s) + " holds " +
+                 std::to_string(base.arrays[a].stream[s].size()) + " bytes for " + std::to_string(bits[s]) + " bits");
+  }
+
+  // A non-zero length1 is HEADER on the token, offset and length arrays in either mode, also when only its high byte is set
+  for (int a : {TOKEN, OFFSET, LENGTH})
+    for (Mode mode : {RAW, HUFFMAN})
+      for (size_t extra : {size_t(1), size_t(256)}) {
+        EncodeOptions options = huffman;
+        options.coding[a] = mode == RAW ? Coding::RAW : Coding::HUFFMAN;
+        ChunkImage broken = build_image(arrays, data.size(), options);
+        broken.arrays[a].stream[1].assign(extra, 0);
+        uint8_t status = decode_exact(serialize(broken)).status;
+        expect(status == HEADER, "length1 of " + std::to_string(extra) + " on array " + std::to_string(a) +
+                                     " mode " + std::to_string(mode) + " gives " + hex(status));
+      }
+  ChunkImage moved = base;
+  moved.arrays[OFFSET].stream[1].push_back(moved.arrays[OFFSET].stream[0].back());
+  moved.arrays[OFFSET].stream[0].pop_back();
+  expect(decode_exact(serialize(moved)).status == HEADER, "offset bytes split over two streams");
+  ChunkImage header_first = base;
+  header_first.arrays[LENGTH].stream[1] = {0x00};
+  header_first.arrays[LITERAL].lengths[unused_literal(header_first)] = 1;
+  expect(decode_exact(serialize(header_first)).status == HEADER, "length1 on the length array after TABLE");
+  header_first.arrays[LENGTH].stream[1].clear();
+  expect(decode_exact(serialize(header_first)).status == TABLE, "oversubscribed literal code alone");
+
+  // Every pair of stream faults gives the status of the earlier stream
+  auto overrun = [](ChunkImage &chunk, std::pair<int, int> at) { chunk.arrays[at.first].stream[at.second].pop_back(); };
+  auto leftover = [](ChunkImage &chunk, std::pair<int, int> at) { chunk.arrays[at.first].stream[at.second].push_back(0); };
+  for (int i = 0; i < 5; i++) {
+    ChunkImage single = base;
+    overrun(single, order[i]);
+    expect(decode_exact(serialize(single)).status == STREAM_OVERRUN, "overrun of stream " + std::to_string(i));
+    single = base;
+    leftover(single, order[i]);
+    expect(decode_exact(serialize(single)).status == STREAM_LEFTOVER, "leftover of stream " + std::to_string(i));
+    for (int j = i + 1; j < 5; j++) {
+      ChunkImage pair = base;
+      overrun(pair, order[i]);
+      leftover(pair, order[j]);
+      expect(decode_exact(serialize(pair)).status == STREAM_OVERRUN,
+             "leftover in stream " + std::to_string(j) + " reported before overrun in stream " + std::to_string(i));
+      pair = base;
+      leftover(pair, order[i]);
+      overrun(pair, order[j]);
+      expect(decode_exact(serialize(pair)).status == STREAM_LEFTOVER,
+             "overrun in stream " + std::to_string(j) + " reported before leftover in stream " + std::to_string(i));
+    }
+  }
+}
+
 // Canonical codes by the DEFLATE procedure, written here apart from the model
 void canonical_codes() {
   Rng rng(71);
@@ -316,6 +410,39 @@ void corrupt_kinds() {
     expect(seen.count(status), "no corrupt chunk gives status " + hex(status));
 }
 
+// Symbols of a one-stream Huffman array, read apart from the model's stream
+// decode. An unassigned codeword is taken as eleven bits, as the corruptor writes it.
+struct WalkedStream {
+  std::vector<uint8_t> symbols;
+  std::vector<size_t> unassigned;
+};
+
+WalkedStream walk_stream(const ArrayImage &array) {
+  WalkedStream walked;
+  CanonicalCode code = build_code(array.lengths);
+  const std::vector<uint8_t> &bytes = array.stream[0];
+  uint64_t position = 0;
+  for (size_t k = 0; k < array.count; k++) {
+    uint32_t window = 0;
+    for (uint64_t at = position; at < position + kMaxCodeLength; at++)
+      window = window << 1 | (at < bytes.size() * 8 ? (bytes[at / 8] >> (7 - at % 8)) & 1u : 0u);
+    if (window >= code.kraft) {
+      walked.unassigned.push_back(k);
+      walked.symbols.push_back(0);
+      position += kMaxCodeLength;
+      continue;
+    }
+    int length = 1;
+    while (window >= code.limit[length]) length++;
+    walked.symbols.push_back(code.symbols[code.first_rank[length] + ((window - code.limit[length - 1]) >> (kMaxCodeLength - length))]);
+    position += length;
+  }
+  return walked;
+}
+
+// Length bytes that token t reads, with only values below 255 in these cases
+size_t extensions_of(uint8_t token) { return ((token >> 4) == 15) + ((token & 15) == 15); }
+
 // Named cases, checked on their bytes
 void named_cases() {
   std::vector<uint8_t> data = make_data(DataClass::TEXT, 2500, 31);
@@ -351,10 +478,39 @@ void named_cases() {
   expect(honest_parsed.status == OK && execute_tokens(honest_parsed.arrays, 100).status == TRAILING,
          "the same chunk with 200 literals declared is not TRAILING");
 
+  // Token 200 unassigned while the length stream still has more bytes to give
+  // than the lane's length FIFO holds (about 35)
+  CorruptChunk live = make("token-bad-code-length-live");
+  parsed = parse_chunk(live.bytes.data(), live.bytes.size());
+  WalkedStream token_walk = walk_stream(parsed.image.arrays[TOKEN]);
+  WalkedStream length_walk = walk_stream(parsed.image.arrays[LENGTH]);
+  size_t after = 0;
+  for (size_t t = 201; t < token_walk.symbols.size(); t++) after += extensions_of(token_walk.symbols[t]);
+  expect(parsed.status == BAD_CODE && parsed.image.arrays[TOKEN].count == 1000 &&
+             token_walk.unassigned == std::vector<size_t>{200} && length_walk.unassigned.empty() &&
+             length_walk.symbols.size() >= 50 && length_walk.symbols.size() <= 70 && after >= 40,
+         "token 200 case: status " + hex(parsed.status) + ", " + std::to_string(length_walk.symbols.size()) +
+             " length bytes, " + std::to_string(after) + " after token 200");
+
+  // A length byte unassigned where the copier reaches it mid-chunk
+  CorruptChunk waits = make("length-bad-code-copier-waits");
+  parsed = parse_chunk(waits.bytes.data(), waits.bytes.size());
+  token_walk = walk_stream(parsed.image.arrays[TOKEN]);
+  length_walk = walk_stream(parsed.image.arrays[LENGTH]);
+  size_t reader = 0;
+  for (size_t t = 0, read = 0; t < token_walk.symbols.size() && read <= 30; t++) {
+    read += extensions_of(token_walk.symbols[t]);
+    reader = t;
+  }
+  expect(parsed.status == BAD_CODE && token_walk.unassigned.empty() &&
+             length_walk.unassigned == std::vector<size_t>{30} && reader >= 300 && reader <= 700,
+         "length byte 30 case: status " + hex(parsed.status) + ", read by token " + std::to_string(reader));
+
   const std::pair<const char *, uint8_t> two_faults[] = {{"two-faults-size-before-header", SIZE},
                                                          {"two-faults-table-before-code", TABLE},
                                                          {"two-faults-literal-stream-first", STREAM_LEFTOVER},
                                                          {"two-faults-stream-before-token", STREAM_OVERRUN},
+                                                         {"two-faults-token-before-length", STREAM_OVERRUN},
                                                          {"two-faults-offset-before-trailing", BAD_OFFSET}};
   for (const auto &[name, status] : two_faults) {
     CorruptChunk out = make(name);
@@ -552,7 +708,7 @@ int main(int argc, char **argv) {
   const std::vector<std::pair<const char *, void (*)()>> tests = {
       {"round_trip", round_trip},   {"ratios", ratios},         {"fit", fit},
       {"header_sizes", header_sizes}, {"overlap", overlap},     {"code_limits", code_limits},
-      {"canonical_codes", canonical_codes},
+      {"streams", streams},         {"canonical_codes", canonical_codes},
       {"requests", requests},       {"corrupt_kinds", corrupt_kinds}, {"named_cases", named_cases},
       {"packer", packer},           {"huffman_limit", huffman_limit}, {"crc", crc},
       {"fuzz", fuzz},               {"checker", checker},       {"committed", committed},
