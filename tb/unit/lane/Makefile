@@ -8,11 +8,12 @@ BUILD   ?= $(ROOT)/build/lane/unit
 DECODER ?= model
 JOBS    ?= 3
 
-# DECODER=real takes the array decoder from DECODER_DIR
+# DECODER=real takes the three decoders from DECODER_DIR, which is every file
+# there but the lane's own
 DECODER_DIR ?= $(ROOT)/rtl/lane
+NOT_DECODER := array_decoder bit_fetcher chunk_parser decode_lane lane_fifo match_copier output_window
 ifeq ($(DECODER),real)
-DECODER_FILES = $(DECODER_DIR)/array_decoder.sv $(DECODER_DIR)/array_bit_buffer.sv \
-                $(DECODER_DIR)/array_fifo.sv $(DECODER_DIR)/table_builder.sv
+DECODER_FILES = $(filter-out $(patsubst %,$(DECODER_DIR)/%.sv,$(NOT_DECODER)),$(wildcard $(DECODER_DIR)/*.sv))
 SYNTH_DECODER_FILES = $(DECODER_FILES)
 else
 DECODER_FILES = $(ROOT)/tb/unit/lane/array_decoder_model.sv

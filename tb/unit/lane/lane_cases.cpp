@@ -141,7 +141,10 @@ void bit_stream_append(std::vector<uint8_t> &stream, int &bits, uint32_t code, i
   }
 }
 
-ArrayImage encode(const std::vector<uint8_t> &symbols, bool huffman) {
+// Only the literal array splits its symbols over two streams. Symbol bad_at,
+// if any, is written as eleven one bits, which an incomplete code leaves
+// unassigned.
+ArrayImage encode(const std::vector<uint8_t> &symbols, bool huffman, bool split, long bad_at = -1) {
   ArrayImage array;
   array.count = uint16_t(symbols.size());
   if (!huffman) {
@@ -151,17 +154,33 @@ ArrayImage encode(const std::vector<uint8_t> &symbols, bool huffman) {
   }
   array.mode = HUFFMAN;
   array.lengths = code_lengths(symbols);
+  if (bad_at >= 0) {
+    // lengthen the shortest code below 11 bits, so the code is incomplete
+    int shortest = -1;
+    for (int symbol = 0; symbol < 256; symbol++)
+      if (array.lengths[symbol] && array.lengths[symbol] < kMaxCodeLength &&
+          (shortest < 0 || array.lengths[symbol] < array.lengths[shortest]))
+        shortest = symbol;
+    if (shortest < 0) std::abort();
+    array.lengths[shortest]++;
+  }
   auto codes = assign_codes(array.lengths);
   int bits[2] = {0, 0};
-  for (size_t i = 0; i < symbols.size(); i++)
-    bit_stream_append(array.stream[i % 2], bits[i % 2], codes[symbols[i]], array.lengths[symbols[i]]);
+  for (size_t i = 0; i < symbols.size(); i++) {
+    int stream = split ? int(i % 2) : 0;
+    if (long(i) == bad_at)
+      bit_stream_append(array.stream[stream], bits[stream], 0x7ff, kMaxCodeLength);
+    else
+      bit_stream_append(array.stream[stream], bits[stream], codes[symbols[i]], array.lengths[symbols[i]]);
+  }
   return array;
 }
 
-std::vector<uint8_t> build(const Program &program, const bool huffman[4]) {
+std::vector<uint8_t> build(const Program &program, const bool huffman[4], const long bad_at[4] = nullptr) {
   ChunkImage image;
   image.decoded_size = uint16_t(program.output.size());
-  for (int a = 0; a < 4; a++) image.arrays[a] = encode(program.arrays.symbols[a], huffman[a]);
+  for (int a = 0; a < 4; a++)
+    image.arrays[a] = encode(program.arrays.symbols[a], huffman[a], a == LITERAL, bad_at ? bad_at[a] : -1);
   return serialize(image);
 }
 
@@ -264,8 +283,67 @@ void suite_random(Emitter &emit, int chunks, int max_size) {
   }
 }
 
+// Stream errors met while the copier waits on another stream, and pairs of
+// errors whose status must follow the stream order, not the timing
+void suite_stream_errors(Emitter &emit) {
+  bool all[4] = {true, true, true, true};
+
+  // 1,000 tokens, 60 of them with a match extended by one length byte
+  auto program = [&] {
+    std::vector<bool> extended(999, false);
+    for (int count = 0; count < 60;) {
+      int index = uniform(0, 998);
+      if (!extended[index]) {
+        extended[index] = true;
+        count++;
+      }
+    }
+    Writer writer;
+    for (int index = 0; index < 999; index++) {
+      int have = int(writer.program.output.size());
+      int literals = uniform(index == 0 ? 1 : 0, 3);
+      int length = extended[index] ? uniform(19, 40) : uniform(4, 12);
+      writer.token(literal_run(literals, 8), uniform(1, std::min(have + literals, 2000)), length, false);
+    }
+    writer.token(literal_run(2, 8), 0, 0, true);
+    return writer.program;
+  };
+  auto emit_with = [&](const Program &base, long literal, long token, long offset, long length, int cut) {
+    long bad[4] = {literal, token, offset, length};
+    auto bytes = build(base, all, bad);
+    // cut: drop the last byte of that array's last stream
+    if (cut >= 0) {
+      ChunkImage image;
+      image.decoded_size = uint16_t(base.output.size());
+      for (int a = 0; a < 4; a++) image.arrays[a] = encode(base.arrays.symbols[a], true, a == LITERAL, bad[a]);
+      auto &stream = image.arrays[cut].stream[cut == LITERAL ? 1 : 0];
+      if (!stream.empty()) stream.pop_back();
+      bytes = serialize(image);
+    }
+    emit.chunk(bytes, bytes.size());
+  };
+
+  for (int round = 0; round < 3; round++) {
+    Program base = program();
+    emit_with(base, -1, 200, -1, -1, -1);          // token 200 unassigned, length stream live
+    emit_with(base, -1, 200, -1, -1, LENGTH);      // and the length stream one byte short
+    emit_with(base, -1, -1, -1, 5 + round, -1);    // a length byte unassigned while the copier waits for it
+    emit_with(base, -1, -1, -1, 40, -1);
+    emit_with(base, 30, -1, -1, -1, -1);           // a literal, an offset byte
+    emit_with(base, -1, -1, 301, -1, -1);
+    emit_with(base, -1, -1, 301, 20, -1);          // offset before length
+    emit_with(base, 500, 100, -1, -1, -1);         // literal before token
+    emit_with(base, -1, 900, -1, -1, OFFSET);      // token before offset
+    emit_with(base, -1, -1, -1, 3, OFFSET);        // offset before length
+    emit_with(base, -1, -1, -1, -1, LITERAL);      // literal stream 1 short alone
+    emit_with(base, -1, 200, -1, -1, LITERAL);     // literal before token
+    emit_with(base, -1, -1, 301, -1, TOKEN);       // token before offset
+  }
+}
+
 // Single-byte and field corruptions of good chunks
 void suite_corrupt(Emitter &emit, int chunks) {
+  suite_stream_errors(emit);
   for (int i = 0; i < chunks; i++) {
     Program program = mixed(uniform(1, 3000), uniform(2, 30), uniform(1, 20), uniform(4, 30), uniform(1, 3000));
     bool huffman[4];
@@ -299,7 +377,7 @@ void suite_tokens(Emitter &emit) {
   auto emit_arrays = [&](Arrays arrays, uint16_t size) {
     ChunkImage image;
     image.decoded_size = size;
-    for (int a = 0; a < 4; a++) image.arrays[a] = encode(arrays.symbols[a], raw[a]);
+    for (int a = 0; a < 4; a++) image.arrays[a] = encode(arrays.symbols[a], raw[a], a == LITERAL);
     auto bytes = serialize(image);
     emit.chunk(bytes, bytes.size());
   };
