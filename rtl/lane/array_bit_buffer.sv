@@ -1,12 +1,14 @@
 // Bit buffer of one stream, fed with 16-bit granules
 //
-// Granules pass a two-entry queue and enter a 48-bit register at the bottom
-// whenever fewer than 33 unread bits are held, so at least 22 remain after any
-// code. The next 11 bits sit in the head register, and the loop's compare
-// thermometer picks the following head straight from the 22 bits after the
-// stream position, so neither a binary code length nor an adder sits between
-// the compare and the head. Raw bytes can bypass the register and be taken
-// from the queue directly.
+// The stream position is a bit offset into the current granule. The 22 bits
+// from the position on are taken from the current granule, the next one and
+// the front of a two-entry granule queue, so the window select has only 16
+// cases. The next 11 bits sit in the head register, and the loop's compare
+// thermometer picks the following head from the window directly, so neither
+// a binary code length nor an adder sits between the compare and the head.
+// A code that runs past the current granule shifts the granules by one and
+// pops the queue. Raw bytes can bypass the granules and be taken from the
+// queue directly.
 module array_bit_buffer (
     input  logic        clk,
     input  logic        rst,
@@ -28,21 +30,16 @@ module array_bit_buffer (
     input  logic        front_take
 );
 
-    localparam int HEAD_BELOW = 22;
-    localparam int REFILL_BELOW = 33;
-
     // granule queue
     logic [15:0] back;
     logic        back_valid;
     logic        back_valid_next;
     logic        push;
     logic        pop;
-    logic        insert;
-    logic        refill_due;
+    logic        shift;
 
     assign push = granule_valid && granule_ready;
-    assign insert = !direct && refill_due && front_valid;
-    assign pop = front_valid && (insert || front_take || stop);
+    assign pop = front_valid && (shift || front_take || stop);
     assign back_valid_next = !start && !pop && (back_valid || (front_valid && push));
 
     // A granule taken in the cycle of start belongs to the previous stream.
@@ -65,99 +62,98 @@ module array_bit_buffer (
             back <= granule;
     end
 
-    // Bit register and window. The window index is the fill count less 22,
-    // so the 22 bits after the stream position start at the index.
-    logic [47:0] buffer;
-    logic [4:0]  window_index;
+    // Window. The offset is at most 15 and a code at most 11 bits, so the
+    // front granule is needed only from offset 5 on.
+    logic [15:0] current;
+    logic [15:0] following;
+    logic [3:0]  offset;
+    logic [36:0] granules;
     logic [21:0] ahead;
     logic [1:0]  primed;
     logic        head_valid;
 
-    assign ahead = buffer[{1'b0, window_index} +: 22];
+    assign granules = {current, following, front[15:11]};
 
-    // Pick one of twelve values by a thermometer, lengths 1 to 11 and none.
-    // The tree has the same depth for every length.
-    function automatic logic [10:0] pick(input logic [11:0][10:0] by_length, input logic [11:1] thermometer);
-        logic [10:0] first_three;
-        logic [10:0] second_three;
-        logic [10:0] third_three;
-        logic [10:0] last_three;
-        first_three = thermometer[1] ? by_length[1] : thermometer[2] ? by_length[2] : by_length[3];
-        second_three = thermometer[4] ? by_length[4] : thermometer[5] ? by_length[5] : by_length[6];
-        third_three = thermometer[7] ? by_length[7] : thermometer[8] ? by_length[8] : by_length[9];
-        last_three = thermometer[10] ? by_length[10] : thermometer[11] ? by_length[11] : by_length[0];
-        pick = thermometer[6] ? (thermometer[3] ? first_three : second_three) : (thermometer[9] ? third_three : last_three);
-    endfunction
+    // Window select in two steps of four cases, the form that maps to the
+    // fewest LUTs
+    logic [24:0]      window_coarse;
+    logic [3:0][21:0] window_fine;
 
-    // binary code length, zero for an all-zero thermometer
-    function automatic logic [3:0] length_of(input logic [11:1] under);
-        length_of[3] = !under[7];
-        length_of[2] = !under[3] && under[7];
-        length_of[1] = (!under[1] && under[3]) || (!under[5] && under[7]) || (!under[9] && under[11]);
-        length_of[0] = under[1] || (!under[2] && under[3]) || (!under[4] && under[5])
-                       || (!under[6] && under[7]) || (!under[8] && under[9]) || (!under[10] && under[11]);
-        if (!under[11])
-            length_of = '0;
-    endfunction
+    always_comb begin
+        case (offset[3:2])
+            2'd0: window_coarse = granules[36:12];
+            2'd1: window_coarse = granules[32:8];
+            2'd2: window_coarse = granules[28:4];
+            default: window_coarse = granules[24:0];
+        endcase
+        for (int step = 0; step < 4; step++)
+            window_fine[step] = window_coarse[24 - step -: 22];
+    end
 
-    // window indices at which a refill is due after a code of each length
-    function automatic logic [11:0][31:0] due_table(input int offset);
-        for (int length = 0; length <= 11; length++)
-            for (int index = 0; index < 32; index++)
-                due_table[length][index] = index < offset + length;
-    endfunction
+    assign ahead = window_fine[offset[1:0]];
 
-    localparam logic [11:0][31:0] DUE = due_table(REFILL_BELOW - HEAD_BELOW);
-    localparam logic [11:0][31:0] DUE_INSERT = due_table(REFILL_BELOW - HEAD_BELOW - 16);
+    // Next head. The thermometer is turned into a shift by 0, 4 or 8 and a
+    // shift by the length modulo 4, which together are also the binary code
+    // length. An all-zero thermometer (no code taken, or an unassigned one)
+    // keeps the head where it is.
+    logic [1:0]       length_high;
+    logic [1:0]       length_low;
+    logic [13:0]      head_coarse;
+    logic [3:0][10:0] head_fine;
 
-    // Next head, window index and refill flag. The refill flag for every
-    // code length is looked up from the present index and then picked by the
-    // thermometer like the head, so it comes no later than the head. The
-    // index itself only feeds the window of the next cycle, so it can take the
-    // binary length and a subtraction. A refill adds 16, which flips bit 4.
-    logic [11:0][10:0] head_after;
-    logic [11:0][10:0] due_after;
-    logic [10:0]       next_head;
-    logic [4:0]        next_index;
-    logic              next_due;
+    always_comb begin
+        if (consume_below[3] || !consume_below[11]) begin
+            length_high = 2'd0;
+            head_coarse = ahead[21:8];
+        end else if (consume_below[7]) begin
+            length_high = 2'd1;
+            head_coarse = ahead[17:4];
+        end else begin
+            length_high = 2'd2;
+            head_coarse = ahead[13:0];
+        end
+        length_low[0] = consume_below[1] || (consume_below[3] && !consume_below[2])
+                        || (consume_below[5] && !consume_below[4]) || (consume_below[7] && !consume_below[6])
+                        || (consume_below[9] && !consume_below[8]) || (consume_below[11] && !consume_below[10]);
+        length_low[1] = (consume_below[3] && !consume_below[1]) || (consume_below[7] && !consume_below[5])
+                        || (consume_below[11] && !consume_below[9]);
+        for (int step = 0; step < 4; step++)
+            head_fine[step] = head_coarse[13 - step -: 11];
+    end
 
-    // only the two low bits of the flag pick carry anything
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [10:0]       due_picked;
-    /* verilator lint_on UNUSEDSIGNAL */
+    // The code crosses into the next granule when its length is at least 16
+    // less the offset, which is one thermometer bit picked by the offset, so
+    // the shift comes as early as the head.
+    logic [15:0] longer;
+    logic [3:0]  next_offset;
 
     always_comb
-        for (int length = 0; length <= 11; length++) begin
-            head_after[length] = ahead[21 - length -: 11];
-            due_after[length] = {9'b0, DUE_INSERT[length][window_index], DUE[length][window_index]};
-        end
+        for (int at = 0; at < 16; at++)
+            longer[at] = at >= 5 && consume_below[11] && (at == 15 || !consume_below[at >= 5 && at < 15 ? 15 - at : 1]);
 
-    assign next_head = pick(head_after, consume_below);
-    assign due_picked = pick(due_after, consume_below);
-    assign next_due = insert ? due_picked[1] : due_picked[0];
-    assign next_index = (window_index - 5'(length_of(consume_below))) ^ {insert, 4'b0};
+    assign next_offset = offset + {length_high, length_low};
+    assign shift = !direct && (primed[1] ? longer[offset] : 1'b1);
 
-    assign head_ready = head_valid && (!refill_due || front_valid);
+    assign head_ready = head_valid && (offset < 4'd5 || front_valid);
 
-    // After a start the register fills with two granules before the index
-    // means anything, and the head is loaded in the cycle after that.
+    // After a start two granules are shifted in, and the head is loaded in
+    // the cycle after that.
     always_ff @(posedge clk) begin
-        if (insert)
-            buffer <= {buffer[31:0], front};
-        head <= next_head;
+        if (shift && front_valid) begin
+            current <= following;
+            following <= front;
+        end
+        head <= head_fine[length_low];
         if (rst || start) begin
             primed <= '0;
             head_valid <= 1'b0;
-            refill_due <= 1'b1;
-            window_index <= 5'(REFILL_BELOW - 1 - HEAD_BELOW);
+            offset <= '0;
         end else begin
-            if (insert && !primed[1])
+            if (!primed[1] && shift && front_valid)
                 primed <= {primed[0], 1'b1};
             head_valid <= primed[1];
-            if (primed[1]) begin
-                window_index <= next_index;
-                refill_due <= next_due;
-            end
+            if (primed[1])
+                offset <= next_offset;
         end
     end
 

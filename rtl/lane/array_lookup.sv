@@ -92,26 +92,29 @@ module array_lookup #(
         lookup_last <= issue_pair ? two_left_of[stream_now] : one_left_of[stream_now];
     end
 
-    // Rank stage. The thermometer marks every length from the code's own up,
-    // so its lowest set bit selects the base and the code bits.
-    logic [11:1] length_select;
-    logic [7:0]  selected_base;
-    logic [7:0]  code_offset;
-    logic [3:0]  code_length;
-
-    assign length_select = lookup_below & ~{lookup_below[10:1], 1'b0};
+    // Rank stage. The thermometer gives the binary code length, which
+    // selects the base and the code bits from the head.
+    logic [1:0]            length_high;
+    logic [1:0]            length_low;
+    logic [3:0]            code_length;
+    logic [11:0][7:0]      base_by_length;
+    logic [7:0]            code_offset;
 
     always_comb begin
-        selected_base = '0;
-        code_offset = '0;
-        code_length = '0;
-        for (int length = 1; length <= 11; length++) begin
-            if (length_select[length]) begin
-                selected_base = selected_base | base_of[lookup_stream][length];
-                code_offset = code_offset | 8'(lookup_head >> (11 - length));
-                code_length = code_length | 4'(length);
-            end
-        end
+        if (lookup_below[3] || !lookup_below[11])
+            length_high = 2'd0;
+        else if (lookup_below[7])
+            length_high = 2'd1;
+        else
+            length_high = 2'd2;
+        length_low[0] = lookup_below[1] || (lookup_below[3] && !lookup_below[2])
+                        || (lookup_below[5] && !lookup_below[4]) || (lookup_below[7] && !lookup_below[6])
+                        || (lookup_below[9] && !lookup_below[8]) || (lookup_below[11] && !lookup_below[10]);
+        length_low[1] = (lookup_below[3] && !lookup_below[1]) || (lookup_below[7] && !lookup_below[5])
+                        || (lookup_below[11] && !lookup_below[9]);
+        code_length = {length_high, length_low};
+        base_by_length = {base_of[lookup_stream], 8'h00};
+        code_offset = 8'({lookup_head, 11'b0} >> (5'd22 - {1'b0, code_length}));
     end
 
     logic          check_valid;
@@ -132,7 +135,7 @@ module array_lookup #(
         check_length <= lookup_pair ? 5'd16 : {1'b0, code_length};
         check_last <= lookup_last;
         check_check <= lookup_check;
-        rank <= selected_base + code_offset;
+        rank <= base_by_length[code_length] + code_offset;
     end
 
     // stream checks, beside the symbol read

@@ -28,11 +28,12 @@ module stream_checker (
     localparam logic [7:0] STREAM_OVERRUN = 8'h05;
     localparam logic [7:0] STREAM_LEFTOVER = 8'h06;
 
-    // symbols still to issue
+    // Symbols still to issue. The flags for the next cycle come from the
+    // present count, which is small whenever they change.
     logic [14:0] remaining;
-    logic [14:0] remaining_next;
+    logic        few_remaining;
 
-    assign remaining_next = remaining - 15'(issued);
+    assign few_remaining = remaining[14:3] == '0;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -46,10 +47,10 @@ module stream_checker (
             one_left <= symbols == 15'd1;
             two_left <= symbols == 15'd2;
         end else if (issued != '0) begin
-            remaining <= remaining_next;
-            has_symbols <= remaining_next != '0;
-            one_left <= remaining_next == 15'd1;
-            two_left <= remaining_next == 15'd2;
+            remaining <= remaining - 15'(issued);
+            has_symbols <= !(few_remaining && remaining[2:0] <= 3'(issued));
+            one_left <= few_remaining && remaining[2:0] == 3'(issued) + 3'd1;
+            two_left <= few_remaining && remaining[2:0] == 3'(issued) + 3'd2;
         end
     end
 

@@ -31,7 +31,8 @@ module table_builder (
 );
 
     // The limit of length l is a multiple of 2^(11-l), so only its top l+1
-    // bits are kept, in bits l to 0. Raw codes are all eight bits long.
+    // bits are kept, in bits l to 0. Raw codes are all eight bits long, and
+    // their table is set on swap, where it costs only the registers' resets.
     function automatic logic [11:1][11:0] raw_limits();
         for (int length = 1; length <= 11; length++)
             raw_limits[length] = length >= 8 ? 12'(1) << length : 12'd0;
@@ -41,17 +42,19 @@ module table_builder (
     logic [11:1][11:0] shadow_limit;
     logic [11:1][7:0]  shadow_base;
 
+    // The active limits and bases have no reset, so the raw table can use
+    // the registers' set and reset. Nothing reads them before the first swap.
     always_ff @(posedge clk) begin
         if (rst) begin
             table_huffman <= 1'b0;
-            table_limit <= '0;
-            table_base <= '0;
             table_bank <= 1'b0;
         end else if (swap) begin
             table_huffman <= shadow_huffman;
-            table_limit <= shadow_limit;
-            table_base <= shadow_base;
             table_bank <= !table_bank;
+        end
+        if (swap) begin
+            table_limit <= shadow_huffman ? shadow_limit : raw_limits();
+            table_base <= shadow_huffman ? shadow_base : '0;
         end
     end
 
@@ -218,10 +221,6 @@ module table_builder (
             build_done <= !build_huffman;
             build_error <= 1'b0;
             shadow_huffman <= build_huffman;
-            if (!build_huffman) begin
-                shadow_limit <= raw_limits();
-                shadow_base <= '0;
-            end
             words_stored <= {5'b0, build_lengths_valid && build_huffman};
             loading <= build_huffman;
             count_byte <= '0;
