@@ -226,7 +226,7 @@ module bit_fetcher (
             streams_slot_held <= streams_slot;
 
     // streams
-    logic [2:0]  pointer     [STREAMS];
+    logic [7:0]  pointer     [STREAMS];
     logic        odd         [STREAMS];
     logic        prime       [STREAMS];
     logic [7:0]  carry       [STREAMS];
@@ -236,8 +236,6 @@ module bit_fetcher (
     logic        ended       [STREAMS];
     logic        out_valid   [STREAMS];
     logic [15:0] out_granule [STREAMS];
-    logic        spare_valid [STREAMS];
-    logic [15:0] spare       [STREAMS];
 
     for (genvar stream = 0; stream < STREAMS; stream++) begin : stream_output
         logic [15:0] selected;
@@ -247,13 +245,20 @@ module bit_fetcher (
         logic        consume;
         logic        take;
 
-        assign selected = front[stream][pointer[stream]];
-        assign space    = !spare_valid[stream];
+        // the pointer is one-hot, so the column select is an AND-OR
+        always_comb begin
+            selected = '0;
+            for (int column = 0; column < 8; column++)
+                if (pointer[stream][column])
+                    selected = selected | front[stream][column];
+        end
+
+        assign space    = take || !out_valid[stream];
         assign produce  = active[stream] && space && (ended[stream] || (front_valid[stream] && !prime[stream]));
         assign consume  = active[stream] && front_valid[stream] && !ended[stream] && (prime[stream] || space);
         assign take     = out_valid[stream] && stream_granule_ready[stream];
 
-        assign front_done[stream] = consume && pointer[stream] == 3'd7;
+        assign front_done[stream] = consume && pointer[stream][7];
         assign wanted[stream]     = active[stream] && !ended[stream];
 
         // bit 15 is the stream's next bit, so the first byte goes on top
@@ -275,12 +280,10 @@ module bit_fetcher (
             if (rst || streams_abort) begin
                 active[stream]      <= 1'b0;
                 out_valid[stream]   <= 1'b0;
-                spare_valid[stream] <= 1'b0;
             end else if (streams_start) begin
                 active[stream]      <= 1'b1;
                 out_valid[stream]   <= 1'b0;
-                spare_valid[stream] <= 1'b0;
-                pointer[stream]     <= stream_address[stream][3:1];
+                pointer[stream]     <= 8'd1 << stream_address[stream][3:1];
                 odd[stream]         <= stream_address[stream][0];
                 prime[stream]       <= stream_address[stream][0];
                 full_left[stream]   <= stream_bytes[stream][14:1];
@@ -289,7 +292,7 @@ module bit_fetcher (
                 ended[stream]       <= stream_bytes[stream] == 15'd0;
             end else begin
                 if (consume) begin
-                    pointer[stream] <= pointer[stream] + 3'd1;
+                    pointer[stream] <= {pointer[stream][6:0], pointer[stream][7]};
                     carry[stream]   <= selected[15:8];
                     prime[stream]   <= 1'b0;
                 end
@@ -304,15 +307,9 @@ module bit_fetcher (
                     end
                 end
 
-                // output register with a spare entry, so the consumer's
-                // ready reaches only these two registers
-                if (take || !out_valid[stream]) begin
-                    out_valid[stream]   <= spare_valid[stream] || produce;
-                    out_granule[stream] <= spare_valid[stream] ? spare[stream] : formed;
-                    spare_valid[stream] <= 1'b0;
-                end else if (produce) begin
-                    spare_valid[stream] <= 1'b1;
-                    spare[stream]       <= formed;
+                if (space) begin
+                    out_valid[stream]   <= produce;
+                    out_granule[stream] <= formed;
                 end
             end
         end

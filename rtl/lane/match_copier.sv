@@ -53,8 +53,21 @@ module match_copier (
     localparam logic [7:0] OUTPUT_OVERRUN   = 8'h0B;
     localparam logic [7:0] TRAILING         = 8'h0C;
 
-    // shortest offset read from the window, four bytes for each cycle from a read to its write being readable
-    localparam int WINDOW_OFFSET = 16;
+    // Narrow and constant compares are made bit by bit from the top, which
+    // Yosys keeps as LUT logic where a relational operator gives a carry chain.
+    function automatic logic above(input logic [15:0] value, input logic [15:0] limit);
+        logic decided;
+        logic result;
+
+        decided = 1'b0;
+        result  = 1'b0;
+        for (int position = 15; position >= 0; position--)
+            if (!decided && value[position] != limit[position]) begin
+                decided = 1'b1;
+                result  = value[position];
+            end
+        return result;
+    endfunction
 
     typedef enum logic [3:0] {
         IDLE,
@@ -88,7 +101,7 @@ module match_copier (
     logic [14:0] lengths_left;
     logic [14:0] output_left;
     logic [14:0] position;
-    logic [23:0] extension;
+    logic [15:0] extension;
     logic [15:0] match_offset;
 
     logic        queue_space;
@@ -112,18 +125,25 @@ module match_copier (
     assign token_ready = !token_next_valid && !stop;
 
     // literal run step, shared by the plain and extended runs
-    logic [23:0] run;
+    logic [15:0] run;
     logic        run_underrun;
     logic        run_overrun;
     logic        run_go;
     logic        run_trailing;
 
-    // an extended length is compared a cycle before it is used
+    // An extended length is compared a cycle before it is used. Bit 15 sticks
+    // once the sum passes 32,767, which fails every check as the full sum would.
+    logic [15:0] extension_sum;
+    logic [15:0] extension_add;
+
+    assign extension_add = {1'b0, extension[14:0]} + 16'(length_data);
+    assign extension_sum = {extension[15] || extension_add[15], extension_add[14:0]};
+
     logic extension_underrun;
     logic extension_overrun;
     logic extension_exact;
 
-    assign run          = state == LITERAL_CHECK ? extension : 24'(token[7:4]);
+    assign run          = state == LITERAL_CHECK ? extension : 16'(token[7:4]);
     // The plain compares take a nibble against a 15-bit count. They are made
     // as a zero test of the high bits and a narrow compare, so no carry chain
     // sits in front of the token stage's enables.
@@ -131,13 +151,13 @@ module match_copier (
     logic plain_overrun;
     logic plain_match_overrun;
 
-    assign plain_underrun      = literals_left[14:4] == 11'd0 && token[7:4] > literals_left[3:0];
-    assign plain_overrun       = output_left[14:4] == 11'd0 && token[7:4] > output_left[3:0];
-    assign plain_match_overrun = output_left[14:5] == 10'd0 && 5'(token[3:0]) + 5'd4 > output_left[4:0];
+    assign plain_underrun      = literals_left[14:4] == 11'd0 && above(16'(token[7:4]), 16'(literals_left[3:0]));
+    assign plain_overrun       = output_left[14:4] == 11'd0 && above(16'(token[7:4]), 16'(output_left[3:0]));
+    assign plain_match_overrun = output_left[14:5] == 10'd0 && above(16'(token[3:0]) + 16'd4, 16'(output_left[4:0]));
 
     assign run_underrun = state == LITERAL_CHECK ? extension_underrun : plain_underrun;
     assign run_overrun  = state == LITERAL_CHECK ? extension_overrun : plain_overrun;
-    assign run_go       = !run_underrun && !run_overrun && (run == 24'd0 || issue_space);
+    assign run_go       = !run_underrun && !run_overrun && (run == 16'd0 || issue_space);
     assign run_trailing = token[3:0] != 4'd0 || offsets_left != 15'd0 || lengths_left != 15'd0
                           || (state == LITERAL_CHECK ? !extension_exact
                                                      : output_left != 15'(token[7:4])
@@ -165,7 +185,7 @@ module match_copier (
 
         case (state)
             TOKEN, LITERAL_CHECK:
-                if ((state == LITERAL_CHECK || token[7:4] != 4'd15) && run_go && run != 24'd0) begin
+                if ((state == LITERAL_CHECK || token[7:4] != 4'd15) && run_go && run != 16'd0) begin
                     issue           = 1'b1;
                     issued.valid    = 1'b1;
                     issued.length   = run[14:0];
@@ -175,7 +195,7 @@ module match_copier (
                 length_ready = lengths_left != 15'd0;
 
             MATCH:
-                if (offsets_left >= 15'd2 && issue_space) begin
+                if (offsets_left[14:1] != 14'd0 && issue_space) begin
                     offset_ready = 1'b1;
                     if (offset_valid && !offset_bad && token[3:0] != 4'd15 && !match_overrun) begin
                         issue            = 1'b1;
@@ -196,7 +216,8 @@ module match_copier (
         if (state == MATCH || state == MATCH_CHECK) begin
             issued.valid      = 1'b1;
             issued.is_match   = 1'b1;
-            issued.use_window = offset >= 16'(WINDOW_OFFSET);
+            // offsets of 16 and more are read from the window, shorter ones from the history
+            issued.use_window = offset[15:4] != 12'd0;
             issued.offset     = offset[3:0];
             issued.length     = match_length;
             issued.source     = position[13:0] - offset[13:0];
@@ -233,7 +254,7 @@ module match_copier (
 
                 TOKEN, LITERAL_CHECK:
                     if (state == TOKEN && token[7:4] == 4'd15) begin
-                        extension <= 24'd15;
+                        extension <= 16'd15;
                         state     <= LITERAL_EXTENSION;
                     end else if (run_underrun) begin
                         status <= LITERAL_UNDERRUN;
@@ -259,7 +280,7 @@ module match_copier (
                         state  <= IDLE;
                     end else if (length_valid) begin
                         lengths_left <= lengths_left - 15'd1;
-                        extension    <= extension + 24'(length_data);
+                        extension    <= extension_sum;
                         if (length_data != 8'd255) begin
                             if (state == LITERAL_EXTENSION)
                                 state <= LITERAL_SUM;
@@ -269,7 +290,7 @@ module match_copier (
                     end
 
                 MATCH:
-                    if (offsets_left < 15'd2) begin
+                    if (offsets_left[14:1] == 14'd0) begin
                         status <= OFFSET_UNDERRUN;
                         state  <= IDLE;
                     end else if (offset_valid && issue_space) begin
@@ -279,7 +300,7 @@ module match_copier (
                             status <= BAD_OFFSET;
                             state  <= IDLE;
                         end else if (token[3:0] == 4'd15) begin
-                            extension <= 24'd15;
+                            extension <= 16'd15;
                             state     <= MATCH_EXTENSION;
                         end else if (match_overrun) begin
                             status <= OUTPUT_OVERRUN;
@@ -288,14 +309,14 @@ module match_copier (
                     end
 
                 LITERAL_SUM: begin
-                    extension_underrun <= extension > 24'(literals_left);
-                    extension_overrun  <= extension > 24'(output_left);
-                    extension_exact    <= extension == 24'(output_left) && extension == 24'(literals_left);
+                    extension_underrun <= extension > 16'(literals_left);
+                    extension_overrun  <= extension > 16'(output_left);
+                    extension_exact    <= extension == 16'(output_left) && extension == 16'(literals_left);
                     state              <= LITERAL_CHECK;
                 end
 
                 MATCH_SUM: begin
-                    extension_overrun <= 25'(extension) + 25'd4 > 25'(output_left);
+                    extension_overrun <= 17'(extension) + 17'd4 > 17'(output_left);
                     state             <= MATCH_CHECK;
                 end
 
@@ -373,7 +394,7 @@ module match_copier (
     logic [2:0] limit;
 
     assign limit       = head_last ? head.length[2:0] : 3'd4;
-    assign group_bytes = !head.is_match && limit > literal_available ? literal_available : limit;
+    assign group_bytes = !head.is_match && above(16'(limit), 16'(literal_available)) ? literal_available : limit;
 
     // a literal group needs only a first word, which always holds at least one byte
     assign emit = head.valid && !stop && (head.is_match || word_valid[0]);
@@ -391,7 +412,7 @@ module match_copier (
         for (int size = 1; size <= 4; size++) begin
             length_after[size] = head.length - 15'(size);
             source_after[size] = head.source + 14'(size);
-            last_after[size]   = head.length <= 15'(size + 4);
+            last_after[size]   = !above(16'(head.length), 16'(size + 4));
         end
 
         advanced      = head;
@@ -503,8 +524,17 @@ module match_copier (
         logic [31:0] literals;
     } group_t;
 
+    typedef struct packed {
+        logic        valid;
+        logic        is_match;
+        logic        use_window;
+        logic [2:0]  count;
+        logic [13:0] position;
+        logic [31:0] literals;
+    } data_t;
+
     group_t read_group;
-    group_t data_group;
+    data_t  data_group;
     group_t current;
 
     always_comb begin
@@ -528,36 +558,76 @@ module match_copier (
             if (emit)
                 copy_position <= copy_position + 15'(group_bytes);
             read_group <= current;
-            data_group <= read_group;
+            data_group.valid      <= read_group.valid;
+            data_group.is_match   <= read_group.is_match;
+            data_group.use_window <= read_group.use_window;
+            data_group.count      <= read_group.count;
+            data_group.position   <= read_group.position;
+            data_group.literals   <= read_group.literals;
         end
     end
 
+    // Selects for the data stage, made a stage ahead. The data stage works in
+    // bank order: bank b holds the group's byte whose output position is b
+    // modulo 4, which is also the window lane modulo 4, so the write needs no
+    // rotation. Matches with an offset below 16 read a 16-byte ring of the
+    // last output bytes, four banks of four entries by position.
+    typedef struct packed {
+        logic [3:0]      bank_valid;
+        logic [3:0][1:0] group_index;
+        logic [3:0][2:0] window_lane;
+        logic [3:0][1:0] ring_entry;
+        logic [3:0][1:0] ring_bank;
+        logic [3:0][1:0] write_entry;
+    } select_t;
+
+    select_t selected;
+    select_t data_select;
+
+    always_comb begin
+        logic [3:0] ring_start;
+        logic [1:0] repeated;
+
+        ring_start = read_group.position[3:0] - read_group.offset;
+        for (int bank = 0; bank < 4; bank++) begin
+            selected.group_index[bank] = 2'(bank) - read_group.position[1:0];
+            selected.bank_valid[bank]  = above(16'(read_group.count), 16'(selected.group_index[bank]));
+            selected.window_lane[bank] = read_group.source_lane + 3'(selected.group_index[bank]);
+
+            // offsets 1 to 3 repeat inside the group
+            case (read_group.offset)
+                4'd1:    repeated = 2'd0;
+                4'd2:    repeated = {1'b0, selected.group_index[bank][0]};
+                4'd3:    repeated = selected.group_index[bank] == 2'd3 ? 2'd0 : selected.group_index[bank];
+                default: repeated = selected.group_index[bank];
+            endcase
+            selected.ring_bank[bank]   = ring_start[1:0] + repeated;
+            selected.ring_entry[bank]  = ring_start[3:2] + 2'(2'(bank) < ring_start[1:0]);
+            selected.write_entry[bank] = read_group.position[3:2] + 2'(2'(bank) < read_group.position[1:0]);
+        end
+    end
+
+    always_ff @(posedge clk)
+        data_select <= selected;
+
     // data stage
-    logic [7:0] history [15];
-    logic [3:0][7:0] data_byte;
+    logic [7:0]      ring [4][4];
+    logic [7:0]      ring_out [4];
+    logic [3:0][7:0] bank_byte;
     logic [3:0][7:0] data_literals;
-    logic [3:0]      back [4];
-    logic [2:0]      source_lane [4];
 
     assign data_literals = data_group.literals;
 
     always_comb begin
-        for (int index = 0; index < 4; index++) begin
-            // offsets 1 to 3 repeat inside the group
-            case (data_group.offset)
-                4'd1:    back[index] = 4'd1;
-                4'd2:    back[index] = 4'd2 - 4'(index % 2);
-                4'd3:    back[index] = 4'd3 - 4'(index % 3);
-                default: back[index] = data_group.offset - 4'(index);
-            endcase
-            source_lane[index] = data_group.source_lane + 3'(index);
-
+        for (int bank = 0; bank < 4; bank++)
+            ring_out[bank] = ring[bank][data_select.ring_entry[bank]];
+        for (int bank = 0; bank < 4; bank++) begin
             if (!data_group.is_match)
-                data_byte[index] = data_literals[index];
+                bank_byte[bank] = data_literals[data_select.group_index[bank]];
             else if (data_group.use_window)
-                data_byte[index] = window_read_data[8 * source_lane[index] +: 8];
+                bank_byte[bank] = window_read_data[8 * data_select.window_lane[bank] +: 8];
             else
-                data_byte[index] = history[back[index] - 4'd1];
+                bank_byte[bank] = ring_out[data_select.ring_bank[bank]];
         end
     end
 
@@ -568,18 +638,13 @@ module match_copier (
     logic [3:0][7:0] write_byte;
 
     always_ff @(posedge clk) begin
-        if (data_group.valid) begin
-            for (int age = 1; age <= 15; age++) begin
-                if (age <= 32'(data_group.count))
-                    history[age - 1] <= data_byte[32'(data_group.count) - age];
-                else
-                    history[age - 1] <= history[age - 1 - 32'(data_group.count)];
-            end
-        end
+        for (int bank = 0; bank < 4; bank++)
+            if (data_group.valid && data_select.bank_valid[bank])
+                ring[bank][data_select.write_entry[bank]] <= bank_byte[bank];
 
         write_position <= data_group.position;
         write_count    <= data_group.count;
-        write_byte     <= data_byte;
+        write_byte     <= bank_byte;
         if (rst || start)
             write_valid <= 1'b0;
         else
@@ -594,9 +659,9 @@ module match_copier (
         logic [2:0] index;
 
         assign index = 3'(lane) - write_position[2:0];
-        assign window_write_enable[lane]      = write_valid && index < write_count;
+        assign window_write_enable[lane]      = write_valid && above(16'(write_count), 16'(index));
         assign window_write_address[lane]     = write_position[13:3] + 11'(write_wrapped[lane]);
-        assign window_write_data[8 * lane +: 8] = write_byte[index[1:0]];
+        assign window_write_data[8 * lane +: 8] = write_byte[lane % 4];
     end
 
     assign busy = state != IDLE || staged.valid || head.valid || waiting.valid || read_group.valid
