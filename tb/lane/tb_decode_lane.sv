@@ -116,6 +116,51 @@ module tb_decode_lane;
         $readmemh({directory, "/expect.memh"}, expect_bytes);
     endtask
 
+    // Chunks named in +require_labels must be in the set and have their
+    // status compared, so a set regenerated without them fails the test.
+    string required_label [$];
+    int required_chunk [$];
+    bit status_compared [MAX_CHUNKS];
+
+    task automatic find_labels(string directory, string labels);
+        int file;
+        string line;
+        string name;
+        string kind;
+        string label;
+        int unsigned sequence_number;
+        bit found [$];
+
+        name = "";
+        for (int i = 0; i <= labels.len(); i++) begin
+            if (i < labels.len() && labels[i] != ",") begin
+                name = {name, labels.substr(i, i)};
+            end else if (name.len() > 0) begin
+                required_label.push_back(name);
+                found.push_back(0);
+                name = "";
+            end
+        end
+        file = $fopen({directory, "/chunks.txt"}, "r");
+        if (file == 0) begin
+            fail({"cannot open ", directory, "/chunks.txt"});
+            return;
+        end
+        while ($fgets(line, file) > 0) begin
+            label = "";
+            if ($sscanf(line, "%d %s %s", sequence_number, kind, label) < 2)
+                continue;
+            foreach (required_label[k])
+                if (label == required_label[k]) begin
+                    required_chunk.push_back(sequence_number);
+                    found[k] = 1;
+                end
+        end
+        $fclose(file);
+        foreach (required_label[k])
+            check(found[k], {"no chunk labelled ", required_label[k], " in ", directory});
+    endtask
+
     // Settings
     int unsigned write_percent = 70;
     int unsigned present_percent = 80;
@@ -335,6 +380,9 @@ module tb_decode_lane;
                         expected_status = (chunk == timeout_chunk) ? TIMEOUT : index_status[chunk];
                         check(done_status == 8'(expected_status),
                               $sformatf("chunk %0d status %02x, model %02x", chunk, done_status, expected_status));
+                        if (done_status == TIMEOUT && expected_status != TIMEOUT)
+                            $display("chunk %0d timed out where the model gives %02x", chunk, expected_status);
+                        status_compared[chunk] = 1;
                         statuses_checked++;
                         if (done_status == TIMEOUT)
                             timeouts_seen++;
@@ -494,6 +542,7 @@ module tb_decode_lane;
 
     initial begin
         string set_directory;
+        string labels;
         int unsigned seed_value = 1;
         int unsigned end_wait;
 
@@ -519,6 +568,8 @@ module tb_decode_lane;
             finish();
         end
         load_set(set_directory);
+        if ($value$plusargs("require_labels=%s", labels))
+            find_labels(set_directory, labels);
         $display("decode_lane: %0d chunks from %s, seed %0d, budget %0d", chunk_count, set_directory, seed_value, normal_budget);
         if (timeout_chunk >= int'(chunk_count) - 1) begin
             fail("timeout chunk must have a successor in the set");
@@ -563,6 +614,11 @@ module tb_decode_lane;
         check(bytes_checked > 0, "no byte compared");
         if (reset_after >= 0)
             check(resets_done == 1, "the lane reset never took place");
+        foreach (required_chunk[c])
+            check(status_compared[required_chunk[c]],
+                  $sformatf("required chunk %0d never reported", required_chunk[c]));
+        if (required_chunk.size() > 0)
+            $display("decode_lane: required chunks %p compared", required_chunk);
         $display("decode_lane: %0d statuses and %0d bytes compared in %0d cycles, %0d long holds",
                  statuses_checked, bytes_checked, cycle, long_holds_done);
         finish();
