@@ -20,14 +20,14 @@ const std::vector<std::string> &committed_sets() {
 }
 
 const std::vector<std::string> &rate_sets() {
-  static const std::vector<std::string> names = {"rate16k", "rate2k4k"};
+  static const std::vector<std::string> names = {"rate16k", "rate2k4k", "rate1k"};
   return names;
 }
 
 uint64_t default_seed(const std::string &name) {
   static const std::map<std::string, uint64_t> seeds = {
       {"smoke", 1},   {"classes", 2}, {"offsets", 3},    {"packages", 4}, {"slow", 5},
-      {"sizes", 6},   {"corrupt", 7}, {"rate16k", 100}, {"rate2k4k", 101}};
+      {"sizes", 6},   {"corrupt", 7}, {"rate16k", 100}, {"rate2k4k", 101}, {"rate1k", 102}};
   auto found = seeds.find(name);
   return found == seeds.end() ? 0 : found->second;
 }
@@ -237,6 +237,18 @@ bool make_set(const std::string &name, uint64_t seed, CaseSet &set) {
     for (int k = 0; k < (large ? 48 : 150); k++)
       requests.push_back(good(k % 2 ? DataClass::MIXED : DataClass::SKEWED,
                               large ? 16384 : rng.range(2048, 4096), rng.next()));
+  } else if (name == "rate1k") {
+    // Runs with all four arrays Huffman coded have the longest table build of any 1,000-byte chunk
+    EncodeOptions four_tables;
+    for (Coding &c : four_tables.coding) c = Coding::HUFFMAN;
+    for (int k = 0; k < 200; k++) {
+      if (k % 2 == 0) {
+        requests.push_back(good(DataClass::MIXED, 1000, rng.next()));
+        continue;
+      }
+      requests.push_back(good(DataClass::RUNS, 1000, rng.next(), four_tables));
+      requests.back().label = "runs-huffman";
+    }
   } else {
     return false;
   }

@@ -15,7 +15,7 @@ RATE_VERILATOR := verilator --binary --timing -O3 -Wno-fatal -Wno-lint -Wno-styl
                   --x-assign unique --x-initial unique -j $(RATE_JOBS) --build-jobs $(RATE_JOBS) \
                   -CFLAGS -O3 -MAKEFLAGS OPT_FAST=-O3 --top-module tb_rate
 
-.PHONY: rate-16k rate-2k4k rate-packages rate-sets rate-benches
+.PHONY: rate-16k rate-2k4k rate-1k rate-packages rate-sets rate-benches
 
 $(RATE_BUILD)/full/sim: $(RATE_RTL) $(RATE_TB) tb/rate/rate.mk
 	rm -rf $(RATE_BUILD)/full && mkdir -p $(RATE_BUILD)/full
@@ -59,6 +59,16 @@ rate-2k4k: rate-sets rate-benches
 	$(call rate_must_fail,lanes,$(RATE_SETS)/rate2k4k,rate2k4k-lanes-flipped,+flip_byte=100000); \
 	$(call rate_run,lanes,$(RATE_SETS)/rate2k4k,rate2k4k-lanes,+target_mbps=400); \
 	$(call rate_run,full,$(RATE_SETS)/rate2k4k,rate2k4k,+target_mbps=400); \
+	exit $$failed
+
+# DR-26, 1,000-byte chunks, every second one with four Huffman tables. Each
+# chunk takes two 512-byte blocks, so the storage side gives at most
+# 400 x 1000 / 1024 = 390.6 MB/s of output and only the lanes run to the target.
+rate-1k: rate-sets rate-benches
+	mkdir -p $(RATE_BUILD)/logs
+	failed=0; \
+	$(call rate_run,lanes,$(RATE_SETS)/rate1k,rate1k-lanes,+target_mbps=400); \
+	$(call rate_run,full,$(RATE_SETS)/rate1k,rate1k,); \
 	exit $$failed
 
 # DR-05 mixed package lengths, DR-07 a slow chunk among fast ones, which
