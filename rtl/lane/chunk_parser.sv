@@ -1,12 +1,13 @@
 // Chunk parser
 //
 // Walks the header once from byte 0, through aligned words from the fetcher,
-// and reads it four bytes at a time at any byte offset. It makes the SIZE and
-// HEADER checks in header order, starts each array's table build as soon as
-// its descriptor has passed and sends a Huffman array's code lengths right
-// behind it, 32 transfers of four bytes. The stream addresses and the total
-// check follow the last descriptor. The result waits as one record until the
-// lane control takes it, which is also when the shadow tables are swapped in.
+// and reads it four bytes at a time at any byte offset. The bytes read are
+// only latched, and the SIZE and HEADER checks run on the latched fields in
+// header order. Each array's table build starts as soon as its descriptor
+// has passed, and a Huffman array's code lengths follow right behind it, 32
+// transfers of four bytes. The stream addresses and the total check come
+// after the last descriptor. The result waits as one record until the lane
+// control takes it, which is also when the shadow tables are swapped in.
 module chunk_parser (
     input  logic         clk,
     input  logic         rst,
@@ -53,8 +54,10 @@ module chunk_parser (
         FIXED_SIZES,
         FIXED_FLAGS,
         FIXED_CRC,
+        FIXED_CHECK,
         DESCRIPTOR_HEAD,
         DESCRIPTOR_TAIL,
+        DESCRIPTOR_CHECK,
         LENGTHS,
         STARTS,
         TOTAL,
@@ -63,76 +66,6 @@ module chunk_parser (
     } state_t;
 
     state_t state;
-
-    // Header window: the aligned word at the cursor is held, the next one is
-    // picked from the fetcher's word, and four bytes are read from the cursor.
-    logic [3:0][7:0] held;
-    logic [3:0][7:0] next_word;
-    logic [7:0][7:0] window;
-    logic [3:0][7:0] field;
-    logic [7:0] word_index;
-    logic [1:0] offset;
-    logic [1:0] next_index;
-    logic [2:0] step;
-    logic       stepping;
-    logic [2:0] advanced;
-
-    assign next_index = word_index[1:0] + 2'd1;
-
-    always_comb begin
-        for (int position = 0; position < 4; position++)
-            next_word[position] = fetch_word[127 - 8 * (4 * 32'(next_index) + position) -: 8];
-        for (int position = 0; position < 4; position++) begin
-            window[position]     = held[position];
-            window[position + 4] = next_word[position];
-        end
-        for (int position = 0; position < 4; position++)
-            field[position] = window[32'(offset) + position];
-    end
-
-    // bytes moved past in this cycle
-    always_comb begin
-        case (state)
-            FIXED_CRC:       step = 3'd2;
-            DESCRIPTOR_TAIL: step = 3'd3;
-            default:         step = 3'd4;
-        endcase
-    end
-
-    assign advanced         = 3'(offset) + step;
-    assign fetch_word_ready = stepping && advanced[2] && word_index[1:0] == 2'd2;
-
-    // header bytes from the cursor to compressed_size
-    logic [15:0] remaining;
-    logic [15:0] remaining_base;
-
-    assign remaining_base = state == FIXED_SIZES ? {field[3], field[2]} : remaining;
-
-    // fixed header
-    logic [15:0] compressed_size;
-    logic [15:0] chunk_length_held;
-    logic        size_bad;
-    logic        fixed_bad;
-    logic        crc_present;
-
-    // descriptors
-    logic [1:0]  array_index;
-    logic [7:0]  mode;
-    logic [15:0] count;
-    logic [7:0]  length0_low;
-    logic [15:0] length0;
-    logic [15:0] length1;
-    logic        fits;
-    logic        table_fits;
-    logic        descriptor_bad;
-    logic [3:0]  huffman;
-    logic [3:0]  started;
-    logic [15:0] stream_length [5];
-    logic [4:0]  transfer;
-    logic        header_bad;
-
-    assign length0 = {field[0], length0_low};
-    assign length1 = {field[2], field[1]};
 
     // Compares with a constant are made bit by bit from the top, which Yosys
     // keeps as a LUT tree where the relational operators give a carry chain.
@@ -154,7 +87,92 @@ module chunk_parser (
         return at_least(value, 16'd16385);
     endfunction
 
-    assign fits           = at_least(remaining, 16'd7);
+    // Header bytes from the cursor to compressed_size. The count is loaded
+    // when the fixed header has passed and then follows the cursor.
+    logic [15:0] remaining;
+    logic        loading;
+
+    // Header window: the aligned word at the cursor is held, the next one is
+    // picked from the fetcher's word, and four bytes are read from the cursor.
+    logic [3:0][7:0] held;
+    logic [3:0][7:0] next_word;
+    logic [6:0][7:0] window;
+    logic [3:0][7:0] field;
+    logic [7:0]      word_index;
+    logic [1:0]      offset;
+    logic [1:0]      next_index;
+    logic [3:0]      step;
+    logic            stepping;
+    logic [2:0]      advanced;
+
+    assign next_index = word_index[1:0] + 2'd1;
+
+    always_comb begin
+        case (next_index)
+            2'd0:    next_word = {fetch_word[103:96], fetch_word[111:104], fetch_word[119:112], fetch_word[127:120]};
+            2'd1:    next_word = {fetch_word[71:64], fetch_word[79:72], fetch_word[87:80], fetch_word[95:88]};
+            2'd2:    next_word = {fetch_word[39:32], fetch_word[47:40], fetch_word[55:48], fetch_word[63:56]};
+            default: next_word = {fetch_word[7:0], fetch_word[15:8], fetch_word[23:16], fetch_word[31:24]};
+        endcase
+        window = {next_word[2:0], held};
+        case (offset)
+            2'd0:    field = window[3:0];
+            2'd1:    field = window[4:1];
+            2'd2:    field = window[5:2];
+            default: field = window[6:3];
+        endcase
+    end
+
+    always_comb begin
+        case (state)
+            FIXED_SIZES, FIXED_FLAGS, FIXED_CRC, DESCRIPTOR_TAIL, LENGTHS:
+                stepping = fetch_word_valid;
+            DESCRIPTOR_HEAD:
+                stepping = fetch_word_valid && at_least(remaining, 16'd7);
+            default:
+                stepping = 1'b0;
+        endcase
+    end
+
+    // bytes moved past in this cycle
+    always_comb begin
+        case (state)
+            FIXED_CHECK:     step = 4'd10;
+            FIXED_CRC:       step = 4'd2;
+            DESCRIPTOR_TAIL: step = 4'd3;
+            default:         step = 4'd4;
+        endcase
+    end
+
+    assign advanced         = 3'(offset) + step[2:0];
+    assign fetch_word_ready = stepping && advanced[2] && word_index[1:0] == 2'd2;
+
+    assign loading = state == FIXED_CHECK;
+
+    // fixed header
+    logic [15:0] chunk_length_held;
+    logic [15:0] decoded_size;
+    logic [15:0] compressed_size;
+    logic [7:0]  flags;
+    logic [7:0]  reserved;
+    logic [15:0] crc_low;
+    logic [15:0] crc_high;
+
+    // descriptors
+    logic [1:0]  array_index;
+    logic [7:0]  mode;
+    logic [15:0] count;
+    logic [7:0]  length0_low;
+    logic [15:0] length0;
+    logic [15:0] length1;
+    logic        table_fits;
+    logic        descriptor_bad;
+    logic [3:0]  huffman;
+    logic [3:0]  started;
+    logic [15:0] stream_length [5];
+    logic [4:0]  transfer;
+    logic        header_bad;
+
     assign descriptor_bad = mode[7:1] != 7'd0 || above_16384(count)
                             || (mode == 8'd0 && (length0 != count || length1 != 16'd0))
                             || (array_index != 2'd0 && length1 != 16'd0)
@@ -184,30 +202,20 @@ module chunk_parser (
     assign record_valid = state == RECORD;
     assign fetch_slot   = record_slot;
 
-    always_comb begin
-        case (state)
-            FIXED_SIZES, FIXED_FLAGS, FIXED_CRC, DESCRIPTOR_TAIL, LENGTHS:
-                stepping = fetch_word_valid;
-            DESCRIPTOR_HEAD:
-                stepping = fetch_word_valid && fits;
-            default:
-                stepping = 1'b0;
-        endcase
-    end
-
     always_ff @(posedge clk) begin
         fetch_start         <= 1'b0;
         build_start         <= '0;
         build_lengths_valid <= '0;
 
         if (stepping) begin
-            offset    <= advanced[1:0];
-            remaining <= remaining_base - 16'(step);
+            offset <= advanced[1:0];
             if (advanced[2]) begin
                 word_index <= word_index + 8'd1;
                 held       <= next_word;
             end
         end
+        if (stepping || loading)
+            remaining <= (loading ? compressed_size : remaining) - 16'(step);
 
         if (rst) begin
             state <= IDLE;
@@ -234,8 +242,7 @@ module chunk_parser (
                 // the fetcher still shows the last chunk's word while fetch_start is high
                 FIRST:
                     if (fetch_word_valid && !fetch_start) begin
-                        for (int position = 0; position < 4; position++)
-                            held[position] <= fetch_word[127 - 8 * position -: 8];
+                        held        <= {fetch_word[103:96], fetch_word[111:104], fetch_word[119:112], fetch_word[127:120]};
                         word_index  <= '0;
                         offset      <= '0;
                         array_index <= '0;
@@ -247,37 +254,43 @@ module chunk_parser (
 
                 FIXED_SIZES:
                     if (stepping) begin
-                        record_decoded_size <= {field[1][6:0], field[0]};
-                        compressed_size     <= {field[3], field[2]};
-                        size_bad            <= {field[1], field[0]} == 16'd0 || above_16384({field[1], field[0]});
-                        fixed_bad           <= {field[3], field[2]} != chunk_length_held
-                                               || above_16384({field[3], field[2]});
-                        state               <= FIXED_FLAGS;
+                        decoded_size    <= {field[1], field[0]};
+                        compressed_size <= {field[3], field[2]};
+                        state           <= FIXED_FLAGS;
                     end
 
                 FIXED_FLAGS:
                     if (stepping) begin
-                        fixed_bad   <= fixed_bad || field[0][7:1] != 7'd0 || field[1] != 8'd0
-                                       || (!field[0][0] && {field[3], field[2]} != 16'd0);
-                        crc_present <= field[0][0];
-                        state       <= FIXED_CRC;
+                        flags    <= field[0];
+                        reserved <= field[1];
+                        crc_low  <= {field[3], field[2]};
+                        state    <= FIXED_CRC;
                     end
 
                 FIXED_CRC:
                     if (stepping) begin
-                        if (size_bad) begin
-                            record_status <= SIZE;
-                            state         <= RECORD;
-                        end else if (fixed_bad || (!crc_present && {field[1], field[0]} != 16'd0)) begin
-                            record_status <= HEADER;
-                            state         <= RECORD;
-                        end else begin
-                            state <= DESCRIPTOR_HEAD;
-                        end
+                        crc_high <= {field[1], field[0]};
+                        state    <= FIXED_CHECK;
                     end
 
+                // remaining is loaded here, less the ten bytes of the fixed header
+                FIXED_CHECK: begin
+                    record_decoded_size <= decoded_size[14:0];
+                    if (decoded_size == 16'd0 || above_16384(decoded_size)) begin
+                        record_status <= SIZE;
+                        state         <= RECORD;
+                    end else if (compressed_size != chunk_length_held || above_16384(compressed_size)
+                                 || flags[7:1] != 7'd0 || reserved != 8'd0
+                                 || (!flags[0] && {crc_high, crc_low} != 32'd0)) begin
+                        record_status <= HEADER;
+                        state         <= RECORD;
+                    end else begin
+                        state <= DESCRIPTOR_HEAD;
+                    end
+                end
+
                 DESCRIPTOR_HEAD:
-                    if (!fits) begin
+                    if (!at_least(remaining, 16'd7)) begin
                         header_bad <= 1'b1;
                         settle     <= '0;
                         state      <= BUILD_WAIT;
@@ -291,29 +304,34 @@ module chunk_parser (
 
                 DESCRIPTOR_TAIL:
                     if (stepping) begin
-                        if (descriptor_bad) begin
-                            header_bad <= 1'b1;
-                            settle     <= '0;
-                            state      <= BUILD_WAIT;
+                        length0 <= {field[0], length0_low};
+                        length1 <= {field[2], field[1]};
+                        state   <= DESCRIPTOR_CHECK;
+                    end
+
+                DESCRIPTOR_CHECK:
+                    if (descriptor_bad) begin
+                        header_bad <= 1'b1;
+                        settle     <= '0;
+                        state      <= BUILD_WAIT;
+                    end else begin
+                        build_start[array_index]   <= 1'b1;
+                        build_huffman[array_index] <= mode[0];
+                        started[array_index]       <= 1'b1;
+                        huffman[array_index]       <= mode[0];
+                        record_count[array_index]  <= count[14:0];
+                        stream_length[array_index == 2'd0 ? 0 : 32'(array_index) + 1] <= length0;
+                        if (array_index == 2'd0)
+                            stream_length[1] <= length1;
+                        transfer <= '0;
+                        if (mode[0])
+                            state <= LENGTHS;
+                        else if (array_index == 2'd3) begin
+                            stream_index <= '0;
+                            state        <= STARTS;
                         end else begin
-                            build_start[array_index]   <= 1'b1;
-                            build_huffman[array_index] <= mode[0];
-                            started[array_index]       <= 1'b1;
-                            huffman[array_index]       <= mode[0];
-                            record_count[array_index]  <= count[14:0];
-                            stream_length[array_index == 2'd0 ? 0 : 32'(array_index) + 1] <= length0;
-                            if (array_index == 2'd0)
-                                stream_length[1] <= length1;
-                            transfer <= '0;
-                            if (mode[0])
-                                state <= LENGTHS;
-                            else if (array_index == 2'd3) begin
-                                stream_index <= '0;
-                                state        <= STARTS;
-                            end else begin
-                                array_index <= array_index + 2'd1;
-                                state       <= DESCRIPTOR_HEAD;
-                            end
+                            array_index <= array_index + 2'd1;
+                            state       <= DESCRIPTOR_HEAD;
                         end
                     end
 
