@@ -33,11 +33,13 @@ module array_bit_buffer (
     // granule queue
     logic [15:0] back;
     logic        back_valid;
+    logic        back_free;
     logic        back_valid_next;
     logic        push;
     logic        pop;
     logic        shift;
 
+    assign granule_ready = back_free && !rst;
     assign push = granule_valid && granule_ready;
     assign pop = front_valid && (shift || front_take || stop);
     assign back_valid_next = !start && !pop && (back_valid || (front_valid && push));
@@ -52,7 +54,7 @@ module array_bit_buffer (
                 front_valid <= back_valid || push;
             back_valid <= back_valid_next;
         end
-        granule_ready <= !rst && !back_valid_next;
+        back_free <= rst || !back_valid_next;
 
         if (pop)
             front <= back_valid ? back : granule;

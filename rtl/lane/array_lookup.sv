@@ -1,10 +1,11 @@
 // Symbol lookup behind one compare loop: rank, stream checks, symbol RAM, FIFO
 //
-// A code issued by the loop is turned into its rank among the used symbols
-// one stage later, and the rank reads the symbol RAM in the stage after,
-// beside the stream's bit checks. A code that fails its check is read but
-// never written to the FIFO. With two streams (token and length) each stream
-// has its own table, symbol RAM and FIFO, and the stages carry the stream.
+// A code issued by the loop gets its rank among the used symbols one stage
+// later, and the rank reads the symbol RAM in the next stage, beside the
+// stream's bit checks. A code that fails its check is read but never written
+// to the FIFO. With two streams (token and length) each stream has its own
+// table, symbol RAM and FIFO, the stages carry the stream, and the binary
+// code length gets a stage of its own.
 module array_lookup #(
     parameter int STREAMS = 1,
     parameter int FIFO_DEPTH = 16
@@ -48,14 +49,12 @@ module array_lookup #(
 
     // per-stream values widened to two streams, so a stream index of one
     // bit can select them in both forms
-    logic [1:0][11:1][7:0] base_of;
     logic [1:0]            one_left_of;
     logic [1:0]            two_left_of;
     logic [1:0]            passed_of;
     logic [STREAMS-1:0]    two_left;
     logic [STREAMS-1:0]    passed;
 
-    assign base_of = {table_base[STREAMS-1], table_base[0]};
     assign one_left_of = 2'(one_left);
     assign two_left_of = 2'(two_left);
     assign passed_of = 2'(passed);
@@ -92,13 +91,19 @@ module array_lookup #(
         lookup_last <= issue_pair ? two_left_of[stream_now] : one_left_of[stream_now];
     end
 
-    // Rank stage. The thermometer gives the binary code length, which
-    // selects the base and the code bits from the head.
-    logic [1:0]            length_high;
-    logic [1:0]            length_low;
-    logic [3:0]            code_length;
-    logic [11:0][7:0]      base_by_length;
-    logic [7:0]            code_offset;
+    // Length stage, the binary code length from the thermometer. The
+    // single-stream form leaves it out, because it meets timing without it
+    // and the extra registers cost it about 300 LUTs after mapping.
+    logic [1:0]  length_high;
+    logic [1:0]  length_low;
+    logic        length_valid;
+    logic        length_stream;
+    logic        length_bad;
+    logic [3:0]  length_code;
+    logic [10:0] length_head;
+    logic        length_pair;
+    logic        length_check;
+    logic        length_last;
 
     always_comb begin
         if (lookup_below[3] || !lookup_below[11])
@@ -112,10 +117,47 @@ module array_lookup #(
                         || (lookup_below[9] && !lookup_below[8]) || (lookup_below[11] && !lookup_below[10]);
         length_low[1] = (lookup_below[3] && !lookup_below[1]) || (lookup_below[7] && !lookup_below[5])
                         || (lookup_below[11] && !lookup_below[9]);
-        code_length = {length_high, length_low};
-        base_by_length = {base_of[lookup_stream], 8'h00};
-        code_offset = 8'({lookup_head, 11'b0} >> (5'd22 - {1'b0, code_length}));
     end
+
+    if (STREAMS > 1) begin : length_stage
+        always_ff @(posedge clk) begin
+            if (rst || start)
+                length_valid <= 1'b0;
+            else
+                length_valid <= lookup_valid;
+            length_stream <= lookup_stream;
+            length_bad <= !lookup_below[11];
+            length_code <= {length_high, length_low};
+            length_head <= lookup_head;
+            length_pair <= lookup_pair;
+            length_check <= lookup_check;
+            length_last <= lookup_last;
+        end
+    end else begin : no_length_stage
+        assign length_valid = lookup_valid;
+        assign length_stream = lookup_stream;
+        assign length_bad = !lookup_below[11];
+        assign length_code = {length_high, length_low};
+        assign length_head = lookup_head;
+        assign length_pair = lookup_pair;
+        assign length_check = lookup_check;
+        assign length_last = lookup_last;
+    end
+
+    // Rank stage. The code length selects the base and the code bits. With
+    // two streams the stream's bases are picked a stage earlier, to keep the
+    // stream select out of this stage.
+    logic [11:0][7:0] base_by_length;
+    logic [7:0]       code_offset;
+
+    if (STREAMS > 1) begin : stream_bases
+        always_ff @(posedge clk)
+            base_by_length <= {table_base[lookup_stream], 8'h00};
+    end else begin : one_base
+        assign base_by_length = {table_base[0], 8'h00};
+    end
+
+    assign code_offset = 8'({length_head, 11'b0} >> (5'd22 - {1'b0, length_code}));
 
     logic          check_valid;
     logic          check_stream;
@@ -129,13 +171,13 @@ module array_lookup #(
         if (rst || start)
             check_valid <= 1'b0;
         else
-            check_valid <= lookup_valid;
-        check_stream <= lookup_stream;
-        check_bad <= !lookup_below[11];
-        check_length <= lookup_pair ? 5'd16 : {1'b0, code_length};
-        check_last <= lookup_last;
-        check_check <= lookup_check;
-        rank <= base_by_length[code_length] + code_offset;
+            check_valid <= length_valid;
+        check_stream <= length_stream;
+        check_bad <= length_bad;
+        check_length <= length_pair ? 5'd16 : {1'b0, length_code};
+        check_last <= length_last;
+        check_check <= length_check;
+        rank <= base_by_length[length_code] + code_offset;
     end
 
     // stream checks, beside the symbol read
@@ -221,6 +263,6 @@ module array_lookup #(
         end
     end
 
-    assign idle = !lookup_valid && !check_valid && !read_valid && fifo_valid == '0;
+    assign idle = !lookup_valid && !(STREAMS > 1 && length_valid) && !check_valid && !read_valid && fifo_valid == '0;
 
 endmodule

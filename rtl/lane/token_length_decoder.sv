@@ -123,22 +123,20 @@ module token_length_decoder (
     end
 
     // A stream is shifted in the cycle after its compare, from registers.
+    // The thermometer of a stream that was not issued is cleared by the
+    // register's reset, which costs no logic.
     logic [1:0][10:0] head;
     logic [1:0]       head_ready;
     logic [11:1]      below;
     logic             issue;
-    logic             shift_valid;
-    logic             shift_stream;
-    logic [11:1]      shift_below;
+    logic [1:0][11:1] shift_below;
 
-    always_ff @(posedge clk) begin
-        if (rst || start)
-            shift_valid <= 1'b0;
-        else
-            shift_valid <= issue;
-        shift_stream <= turn;
-        shift_below <= below;
-    end
+    always_ff @(posedge clk)
+        for (int stream = 0; stream < 2; stream++)
+            if (rst || start || !issue || turn != 1'(stream))
+                shift_below[stream] <= '0;
+            else
+                shift_below[stream] <= below;
 
     /* verilator lint_off UNUSEDSIGNAL */
     logic [1:0][15:0] front;
@@ -151,7 +149,7 @@ module token_length_decoder (
         .direct(1'b0), .stop(finished[TOKEN]),
         .granule_valid(token_granule_valid), .granule_ready(token_granule_ready), .granule(token_granule),
         .head(head[TOKEN]), .head_ready(head_ready[TOKEN]),
-        .consume_below(shift_below & {11{shift_valid && shift_stream == 1'(TOKEN)}}),
+        .consume_below(shift_below[TOKEN]),
         .front(front[TOKEN]), .front_valid(front_valid[TOKEN]), .front_take(1'b0)
     );
 
@@ -160,7 +158,7 @@ module token_length_decoder (
         .direct(1'b0), .stop(finished[LENGTH]),
         .granule_valid(length_granule_valid), .granule_ready(length_granule_ready), .granule(length_granule),
         .head(head[LENGTH]), .head_ready(head_ready[LENGTH]),
-        .consume_below(shift_below & {11{shift_valid && shift_stream == 1'(LENGTH)}}),
+        .consume_below(shift_below[LENGTH]),
         .front(front[LENGTH]), .front_valid(front_valid[LENGTH]), .front_take(1'b0)
     );
 
