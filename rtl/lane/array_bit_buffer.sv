@@ -1,4 +1,4 @@
-// Bit buffer of one stream, fed with 16-bit granules
+// Bit buffer of one or two streams, fed with 16-bit granules
 //
 // The stream position is a bit offset into the current granule. The 22 bits
 // from the position on are taken from the current granule, the next one and
@@ -7,76 +7,47 @@
 // thermometer picks the following head from the window directly, so neither
 // a binary code length nor an adder sits between the compare and the head.
 // A code that runs past the current granule shifts the granules by one and
-// pops the queue. Raw bytes can bypass the granules and be taken from the
-// queue directly.
-module array_bit_buffer (
-    input  logic        clk,
-    input  logic        rst,
+// pops the queue. With two streams only the selected one shifts in a cycle,
+// so both share the window and the head select. Raw bytes of stream 0 can
+// bypass the granules and be taken from the queue directly.
+module array_bit_buffer #(
+    parameter int STREAMS = 1
+) (
+    input  logic                      clk,
+    input  logic                      rst,
 
-    input  logic        start,
-    input  logic        direct,
-    input  logic        stop,
+    input  logic                      start,
+    input  logic                      direct,
+    input  logic [STREAMS-1:0]        stop,
 
-    input  logic        granule_valid,
-    output logic        granule_ready,
-    input  logic [15:0] granule,
+    input  logic [STREAMS-1:0]        granule_valid,
+    output logic [STREAMS-1:0]        granule_ready,
+    input  logic [STREAMS-1:0][15:0]  granule,
 
-    output logic [10:0] head,
-    output logic        head_ready,
-    input  logic [11:1] consume_below,
+    output logic [STREAMS-1:0][10:0]  head,
+    output logic [STREAMS-1:0]        head_ready,
+    input  logic                      select,
+    input  logic [11:1]               consume_below,
 
-    output logic [15:0] front,
-    output logic        front_valid,
-    input  logic        front_take
+    output logic [15:0]               front,
+    output logic                      front_valid,
+    input  logic                      front_take
 );
 
-    // granule queue
-    logic [15:0] back;
-    logic        back_valid;
-    logic        back_free;
-    logic        back_valid_next;
-    logic        push;
-    logic        pop;
-    logic        shift;
+    // Window of the selected stream. The offset is at most 15 and a code at
+    // most 11 bits, so the front granule is needed only from offset 5 on.
+    logic [1:0][36:0] granules_of;
+    logic [1:0][3:0]  offset_of;
+    logic             chosen;
+    logic [36:0]      granules;
+    logic [3:0]       offset;
+    logic [21:0]      ahead;
 
-    assign granule_ready = back_free && !rst;
-    assign push = granule_valid && granule_ready;
-    assign pop = front_valid && (shift || front_take || stop);
-    assign back_valid_next = !start && !pop && (back_valid || (front_valid && push));
+    assign chosen = STREAMS > 1 && select;
+    assign granules = granules_of[chosen];
+    assign offset = offset_of[chosen];
 
-    // A granule taken in the cycle of start belongs to the previous stream.
-    always_ff @(posedge clk) begin
-        if (rst || start) begin
-            front_valid <= 1'b0;
-            back_valid <= 1'b0;
-        end else begin
-            if (pop || !front_valid)
-                front_valid <= back_valid || push;
-            back_valid <= back_valid_next;
-        end
-        back_free <= rst || !back_valid_next;
-
-        if (pop)
-            front <= back_valid ? back : granule;
-        else if (!front_valid)
-            front <= granule;
-        if (push && front_valid && !pop)
-            back <= granule;
-    end
-
-    // Window. The offset is at most 15 and a code at most 11 bits, so the
-    // front granule is needed only from offset 5 on.
-    logic [15:0] current;
-    logic [15:0] following;
-    logic [3:0]  offset;
-    logic [36:0] granules;
-    logic [21:0] ahead;
-    logic [1:0]  primed;
-    logic        head_valid;
-
-    assign granules = {current, following, front[15:11]};
-
-    // Window select in two steps of four cases, the form that maps to the
+    // window select in two steps of four cases, the form that maps to the
     // fewest LUTs
     logic [24:0]      window_coarse;
     logic [3:0][21:0] window_fine;
@@ -102,6 +73,7 @@ module array_bit_buffer (
     logic [1:0]       length_low;
     logic [13:0]      head_coarse;
     logic [3:0][10:0] head_fine;
+    logic [10:0]      next_head;
 
     always_comb begin
         if (consume_below[3] || !consume_below[11]) begin
@@ -123,6 +95,8 @@ module array_bit_buffer (
             head_fine[step] = head_coarse[13 - step -: 11];
     end
 
+    assign next_head = head_fine[length_low];
+
     // The code crosses into the next granule when its length is at least 16
     // less the offset, which is one thermometer bit picked by the offset, so
     // the shift comes as early as the head.
@@ -134,28 +108,89 @@ module array_bit_buffer (
             longer[at] = at >= 5 && consume_below[11] && (at == 15 || !consume_below[at >= 5 && at < 15 ? 15 - at : 1]);
 
     assign next_offset = offset + {length_high, length_low};
-    assign shift = !direct && (primed[1] ? longer[offset] : 1'b1);
 
-    assign head_ready = head_valid && (offset < 4'd5 || front_valid);
+    // per-stream queue, granules and offset, only stream 0 with a raw port
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [1:0][15:0] front_of;
+    logic [1:0]       front_valid_of;
+    /* verilator lint_on UNUSEDSIGNAL */
 
-    // After a start two granules are shifted in, and the head is loaded in
-    // the cycle after that.
-    always_ff @(posedge clk) begin
-        if (shift && front_valid) begin
-            current <= following;
-            following <= front;
-        end
-        head <= head_fine[length_low];
-        if (rst || start) begin
-            primed <= '0;
-            head_valid <= 1'b0;
-            offset <= '0;
-        end else begin
-            if (!primed[1] && shift && front_valid)
-                primed <= {primed[0], 1'b1};
-            head_valid <= primed[1];
-            if (primed[1])
-                offset <= next_offset;
+    assign front = front_of[0];
+    assign front_valid = front_valid_of[0];
+
+    for (genvar stream = 0; stream < 2; stream++) begin : streams
+        if (stream < STREAMS) begin : used
+            logic        selected;
+            logic [15:0] back;
+            logic        back_valid;
+            logic        back_free;
+            logic        back_valid_next;
+            logic        push;
+            logic        pop;
+            logic        shift;
+            logic [15:0] current;
+            logic [15:0] following;
+            logic [1:0]  primed;
+            logic        head_valid;
+
+            assign selected = chosen == 1'(stream);
+            assign granule_ready[stream] = back_free && !rst;
+            assign push = granule_valid[stream] && granule_ready[stream];
+            assign pop = front_valid_of[stream] && (shift || stop[stream] || (stream == 0 && front_take));
+            assign back_valid_next = !start && !pop && (back_valid || (front_valid_of[stream] && push));
+
+            // A granule taken in the cycle of start belongs to the previous
+            // stream.
+            always_ff @(posedge clk) begin
+                if (rst || start) begin
+                    front_valid_of[stream] <= 1'b0;
+                    back_valid <= 1'b0;
+                end else begin
+                    if (pop || !front_valid_of[stream])
+                        front_valid_of[stream] <= back_valid || push;
+                    back_valid <= back_valid_next;
+                end
+                back_free <= rst || !back_valid_next;
+
+                if (pop)
+                    front_of[stream] <= back_valid ? back : granule[stream];
+                else if (!front_valid_of[stream])
+                    front_of[stream] <= granule[stream];
+                if (push && front_valid_of[stream] && !pop)
+                    back <= granule[stream];
+            end
+
+            assign granules_of[stream] = {current, following, front_of[stream][15:11]};
+            assign shift = !(stream == 0 && direct) && (primed[1] ? selected && longer[offset_of[stream]] : 1'b1);
+            assign head_ready[stream] = head_valid && (offset_of[stream] < 4'd5 || front_valid_of[stream]);
+
+            // After a start two granules are shifted in, and the head is
+            // loaded the next time the stream is selected.
+            always_ff @(posedge clk) begin
+                if (shift && front_valid_of[stream]) begin
+                    current <= following;
+                    following <= front_of[stream];
+                end
+                if (selected)
+                    head[stream] <= next_head;
+                if (rst || start) begin
+                    primed <= '0;
+                    head_valid <= 1'b0;
+                    offset_of[stream] <= '0;
+                end else begin
+                    if (!primed[1] && shift && front_valid_of[stream])
+                        primed <= {primed[0], 1'b1};
+                    if (selected && primed[1]) begin
+                        head_valid <= 1'b1;
+                        offset_of[stream] <= next_offset;
+                    end
+                end
+            end
+        end else begin : unused
+            assign granules_of[stream] = '0;
+            assign offset_of[stream] = '0;
+            assign front_of[stream] = '0;
+            assign front_valid_of[stream] = 1'b0;
         end
     end
 

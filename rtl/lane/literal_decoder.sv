@@ -104,7 +104,7 @@ module literal_decoder (
         .clk, .rst, .start,
         .direct(!huffman), .stop(finished[0]),
         .granule_valid(stream0_granule_valid), .granule_ready(stream0_granule_ready), .granule(stream0_granule),
-        .head(head[0]), .head_ready(head_ready[0]), .consume_below(consume_below[0]),
+        .head(head[0]), .head_ready(head_ready[0]), .select(1'b0), .consume_below(consume_below[0]),
         .front(raw_granule), .front_valid(raw_ready), .front_take(raw_issue)
     );
 
@@ -112,7 +112,7 @@ module literal_decoder (
         .clk, .rst, .start,
         .direct(1'b0), .stop(finished[1]),
         .granule_valid(stream1_granule_valid), .granule_ready(stream1_granule_ready), .granule(stream1_granule),
-        .head(head[1]), .head_ready(head_ready[1]), .consume_below(consume_below[1]),
+        .head(head[1]), .head_ready(head_ready[1]), .select(1'b0), .consume_below(consume_below[1]),
         .front(stream1_front), .front_valid(stream1_front_valid), .front_take(1'b0)
     );
 

@@ -122,44 +122,37 @@ module token_length_decoder (
         compare_limit <= rst || start || turn == 1'(LENGTH) ? limit[TOKEN] : limit[LENGTH];
     end
 
-    // A stream is shifted in the cycle after its compare, from registers.
-    // The thermometer of a stream that was not issued is cleared by the
-    // register's reset, which costs no logic.
+    // A stream is shifted in the cycle after its compare, from registers,
+    // so the stream shifted is always the one not compared. The thermometer
+    // of a code that was not issued is cleared by the register's reset,
+    // which costs no logic.
     logic [1:0][10:0] head;
     logic [1:0]       head_ready;
     logic [11:1]      below;
     logic             issue;
-    logic [1:0][11:1] shift_below;
+    logic [11:1]      shift_below;
 
     always_ff @(posedge clk)
-        for (int stream = 0; stream < 2; stream++)
-            if (rst || start || !issue || turn != 1'(stream))
-                shift_below[stream] <= '0;
-            else
-                shift_below[stream] <= below;
+        if (rst || start || !issue)
+            shift_below <= '0;
+        else
+            shift_below <= below;
 
     /* verilator lint_off UNUSEDSIGNAL */
-    logic [1:0][15:0] front;
-    logic [1:0]       front_valid;
+    logic [15:0]      front;
+    logic             front_valid;
     logic [1:0]       one_left;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    array_bit_buffer token_buffer (
+    array_bit_buffer #(.STREAMS(2)) buffers (
         .clk, .rst, .start,
-        .direct(1'b0), .stop(finished[TOKEN]),
-        .granule_valid(token_granule_valid), .granule_ready(token_granule_ready), .granule(token_granule),
-        .head(head[TOKEN]), .head_ready(head_ready[TOKEN]),
-        .consume_below(shift_below[TOKEN]),
-        .front(front[TOKEN]), .front_valid(front_valid[TOKEN]), .front_take(1'b0)
-    );
-
-    array_bit_buffer length_buffer (
-        .clk, .rst, .start,
-        .direct(1'b0), .stop(finished[LENGTH]),
-        .granule_valid(length_granule_valid), .granule_ready(length_granule_ready), .granule(length_granule),
-        .head(head[LENGTH]), .head_ready(head_ready[LENGTH]),
-        .consume_below(shift_below[LENGTH]),
-        .front(front[LENGTH]), .front_valid(front_valid[LENGTH]), .front_take(1'b0)
+        .direct(1'b0), .stop(finished),
+        .granule_valid({length_granule_valid, token_granule_valid}),
+        .granule_ready({length_granule_ready, token_granule_ready}),
+        .granule({length_granule, token_granule}),
+        .head, .head_ready,
+        .select(!turn), .consume_below(shift_below),
+        .front, .front_valid, .front_take(1'b0)
     );
 
     limit_compare compare (.head(head[turn]), .limit(compare_limit), .below);
