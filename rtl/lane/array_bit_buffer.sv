@@ -27,6 +27,7 @@ module array_bit_buffer #(
     output logic [STREAMS-1:0][10:0]  head,
     output logic [STREAMS-1:0]        head_ready,
     input  logic                      select,
+    input  logic                      consume,
     input  logic [11:1]               consume_below,
 
     output logic [15:0]               front,
@@ -67,8 +68,9 @@ module array_bit_buffer #(
 
     // Next head. The thermometer is turned into a shift by 0, 4 or 8 and a
     // shift by the length modulo 4, which together are also the binary code
-    // length. An all-zero thermometer (no code taken, or an unassigned one)
-    // keeps the head where it is.
+    // length. An all-zero thermometer (an unassigned code) keeps the head
+    // where it is. consume comes from registers, so it gates the results
+    // last instead of the thermometer first.
     logic [1:0]       length_high;
     logic [1:0]       length_low;
     logic [13:0]      head_coarse;
@@ -95,7 +97,7 @@ module array_bit_buffer #(
             head_fine[step] = head_coarse[13 - step -: 11];
     end
 
-    assign next_head = head_fine[length_low];
+    assign next_head = consume ? head_fine[length_low] : ahead[21:11];
 
     // The code crosses into the next granule when its length is at least 16
     // less the offset, which is one thermometer bit picked by the offset, so
@@ -121,6 +123,8 @@ module array_bit_buffer #(
     for (genvar stream = 0; stream < 2; stream++) begin : streams
         if (stream < STREAMS) begin : used
             logic        selected;
+            logic [15:0] front_granule;
+            logic        front_full;
             logic [15:0] back;
             logic        back_valid;
             logic        back_free;
@@ -130,62 +134,72 @@ module array_bit_buffer #(
             logic        shift;
             logic [15:0] current;
             logic [15:0] following;
+            logic [3:0]  position;
             logic [1:0]  primed;
             logic        head_valid;
+            logic [10:0] head_bits;
 
             assign selected = chosen == 1'(stream);
             assign granule_ready[stream] = back_free && !rst;
             assign push = granule_valid[stream] && granule_ready[stream];
-            assign pop = front_valid_of[stream] && (shift || stop[stream] || (stream == 0 && front_take));
-            assign back_valid_next = !start && !pop && (back_valid || (front_valid_of[stream] && push));
+            assign pop = front_full && (shift || stop[stream] || (stream == 0 && front_take));
+            assign back_valid_next = !start && !pop && (back_valid || (front_full && push));
+
+            // The back entry loads whenever it is empty, so its enable does
+            // not wait for the shift decision.
 
             // A granule taken in the cycle of start belongs to the previous
             // stream.
             always_ff @(posedge clk) begin
                 if (rst || start) begin
-                    front_valid_of[stream] <= 1'b0;
+                    front_full <= 1'b0;
                     back_valid <= 1'b0;
                 end else begin
-                    if (pop || !front_valid_of[stream])
-                        front_valid_of[stream] <= back_valid || push;
+                    if (pop || !front_full)
+                        front_full <= back_valid || push;
                     back_valid <= back_valid_next;
                 end
                 back_free <= rst || !back_valid_next;
 
                 if (pop)
-                    front_of[stream] <= back_valid ? back : granule[stream];
-                else if (!front_valid_of[stream])
-                    front_of[stream] <= granule[stream];
-                if (push && front_valid_of[stream] && !pop)
+                    front_granule <= back_valid ? back : granule[stream];
+                else if (!front_full)
+                    front_granule <= granule[stream];
+                if (!back_valid)
                     back <= granule[stream];
             end
 
-            assign granules_of[stream] = {current, following, front_of[stream][15:11]};
-            assign shift = !(stream == 0 && direct) && (primed[1] ? selected && longer[offset_of[stream]] : 1'b1);
-            assign head_ready[stream] = head_valid && (offset_of[stream] < 4'd5 || front_valid_of[stream]);
+            assign shift = !(stream == 0 && direct) && (primed[1] ? selected && consume && longer[position] : 1'b1);
 
             // After a start two granules are shifted in, and the head is
             // loaded the next time the stream is selected.
             always_ff @(posedge clk) begin
-                if (shift && front_valid_of[stream]) begin
+                if (shift && front_full) begin
                     current <= following;
-                    following <= front_of[stream];
+                    following <= front_granule;
                 end
                 if (selected)
-                    head[stream] <= next_head;
+                    head_bits <= next_head;
                 if (rst || start) begin
                     primed <= '0;
                     head_valid <= 1'b0;
-                    offset_of[stream] <= '0;
+                    position <= '0;
                 end else begin
-                    if (!primed[1] && shift && front_valid_of[stream])
+                    if (!primed[1] && shift && front_full)
                         primed <= {primed[0], 1'b1};
-                    if (selected && primed[1]) begin
+                    if (selected && primed[1])
                         head_valid <= 1'b1;
-                        offset_of[stream] <= next_offset;
-                    end
+                    if (selected && primed[1] && consume)
+                        position <= next_offset;
                 end
             end
+
+            assign front_of[stream] = front_granule;
+            assign front_valid_of[stream] = front_full;
+            assign granules_of[stream] = {current, following, front_granule[15:11]};
+            assign offset_of[stream] = position;
+            assign head[stream] = head_bits;
+            assign head_ready[stream] = head_valid && (position < 4'd5 || front_full);
         end else begin : unused
             assign granules_of[stream] = '0;
             assign offset_of[stream] = '0;

@@ -89,7 +89,6 @@ module literal_decoder (
     logic [1:0][10:0] head;
     logic [1:0]       head_ready;
     logic [1:0][11:1] below;
-    logic [1:0][11:1] consume_below;
     logic [15:0]      raw_granule;
     logic             raw_ready;
     logic             raw_issue;
@@ -104,7 +103,7 @@ module literal_decoder (
         .clk, .rst, .start,
         .direct(!huffman), .stop(finished[0]),
         .granule_valid(stream0_granule_valid), .granule_ready(stream0_granule_ready), .granule(stream0_granule),
-        .head(head[0]), .head_ready(head_ready[0]), .select(1'b0), .consume_below(consume_below[0]),
+        .head(head[0]), .head_ready(head_ready[0]), .select(1'b0), .consume(issue[0]), .consume_below(below[0]),
         .front(raw_granule), .front_valid(raw_ready), .front_take(raw_issue)
     );
 
@@ -112,7 +111,7 @@ module literal_decoder (
         .clk, .rst, .start,
         .direct(1'b0), .stop(finished[1]),
         .granule_valid(stream1_granule_valid), .granule_ready(stream1_granule_ready), .granule(stream1_granule),
-        .head(head[1]), .head_ready(head_ready[1]), .select(1'b0), .consume_below(consume_below[1]),
+        .head(head[1]), .head_ready(head_ready[1]), .select(1'b0), .consume(issue[1]), .consume_below(below[1]),
         .front(stream1_front), .front_valid(stream1_front_valid), .front_take(1'b0)
     );
 
@@ -123,7 +122,6 @@ module literal_decoder (
         limit_compare compare (.head(head[s]), .limit, .below(below[s]));
 
         assign issue[s] = busy && huffman && has_symbols[s] && !finished[s] && head_ready[s] && credit[s];
-        assign consume_below[s] = below[s] & {11{issue[s]}};
     end
 
     // raw, two bytes of stream 0 a cycle, the second one through lookup 1
@@ -145,12 +143,20 @@ module literal_decoder (
     assign stream_symbols[1] = huffman ? symbol_count >> 1 : 15'd0;
     assign stream_bits = {stream1_bits, stream0_bits};
 
+    // Icarus 13 does not build a genvar compare inside a port expression,
+    // so the lookup's own flags are made from a constant beforehand.
     for (genvar s = 0; s < 2; s++) begin : lookups
+        localparam bit FIRST = s == 0;
+
         logic        lookup_issue;
         logic [10:0] lookup_head;
+        logic        lookup_pair;
+        logic        lookup_check;
 
-        assign lookup_issue = huffman ? issue[s] : raw_issue && (s == 0 || raw_pair);
-        assign lookup_head = huffman ? head[s] : {s == 0 ? raw_granule[15:8] : raw_granule[7:0], 3'b000};
+        assign lookup_issue = huffman ? issue[s] : raw_issue && (FIRST || raw_pair);
+        assign lookup_head = huffman ? head[s] : {FIRST ? raw_granule[15:8] : raw_granule[7:0], 3'b000};
+        assign lookup_pair = FIRST && !huffman && raw_pair;
+        assign lookup_check = FIRST || huffman;
 
         array_lookup #(.STREAMS(1)) lookup (
             .clk, .rst, .start, .dropping,
@@ -164,8 +170,8 @@ module literal_decoder (
             .issue_stream(1'b0),
             .issue_below(huffman ? below[s] : RAW_BELOW),
             .issue_head(lookup_head),
-            .issue_pair(s == 0 && !huffman && raw_pair),
-            .issue_check(s == 0 || huffman),
+            .issue_pair(lookup_pair),
+            .issue_check(lookup_check),
             .has_symbols(has_symbols[s]),
             .one_left(one_left[s]),
             .credit(credit[s]),

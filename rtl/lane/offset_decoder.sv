@@ -84,7 +84,7 @@ module offset_decoder (
         .clk, .rst, .start,
         .direct(1'b0), .stop(stream_done),
         .granule_valid(stream_granule_valid), .granule_ready(stream_granule_ready), .granule(stream_granule),
-        .head, .head_ready, .select(1'b0), .consume_below(below & {11{issue}}),
+        .head, .head_ready, .select(1'b0), .consume(issue), .consume_below(below),
         .front, .front_valid, .front_take(1'b0)
     );
 

@@ -151,7 +151,7 @@ module token_length_decoder (
         .granule_ready({length_granule_ready, token_granule_ready}),
         .granule({length_granule, token_granule}),
         .head, .head_ready,
-        .select(!turn), .consume_below(shift_below),
+        .select(!turn), .consume(1'b1), .consume_below(shift_below),
         .front, .front_valid, .front_take(1'b0)
     );
 
