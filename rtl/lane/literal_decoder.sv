@@ -89,6 +89,7 @@ module literal_decoder (
     logic [1:0][10:0] head;
     logic [1:0]       head_ready;
     logic [1:0][11:1] below;
+    logic [1:0]       issue;
     logic [15:0]      raw_granule;
     logic             raw_ready;
     logic             raw_issue;
@@ -116,8 +117,6 @@ module literal_decoder (
     );
 
     // loops
-    logic [1:0] issue;
-
     for (genvar s = 0; s < 2; s++) begin : loops
         limit_compare compare (.head(head[s]), .limit, .below(below[s]));
 
