@@ -114,7 +114,9 @@ module match_copier (
     logic        issue_space;
 
     // commands pass a register on their way to the queue, to keep the checks off the copy stage
-    assign push        = staged.valid && queue_space && !stop;
+    logic cancel;
+
+    assign push        = staged.valid && queue_space && !stop && !cancel;
     assign pushed      = staged;
     assign issue_space = !staged.valid || queue_space;
 
@@ -167,6 +169,7 @@ module match_copier (
     logic [14:0] match_length;
     logic        match_overrun;
     logic        offset_bad;
+    logic        bad_offset_taken;
 
     assign match_length  = state == MATCH_CHECK ? extension[14:0] + 15'd4 : 15'(token[3:0]) + 15'd4;
     assign match_overrun = state == MATCH_CHECK ? extension_overrun : plain_match_overrun;
@@ -197,7 +200,7 @@ module match_copier (
             MATCH:
                 if (offsets_left[14:1] != 14'd0 && issue_space) begin
                     offset_ready = 1'b1;
-                    if (offset_valid && !offset_bad && token[3:0] != 4'd15 && !match_overrun) begin
+                    if (offset_valid && token[3:0] != 4'd15 && !match_overrun) begin
                         issue            = 1'b1;
                         next_token_ready = 1'b1;
                     end
@@ -342,8 +345,21 @@ module match_copier (
                     state <= TOKEN_WAIT;
                 end
             end
+
+            // A bad offset still lets its match be issued, which keeps the
+            // 16-bit compare off the issue and token logic. The stage ends
+            // here, and the command is cancelled before it leaves the
+            // staging register.
+            if (bad_offset_taken)
+                state <= IDLE;
         end
     end
+
+    assign bad_offset_taken = state == MATCH && offsets_left[14:1] != 14'd0 && offset_valid && issue_space
+                              && offset_bad;
+
+    always_ff @(posedge clk)
+        cancel <= !rst && !start && bad_offset_taken;
 
     // token prefetch and staged command
     always_ff @(posedge clk) begin
@@ -361,7 +377,7 @@ module match_copier (
 
             if (issue)
                 staged <= issued;
-            else if (push)
+            else if (push || cancel)
                 staged.valid <= 1'b0;
         end
     end
