@@ -1,17 +1,47 @@
-Array decoder design
-====================
+Array decoders
+==============
 
-An array decoder (module ``array_decoder``) builds the canonical Huffman
-table of one array from its code lengths and then decodes the array's two
-streams into symbols in array order. Each lane has four of them. The literal
-decoder has ``DUAL`` set and runs one lookup loop per stream, so it gives up
-to two symbols a cycle. The token, offset and length decoders have ``DUAL``
-clear and run one loop that takes the two streams in turn, one symbol a
-cycle. The table builder writes the shadow bank of the tables while the
-active bank decodes, and ``swap`` exchanges the banks.
+Each lane decodes the four arrays of a chunk with three decoders. The
+literal decoder (module ``literal_decoder``) runs two lookup loops, one per
+literal stream, and gives up to two symbols a cycle. The offset decoder
+(``offset_decoder``) runs one loop on the offset stream, one symbol a cycle.
+The token-and-length decoder (``token_length_decoder``) runs one loop that
+takes the token stream and the length stream in turn, so each of them gives
+a symbol every second cycle. Every table has its own builder and its own
+symbol RAM, five a lane, and a builder fills the shadow bank of its table
+while the active bank decodes. ``swap`` exchanges the banks.
 
-The ports are those of the unit ports specification, section Array decoder,
-plus the clock and reset below.
+The three forms are put together from the same modules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Module
+     - Contents
+   * - ``table_builder``
+     - length store, counters, shadow and active table of one array, writes
+       the symbol RAM
+   * - ``array_bit_buffer``
+     - granule queue, granules and head of one stream, or of two streams
+       that share a window
+   * - ``limit_compare``
+     - the 11 limit compares that give the code length as a thermometer
+   * - ``array_lookup``
+     - rank, stream checks, symbol RAM and output FIFO behind one loop, for
+       one stream or two
+   * - ``stream_checker``
+     - symbol and bit counts of one stream and its status
+   * - ``array_fifo``
+     - 16-entry FIFO in distributed RAM
+   * - ``decoder_state``
+     - the busy, drop and done flags of a decoder
+
+The ports are those of the unit ports specification, section Array
+decoders, plus the clock and reset below. While ``rst`` is high every
+``<stream>_granule_ready`` is low. After a reset ``<table>_build_done`` and
+``done`` are low, and each builder spends its first 16 cycles clearing its
+counters.
 
 .. list-table::
    :header-rows: 1
@@ -27,33 +57,19 @@ plus the clock and reset below.
      - in
      - synchronous reset, active high
 
-While ``rst`` is high both ``stream*_word_ready`` outputs are low. After a
-reset ``build_done`` and ``done`` are low, and the builder spends its first
-16 cycles clearing its counters.
+Lookup loop
+-----------
 
-Decoding
---------
-
-The decoder keeps the next 11 bits of each stream in a register, the head.
-Every loop compares its head with the 11 limits of the active table, which
-sit in registers. The limit of length ``l`` is the left-justified end of the
-codes of length ``l``, so the code length is the smallest ``l`` whose limit
-is above the head, and a head at or above the limit of length 11 (the Kraft
-sum) is an unassigned codeword. The 11 compares form a thermometer, and the
-thermometer drives a tree of 2:1 selects that picks the next head and the
-next fill count of the stream's bit buffer directly. No binary length, adder
-or block RAM sits inside the loop.
-
-The symbol is looked up two stages later. The rank stage turns the code into
-its rank among the used symbols,
-``rank = base[l] + (head >> (11 - l))`` modulo 256. The read stage reads the
-symbol RAM at ``{bank, rank}`` and, beside it, checks the code against the
-stream's bit count from its own copy of the lookup registers. A code that
-fails the check is read but never written to the FIFO. Symbols then go
-through a 16-entry FIFO per loop to the output. The checks sit a stage after
-the lookup because the stream counts are placed far from the loop in the
-lane, so the path from the loop's registers to them needs a cycle of its
-own.
+A loop keeps the next 11 bits of its stream in a register, the head, and
+compares it with the 11 limits of the active table. The limit of length
+``l`` is the left-justified end of the codes of length ``l``. It is a
+multiple of ``2^(11-l)``, so we keep only its top ``l + 1`` bits and compare
+them with the top ``l`` bits of the head. The code length is the smallest
+``l`` whose limit is above the head, and a head at or above the limit of
+length 11 (the Kraft sum) is an unassigned codeword. The compares form a
+thermometer with a one for every length from the code's own up, and the
+thermometer selects the next head from the bit buffer directly. No binary
+code length, adder or block RAM sits between the compare and the head.
 
 For example, take the lengths A = 1, B = 2, C = 3 and D = 3. The codes are
 ``0``, ``10``, ``110`` and ``111``, the limits of lengths 1, 2 and 3 are
@@ -62,83 +78,115 @@ For example, take the lengths A = 1, B = 2, C = 3 and D = 3. The codes are
 has 3 bits, and its rank is ``252 + 6 = 258``, which is 2 modulo 256, the
 rank of C.
 
-.. list-table:: Pipeline of one loop
+Behind the loop the code goes through the stages of ``array_lookup``. The
+rank is ``base[l] + (head >> (11 - l))`` modulo 256, and it addresses the
+symbol RAM at ``{bank, rank}``. Beside the RAM read the stream's checker
+checks the code against the bits left, and a code that fails is read but
+never written to the FIFO.
+
+.. list-table:: Pipeline behind a loop
    :header-rows: 1
    :widths: 16 84
 
    * - Stage
      - Work
-   * - lookup
-     - compare the head with the limits, choose the next head and fill,
-       register the compared head and its code length
+   * - issue
+     - compare the head with the limits, shift the bit buffer, register the
+       head and the thermometer
+   * - length
+     - token-and-length decoder only: the binary code length, and the
+       bases of the stream's table
    * - rank
-     - add the base and the shifted head, register the rank and a copy of
-       the lookup registers
+     - select the base and the code bits by the code length and add them
+   * - check
+     - read the symbol RAM, check the code against the stream's bits and
+       update its counts and status
    * - read
-     - read the symbol RAM, check the bits left and update the stream's
-       count and status, write the symbol into the FIFO one cycle later if
-       the check passed
+     - write the symbol into the stream's FIFO if the check passed
    * - output
      - take symbols from the FIFO in array order
 
-A loop issues a symbol only while its FIFO has room for every symbol in
-flight, so the FIFO never overflows and the loop never stalls on a full
-pipeline. With ``symbol_ready`` held high a loop gives one symbol a cycle.
+A loop issues into a FIFO only while the FIFO has room for every symbol in
+flight, so the FIFO never overflows and nothing stalls inside the pipeline.
+The room is a count of issued symbols not yet taken from the FIFO, and the
+credit to issue is registered. With the output ready a loop gives one
+symbol a cycle.
 
-The two-loop decoder merges its two FIFOs. The next symbol in array order
-comes from stream 0 or stream 1 in turn, and when the other FIFO also holds a
-symbol both go out together with ``symbol_two`` set, the earlier one in bits
-7 to 0. The single-loop decoder compares one stream while the other stream's
-bit buffer shifts, so each stream takes every second cycle. It takes the
-streams strictly in array order, so one FIFO keeps the symbols in order.
+Decoder forms
+-------------
 
-Raw arrays skip the lookup. Their bytes come from stream 0 in 16-bit
-granules, two bytes a cycle for the two-loop decoder and one for the other.
+The literal decoder compares each stream's head in every cycle and shifts
+its buffer in the same cycle, so each stream gives a symbol a cycle. Both
+loops use the one table, and each loop has its own copy of the symbol RAM.
+The next symbol in array order comes from FIFO 0 (even symbols) or FIFO 1
+(odd symbols) in turn. When the other FIFO also holds a symbol both go out
+together with ``symbol_two`` set, the earlier one in bits 7 to 0. A raw
+literal array takes a granule of stream 0 a cycle straight from the queue,
+the first byte through lookup 0 and the second through lookup 1.
+
+The offset decoder is one such loop. A raw array uses the loop as well,
+because the table of a raw array gives every head an 8-bit code whose rank
+is its own value, and the rank is written to the FIFO in place of a symbol
+RAM read. The token-and-length decoder handles raw arrays the same way.
+
+The token-and-length decoder compares the token stream in one cycle and the
+length stream in the next, and shifts a stream's buffer in the cycle after
+its compare, from a registered thermometer. Each stream therefore has two
+cycles for its loop. The turn flips every cycle whatever the streams do, so
+the limits of the stream compared next can be loaded into the compare
+registers a cycle ahead, and no table select sits in the loop. Only one
+stream shifts in a cycle, so the two streams share one window and head
+select. Tokens and length bytes fill FIFOs of their own and leave on ports
+of their own, so a token never waits for a length byte. One token every
+second cycle is enough for the lane's rate: a 16 KB chunk of 4-byte matches
+needs 1.48 bytes a cycle, which is 0.37 tokens a cycle.
 
 Bit buffer
 ~~~~~~~~~~
 
-Each stream has its own bit buffer (module ``array_bit_buffer``). A 128-bit
-word from the fetcher goes into a staging register and then into the current
-word register, so ``stream*_word_ready`` depends on registers only and one
-word can arrive while the previous one is in use. The word side cuts the
-current word into eight 16-bit granules and sends them, one a cycle, into a
-four-entry granule queue beside the loop. It sends only against credits, and
-the queue returns a credit for every granule it gives up. Every signal
-between the two sides comes from a register, because in the lane the word
-registers are placed near the fetcher and the loop near the rest of the
-decoder, and the routes between them are long. Four entries cover the three
-cycles from a granule leaving the queue to its replacement arriving, so a
-raw stream still gets a granule every cycle.
+The fetcher hands each stream 16-bit granules. A granule enters a
+two-entry queue, so ``<stream>_granule_ready`` comes from a register
+(gated only by ``rst``) and one granule a cycle can pass. Behind the queue
+the buffer holds the current granule and the following one, and the stream
+position is a bit offset of 0 to 15 into the current granule. The 22 bits
+from the position on, the window, are taken from the current granule, the
+following one and the front of the queue. The head after a code of length
+``l`` is window bits ``21 - l`` to ``11 - l``. Because the offset is at most
+15, the window select has only 16 cases, and it is built in two steps of
+four, the form that maps to the fewest LUTs.
 
-A granule is added at the bottom of a 48-bit register whenever fewer than 33
-unread bits are held, so at least 22 remain after any code and the next head
-comes from that register alone. The loop waits when fewer than 33 bits are
-held and the queue is empty. The 22 bits following the stream position are
-selected by the fill count beside the compare, and the head tree picks the
-next head from them. After a start the head counts as valid only once 22 or
-more bits have been held for two cycles, because the window select is not
-meaningful below that.
+When a code runs past the current granule (offset plus length of 16 or
+more), the following granule becomes the current one, the queue front
+becomes the following one, and the queue is popped. The shift decision is
+one thermometer bit picked by the offset, so it is ready as early as the
+head. From offset 5 on a code can cross into the next granule, which then needs
+the queue front, so a loop issues only while its offset is below 5 or the
+front is valid.
 
-The decoder takes every word of a stream, ``ceil(bits / 128)`` in all, even
-after the stream has ended or failed. Past the last word the word side sends
-zero granules, so the missing bits of the last code read as zero and the loop
-never waits for data that will not come.
+After a start the buffer shifts in two granules and loads the head in the
+next cycle in which its stream is selected, so the first code is compared
+four cycles after the first granule is taken. A granule taken
+in the cycle of ``start`` still belongs to the previous stream and is
+dropped. Past the end of a stream the fetcher offers zero granules, so the
+missing bits of the last code read as zero and the loop never waits for
+data that will not come. Once a stream has finished, its buffer drops every
+granule it is offered, so the fetcher is never held up by it.
 
 Streams and statuses
 --------------------
 
-A Huffman array has ``(count + 1) / 2`` symbols in stream 0 and
-``count / 2`` in stream 1. A raw array has all of them in stream 0 and none
-in stream 1. The read stage checks each code in order and gives the stream
-the first of these results.
+A Huffman literal array has ``(count + 1) / 2`` symbols in stream 0 and
+``count / 2`` in stream 1, and a raw literal array all of them in stream 0.
+The token, offset and length arrays have one stream each. Each stream's
+checker counts the symbols still to issue and the bits left, and checks
+every code in order. A stream's status is the first of these results.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Status
-     - Condition in the read stage
+     - Condition in the check stage
    * - ``BAD_CODE``
      - the head is at or above the Kraft sum, which includes every head of a
        table with all lengths zero
@@ -151,32 +199,29 @@ the first of these results.
 
 A stream with no symbols is ``STREAM_LEFTOVER`` if its length is 8 bits or
 more, and ``OK`` otherwise. A raw stream uses the same checks with 8-bit
-codes, so a raw stream shorter than its count ends with ``STREAM_OVERRUN``
-instead of waiting.
+codes, or 16 bits for a pair of raw literals.
 
-A stream stops at its first error, and the other stream goes on to its own
-end. From the cycle after any stream error the decoder drops its output, and
-it does the same from the first cycle of ``discard``. ``discard`` is held
-inside the decoder until the next ``start``, so the lane may lower it early.
-Nothing past the first error in array order is ever delivered, because the
-failing symbol never reaches the FIFO and the output follows array order.
+A stream stops at its first error, and ``<stream>_done`` rises in the cycle
+its status becomes final. From the cycle after any stream of a decoder has
+failed, that decoder drops its output and clears its FIFOs, and every loop
+then issues without waiting for room, so each of its other streams runs to
+its own end or first error. ``discard`` does the same from the cycle after
+it is first seen high, and it is held inside the decoder until the next
+``start``, so the lane may lower it early. A symbol offered in the cycle
+that ``discard`` rises may still be taken. Nothing past the first error in
+array order is ever delivered, because the failing symbol never reaches
+the FIFO and each output follows array order.
 
-``done`` rises when both streams have ended, all their words have been
-taken and the pipeline and FIFOs are empty. It stays high until the next
-``start``. The stream statuses are valid with it.
-
-A codeword at or above the Kraft sum is read from the symbol RAM but never
-written to the FIFO, and a valid code's rank is always below the number of
-used symbols, so a stale entry of the RAM is never delivered.
+``done`` rises when every stream is done and the pipeline and FIFOs are
+empty, and stays high until the next ``start``.
 
 Table builder
 -------------
 
-The builder (module ``table_builder``) takes the 32 length transfers of a
-Huffman array, one a cycle at most, from the cycle of ``build_start`` on.
-Gaps between transfers are allowed, and transfers after the 32nd are
-ignored. A ``build_start`` in the middle of a build starts over. A raw array
-is complete one cycle after its ``build_start``.
+The builder takes the 32 length transfers of a Huffman array, one a cycle
+at most, from the cycle of ``build_start`` on. Gaps between transfers are
+allowed, and transfers after the 32nd are ignored. A ``build_start`` in the
+middle of a build starts over.
 
 .. list-table:: Build steps
    :header-rows: 1
@@ -187,7 +232,7 @@ is complete one cycle after its ``build_start``.
      - Work
    * - store
      - (32)
-     - each transfer goes into a 32x32 distributed RAM, alongside the count
+     - each transfer goes into a 32x32 distributed RAM
    * - count
      - 128
      - one byte (two lengths) a cycle, even and odd symbols into two 16x9
@@ -199,119 +244,140 @@ is complete one cycle after its ``build_start``.
        each length, and the oversubscription check
    * - write
      - 256
-     - each used symbol into the shadow symbol RAM at its rank, one a cycle
+     - each used symbol into the shadow bank of the symbol RAM at its rank
    * - clear
      - 16
      - the counter RAMs back to zero, then ``build_done``
 
-The compute step follows DEFLATE: the first code of length ``l`` is
-``(first[l-1] + count[l-1]) << 1`` and the limit is
-``(first[l] + count[l]) << (11 - l)``. The code is oversubscribed as soon
-as ``first[l] + count[l]`` exceeds ``2^l``. Lengths above 11 or an
+The compute step follows DEFLATE. The first code of length ``l`` is
+``(first[l-1] + count[l-1]) << 1``, the limit's top bits are
+``first[l] + count[l]``, and the code is oversubscribed as soon as
+``first[l] + count[l]`` exceeds ``2^l``. Lengths above 11 or an
 oversubscribed code set ``build_error`` with ``build_done``. The write step
-is then skipped, and all shadow limits are set to zero, so a table that is
+is then skipped and all shadow limits are set to zero, so a table that is
 swapped in anyway decodes every codeword as ``BAD_CODE``.
 
+A raw array is complete one cycle after its ``build_start``. Its table of
+8-bit codes (limits of lengths 8 to 11 at 2,048, the others at zero, every
+base zero) is set on ``swap``, where it costs only the set and reset of the
+active registers. The active limits and bases have no reset of their own,
+because nothing reads them before the first swap.
+
 ``build_done`` falls with ``build_start`` and with ``swap``, because after a
-swap the shadow bank holds the old table. The unit testbench measured 427
+swap the shadow bank holds the old table. The decoder testbench measured 427
 cycles from the first length transfer to ``build_done`` with one transfer a
-cycle (run record *Array decoder unit check, 2026-12-20*). The count step
-keeps pace with slower transfers as long as the 32 transfers take less than
-128 cycles, so the figure holds for the lane's fetcher too. The parser sends
-the four arrays one after another, so with back-to-back transfers the last
-array starts at cycle 96 and its table is done at cycle 523, within the 700
-cycles allowed for a chunk's tables.
+cycle, and 523 cycles from the first transfer of the literal array to the
+last table of the chunk when the parser sends the four arrays back to back
+(run record *Decoder forms out of context*). That is within the 700 cycles
+allowed for a chunk's tables.
 
 Memories
 --------
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 22 48
+   :widths: 26 26 48
 
    * - Memory
      - Size
      - Use
    * - symbol RAM
-     - 512x8, one DP16KD per loop
-     - two banks of 256 symbols at ``{bank, rank}``. The builder writes the
-       shadow bank through the write port, and the loop reads the active
-       bank. The two-loop decoder holds two copies.
+     - 512x8, one DP16KD
+     - two banks of 256 symbols at ``{bank, rank}``, one per table, two
+       copies for the literal table. The builder writes only the shadow
+       bank and the loop reads only the active one, so a read never meets a
+       write to its own address and the RAM is collision-free.
    * - limit prefixes
-     - registers
-     - the top ``l + 1`` bits of the limit of each length ``l``, active bank
-       only. The shadow limits live in the builder and are copied on
-       ``swap``.
+     - 77 bits of registers a table, two banks
+     - the top ``l + 1`` bits of the limit of each length
    * - bases
-     - 11x8 registers, two banks
-     - ``base[l]``, copied on ``swap``
+     - 11x8 registers a table, two banks
+     - ``base[l]``
+   * - compare registers
+     - 77 bits
+     - token-and-length decoder only, the limits of the stream compared
+       next
    * - length store
-     - 32x32 distributed RAM
+     - 32x32 distributed RAM a builder
      - the code lengths of the array being built
    * - counters
-     - two 16x9 distributed RAMs
+     - two 16x9 distributed RAMs a builder
      - code counts, then first ranks during the write step
    * - output FIFO
-     - 16x8 distributed RAM per loop
+     - 16x8 distributed RAM a stream
      - decoded symbols
 
-Timing
-------
+Timing and size
+---------------
 
-Both variants are timed alone out of context at 120 MHz (the 90 MHz dec
-clock plus the margin the full device takes back), with the flow of
+Each form is timed alone out of context at 120 MHz (the 90 MHz dec clock
+plus the margin that the full device takes back), with the flow of
 ``syn/ooc`` and the stock nextpnr settings. The figures below are from the
-run record *Array decoder timing in the lane's form, 2026-12-20*.
+run record *Decoder forms out of context*, the literal decoder at commit
+0589537 and the other two at 49983c1. Cells are ``TRELLIS_COMB`` after
+packing.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 12 10 48
+   :widths: 22 10 10 10 10 10 28
 
-   * - Variant
+   * - Form
      - LUT4
+     - CCU2C
      - FF
      - DP16KD
+     - Cells
      - Fmax, seeds 1, 2 and 3
-   * - ``DUAL`` set
-     - 2,874
-     - 1,580
+   * - literal
+     - 1,461
+     - 188
+     - 834
      - 2
-     - 123.96, 119.80 and 119.43 MHz
-   * - ``DUAL`` clear
-     - 2,544
-     - 1,509
+     - 2,171
+     - 130.53, 120.88 and 120.76 MHz
+   * - offset
+     - 804
+     - 115
+     - 635
      - 1
-     - 135.30, 135.98 and 137.14 MHz
+     - 1,288
+     - 124.41, 132.35 and 131.93 MHz
+   * - token and length
+     - 1,755
+     - 193
+     - 1,418
+     - 2
+     - 2,607
+     - 124.22, 120.48 and 127.11 MHz
 
-The single-loop decoder has two cycles for each stream's loop and meets
-120 MHz with margin. The two-loop decoder's loop is one cycle, from the head
-register through the limit carry chains and the select trees back into the
-head, the fill count and the refill flags. The data side runs from the fill
-count through the window select of the 48-bit buffer into the same trees.
-The two-loop decoder misses 120 MHz on two seeds of three by 0.02 to
-0.04 ns. Before the changes for the lane it passed on all three seeds
-(122.9 to 128.5 MHz with the stock settings, run record *Array decoder out
-of context, 2026-12-20*), and the wider buffer's extra selects are the likely
-cause. The figures move by several MHz between seeds and with small changes
-of the netlist.
+A lane's three decoders take 6,066 cells and 496 carry chains, against
+16,576 cells and 1,757 for the four array decoders they replace. Most of
+the saving is in the bit buffers, which no longer hold 128-bit words and
+select their window from 16 cases instead of 27.
 
-Two choices keep the loop short. Every input of the loop other than the head
-comes from a register: the issue conditions, the fill compares for the next
-cycle (picked by the same tree) and the window index, which is the fill
-count less 22 in a register of its own. The code length never appears in
-binary inside the loop either, because the thermometer selects the next head and
-fill directly.
+Three choices keep the loop short. Every input of the loop other than the
+head and the offset comes from a register. The thermometer selects the
+next head in two steps (a shift by 0, 4 or 8, then by the length modulo 4),
+which are also the binary length that updates the offset. The shift
+decision is picked from the thermometer by the offset. In the
+token-and-length decoder the rank stage with the stream select in front of
+it was too long, so that form gets the extra length stage. The one-stream
+forms meet timing without it, and there the stage made the mapped netlist
+larger. The literal decoder's rank stage and the token-and-length
+decoder's shared window have the least slack (0.03 to 0.06 ns on one seed
+or two), so they are the first places to look when the lane misses the dec
+clock.
 
 Integration notes
 -----------------
 
-* The fetcher must offer each stream's words without waiting for the other
-  stream to take its own. The decoder may hold one stream back while the
-  other catches up (a full FIFO waits for the other stream's symbol).
-* ``stream*_word_ready`` does not depend on ``stream*_word_valid`` or on
-  any other input in the same cycle.
-* ``done`` and the statuses are for the array started last. A ``start``
-  while an array is running restarts the decoder, but the fetcher must then
-  be restarted too.
-* The two-loop decoder misses 120 MHz alone on two seeds of three, so its
-  loop is the first place to look when the image misses the dec clock.
+* The fetcher must offer a stream's first granule no earlier than the cycle
+  after the decoder's ``start``, and keep offering zero granules past the
+  stream's end until the next ``start``.
+* The fetcher must offer each stream's granules without waiting for another
+  stream to take its own. A finished stream keeps taking and dropping
+  granules.
+* ``<stream>_granule_ready`` depends on registers and ``rst`` only.
+* ``done`` and the statuses are for the arrays started last. A ``start``
+  while arrays are running restarts the decoder, and the fetcher must then
+  be restarted too. ``swap`` is given only while the decoder is idle.
