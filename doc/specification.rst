@@ -45,8 +45,12 @@ stalls the output.
   decoder has two lookup loops and sustains two symbols a cycle, so a
   16,384-byte all-literal chunk takes at least 8,192 decode cycles.
 * A chunk made only of minimum-length matches (4 bytes, no literals) needs
-  0.37 tokens and 0.74 offset symbols a cycle. The token, offset and length
-  decoders have one loop each and give one symbol a cycle.
+  0.37 tokens and 0.74 offset symbols a cycle. The offset decoder has one
+  loop on its one stream and gives one symbol a cycle. The token and length
+  streams share one loop that takes them in turn, so each gets at most 0.5
+  symbols a cycle. That is enough because every token but the last carries
+  a match of at least four bytes, and a length byte is read only for a
+  nibble of 15, at most once per 15 output bytes.
 * The match copier takes one token a cycle and writes up to four bytes a
   cycle, which leaves a factor of 2.7 over 1.48 bytes a cycle for mixed
   chunks.

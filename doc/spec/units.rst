@@ -12,7 +12,7 @@ Decode lane
 -----------
 
 A lane (module ``decode_lane``, dec domain) owns three input slots of
-16 KB, its four array decoders and its output window of two 16 KB halves.
+16 KB, its three array decoders and its output window of two 16 KB halves.
 
 Slot writes arrive from the storage side and are always accepted. A slot is
 1,024 words of 128 bits, and the write port fills it 32 bits at a time.
