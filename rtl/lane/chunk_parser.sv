@@ -58,6 +58,7 @@ module chunk_parser (
         DESCRIPTOR_HEAD,
         DESCRIPTOR_TAIL,
         DESCRIPTOR_CHECK,
+        DESCRIPTOR_END,
         LENGTHS,
         STARTS,
         TOTAL,
@@ -167,6 +168,7 @@ module chunk_parser (
     logic [15:0] length1;
     logic        table_fits;
     logic        descriptor_bad;
+    logic        descriptor_failed;
     logic [3:0]  huffman;
     logic [3:0]  started;
     logic [15:0] stream_length [5];
@@ -309,8 +311,14 @@ module chunk_parser (
                         state   <= DESCRIPTOR_CHECK;
                     end
 
-                DESCRIPTOR_CHECK:
-                    if (descriptor_bad) begin
+                // the checks are deep, so their result is registered before it is used
+                DESCRIPTOR_CHECK: begin
+                    descriptor_failed <= descriptor_bad;
+                    state             <= DESCRIPTOR_END;
+                end
+
+                DESCRIPTOR_END:
+                    if (descriptor_failed) begin
                         header_bad <= 1'b1;
                         settle     <= '0;
                         state      <= BUILD_WAIT;
