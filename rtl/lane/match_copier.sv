@@ -443,19 +443,22 @@ module match_copier (
             end
     end
 
-    // lanes below the first lane hold the next word
-    logic [7:0] read_wrapped;
+    // The lanes below the first one take the next word. One incrementer and
+    // a select per lane replace an adder per lane, which saves carry chains.
+    logic [7:0]  read_wrapped;
+    logic [10:0] read_word_next;
 
     // Reads follow the registered head only, to keep the group decision off
     // the RAM enables. Only the four lanes from the source on are read,
     // because the other four may hold bytes written in this very cycle.
     logic [15:0] read_lanes;
 
-    assign read_wrapped = ~(8'hff << head.source[2:0]);
-    assign read_lanes   = 16'h000f << head.source[2:0];
+    assign read_wrapped   = ~(8'hff << head.source[2:0]);
+    assign read_word_next = head.source[13:3] + 11'd1;
+    assign read_lanes     = 16'h000f << head.source[2:0];
     for (genvar lane = 0; lane < 8; lane++) begin : read_addresses
         assign window_read_enable[lane]  = head.valid && head.use_window && (read_lanes[lane] || read_lanes[lane + 8]);
-        assign window_read_address[lane] = head.source[13:3] + 11'(read_wrapped[lane]);
+        assign window_read_address[lane] = read_wrapped[lane] ? read_word_next : head.source[13:3];
     end
 
     always_ff @(posedge clk) begin
@@ -667,16 +670,18 @@ module match_copier (
             write_valid <= data_group.valid;
     end
 
-    logic [7:0] write_wrapped;
+    logic [7:0]  write_wrapped;
+    logic [10:0] write_word_next;
 
-    assign write_wrapped = ~(8'hff << write_position[2:0]);
+    assign write_wrapped   = ~(8'hff << write_position[2:0]);
+    assign write_word_next = write_position[13:3] + 11'd1;
 
     for (genvar lane = 0; lane < 8; lane++) begin : write_lanes
         logic [2:0] index;
 
         assign index = 3'(lane) - write_position[2:0];
         assign window_write_enable[lane]      = write_valid && above(16'(write_count), 16'(index));
-        assign window_write_address[lane]     = write_position[13:3] + 11'(write_wrapped[lane]);
+        assign window_write_address[lane]     = write_wrapped[lane] ? write_word_next : write_position[13:3];
         assign window_write_data[8 * lane +: 8] = write_byte[lane % 4];
     end
 
