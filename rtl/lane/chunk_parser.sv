@@ -126,10 +126,8 @@ module chunk_parser (
 
     always_comb begin
         case (state)
-            FIXED_SIZES, FIXED_FLAGS, FIXED_CRC, DESCRIPTOR_TAIL, LENGTHS:
+            FIXED_SIZES, FIXED_FLAGS, FIXED_CRC, DESCRIPTOR_HEAD, DESCRIPTOR_TAIL, LENGTHS:
                 stepping = fetch_word_valid;
-            DESCRIPTOR_HEAD:
-                stepping = fetch_word_valid && at_least(remaining, 16'd7);
             default:
                 stepping = 1'b0;
         endcase
@@ -291,6 +289,8 @@ module chunk_parser (
                     end
                 end
 
+                // A descriptor that does not fit still moves the cursor,
+                // which keeps its check off the fetcher's ready.
                 DESCRIPTOR_HEAD:
                     if (!at_least(remaining, 16'd7)) begin
                         header_bad <= 1'b1;
