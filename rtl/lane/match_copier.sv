@@ -591,62 +591,66 @@ module match_copier (
     // modulo 4, which is also the window lane modulo 4, so the write needs no
     // rotation. Matches with an offset below 16 read a 16-byte ring of the
     // last output bytes, four banks of four entries by position.
-    typedef struct packed {
-        logic [3:0]      bank_valid;
-        logic [3:0][1:0] group_index;
-        logic [3:0][2:0] window_lane;
-        logic [3:0][1:0] ring_entry;
-        logic [3:0][1:0] ring_bank;
-        logic [3:0][1:0] write_entry;
-    } select_t;
+    logic [3:0] ring_start;
+    logic [3:0] bank_valid;
+    logic [1:0] group_index [4];
+    logic [2:0] window_lane [4];
+    logic [1:0] ring_entry  [4];
+    logic [1:0] ring_bank   [4];
+    logic [1:0] write_entry [4];
 
-    select_t selected;
-    select_t data_select;
+    assign ring_start = read_group.position[3:0] - read_group.offset;
 
-    always_comb begin
-        logic [3:0] ring_start;
+    for (genvar bank = 0; bank < 4; bank++) begin : selects
+        logic [1:0] index;
         logic [1:0] repeated;
 
-        ring_start = read_group.position[3:0] - read_group.offset;
-        for (int bank = 0; bank < 4; bank++) begin
-            selected.group_index[bank] = 2'(bank) - read_group.position[1:0];
-            selected.bank_valid[bank]  = above(16'(read_group.count), 16'(selected.group_index[bank]));
-            selected.window_lane[bank] = read_group.source_lane + 3'(selected.group_index[bank]);
+        assign index = 2'(bank) - read_group.position[1:0];
 
-            // offsets 1 to 3 repeat inside the group
+        // offsets 1 to 3 repeat inside the group
+        always_comb
             case (read_group.offset)
                 4'd1:    repeated = 2'd0;
-                4'd2:    repeated = {1'b0, selected.group_index[bank][0]};
-                4'd3:    repeated = selected.group_index[bank] == 2'd3 ? 2'd0 : selected.group_index[bank];
-                default: repeated = selected.group_index[bank];
+                4'd2:    repeated = {1'b0, index[0]};
+                4'd3:    repeated = index == 2'd3 ? 2'd0 : index;
+                default: repeated = index;
             endcase
-            selected.ring_bank[bank]   = ring_start[1:0] + repeated;
-            selected.ring_entry[bank]  = ring_start[3:2] + 2'(2'(bank) < ring_start[1:0]);
-            selected.write_entry[bank] = read_group.position[3:2] + 2'(2'(bank) < read_group.position[1:0]);
+
+        always_ff @(posedge clk) begin
+            bank_valid[bank]  <= above(16'(read_group.count), 16'(index));
+            group_index[bank] <= index;
+            window_lane[bank] <= read_group.source_lane + 3'(index);
+            ring_bank[bank]   <= ring_start[1:0] + repeated;
+            ring_entry[bank]  <= ring_start[3:2] + 2'(above(16'(ring_start[1:0]), 16'(bank)));
+            write_entry[bank] <= read_group.position[3:2] + 2'(above(16'(read_group.position[1:0]), 16'(bank)));
         end
     end
 
-    always_ff @(posedge clk)
-        data_select <= selected;
-
     // data stage
-    logic [7:0]      ring [4][4];
     logic [7:0]      ring_out [4];
     logic [3:0][7:0] bank_byte;
     logic [3:0][7:0] data_literals;
 
     assign data_literals = data_group.literals;
 
+    for (genvar bank = 0; bank < 4; bank++) begin : ring_banks
+        logic [7:0] entries [4];
+
+        assign ring_out[bank] = entries[ring_entry[bank]];
+
+        always_ff @(posedge clk)
+            if (data_group.valid && bank_valid[bank])
+                entries[write_entry[bank]] <= bank_byte[bank];
+    end
+
     always_comb begin
-        for (int bank = 0; bank < 4; bank++)
-            ring_out[bank] = ring[bank][data_select.ring_entry[bank]];
         for (int bank = 0; bank < 4; bank++) begin
             if (!data_group.is_match)
-                bank_byte[bank] = data_literals[data_select.group_index[bank]];
+                bank_byte[bank] = data_literals[group_index[bank]];
             else if (data_group.use_window)
-                bank_byte[bank] = window_read_data[8 * data_select.window_lane[bank] +: 8];
+                bank_byte[bank] = window_read_data[8 * window_lane[bank] +: 8];
             else
-                bank_byte[bank] = ring_out[data_select.ring_bank[bank]];
+                bank_byte[bank] = ring_out[ring_bank[bank]];
         end
     end
 
@@ -657,10 +661,6 @@ module match_copier (
     logic [3:0][7:0] write_byte;
 
     always_ff @(posedge clk) begin
-        for (int bank = 0; bank < 4; bank++)
-            if (data_group.valid && data_select.bank_valid[bank])
-                ring[bank][data_select.write_entry[bank]] <= bank_byte[bank];
-
         write_position <= data_group.position;
         write_count    <= data_group.count;
         write_byte     <= bank_byte;
