@@ -6,10 +6,12 @@ into decompressed bytes in one half of its output window. The chunk parser
 reads the header of the next chunk and has its four tables built in the
 decoders' shadow banks while the current chunk decodes. When the current
 chunk is complete, the lane control takes the next one together with a free
-window half, swaps the tables in and starts the four array decoders, the bit
-fetcher and the match copier at once. The copier executes the tokens into the
-half, and the chunk is reported through ``done`` with the first failing check
-of the format's order.
+window half, swaps the tables in and starts the three array decoders, the
+five stream fetches and the match copier at once. The literal decoder reads
+the two literal streams, the offset decoder the offset stream, and the
+token-and-length decoder the token and length streams. The copier executes
+the tokens into the half, and the chunk is reported through ``done`` with
+the first failing check of the format's order.
 
 The lane keeps at most two chunks: one decoding and one parsed ahead. Chunks
 are taken from ``chunk_valid`` and reported through ``done`` in the same
@@ -47,17 +49,17 @@ Chunk flow
 A chunk goes through the lane in these steps.
 
 1. The parser takes the chunk from ``chunk_valid`` as soon as it is idle.
-2. It reads the fixed header and the four array descriptors and makes the
-   ``SIZE`` and ``HEADER`` checks.
-3. If the header is consistent, it starts the four table builds and sends
-   the code lengths of each Huffman array, then waits for all four builds.
-   A failed build gives ``TABLE``.
+2. It reads the fixed header and makes the ``SIZE`` and ``HEADER`` checks.
+3. It reads the four array descriptors in turn. Each one that passes its
+   ``HEADER`` checks starts its table build at once, and the code lengths of
+   a Huffman array follow it. The total check comes last, and the parser
+   then waits for every build it started. A failed build gives ``TABLE``.
 4. The control takes the parsed chunk when the previous chunk is complete
    and a window half is free. For a chunk with a status already, it pulses
    ``slot_free`` and goes straight to the report.
-5. Otherwise it pulses ``swap`` and, one cycle later, ``start`` to the four
-   decoders, and starts the eight stream fetches and the copier.
-6. The chunk is complete when all four decoders are done and the copier has
+5. Otherwise it pulses ``swap`` and, one cycle later, ``start`` to the three
+   decoders, and starts the five stream fetches and the copier.
+6. The chunk is complete when all three decoders are done and the copier has
    finished or stopped. The lane pulses ``slot_free`` and reports the chunk
    when the ``done`` register is free.
 
@@ -98,65 +100,116 @@ Each slot is 1,024 words of 128 bits, held in eight 16-bit columns of
 1024x18 RAM. Column ``c`` of word ``w`` holds chunk bytes ``16w + 2c`` (low
 half) and ``16w + 2c + 1``. A slot write of 32 bits writes two columns, so
 writes to every slot are taken in every cycle. The three slots use 24
-DP16KD, and every column has its own read address.
+DP16KD.
 
-The fetcher serves nine requesters, the eight streams of the decoding chunk
-and the parser, with one slot read a cycle. A requester asks for a read when
-it has bytes left, has no read in flight and its output word register is
-empty, and the requests are granted round robin. A read fetches the 16 bytes
-that start at an even byte address ``E``. Columns below column ``E/2 mod 8``
-read word ``E/16 + 1`` and the others word ``E/16``, and a rotator puts the
-16 bytes in address order.
+The fetcher (module ``bit_fetcher``) serves six requesters, the five streams
+of the decoding chunk and the parser, with one word read a cycle. A read
+always fetches a whole aligned word, all eight columns at one address, so
+the data is never rotated. Every requester has two rows of eight 16-bit
+granules indexed by column. The front row is read out, and the back row is
+filled by the next read and moves to the front as soon as the front row is
+used up. A requester asks for a read when it has no read in flight and its
+back row is empty, and the requests are granted by fixed priority in the
+order literal 0, literal 1, token, offset, length, parser.
 
-A stream that starts at an odd byte ``A`` first reads at ``A - 1`` only to
-keep byte ``A`` as its carry. Each later read at ``A + 1 + 16k`` then gives
-stream word ``k`` as the carry followed by 15 bytes, and keeps the sixteenth
-as the next carry. An odd stream therefore costs one read more than it has
-words.
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
 
-Every stream gets exactly ``ceil(length / 16)`` words, with the first byte of
-the stream in bits 127 to 120 (most significant bit first) and every byte
-past the end of the stream zero. A word reaches its register five cycles
-after its grant, and one read is in flight per requester. When a chunk is
-complete the lane aborts the stream fetches. A read still in flight at that
-moment is marked stale and dropped on arrival, and its requester waits for
-it before it starts the next chunk's stream.
+   * - Cycle
+     - Work
+   * - R
+     - request and grant, the granted word address and slot are registered
+   * - R+1
+     - the slot's eight column RAMs are read
+   * - R+2
+     - every slot's RAM output is captured, the slots not read capture zero
+   * - R+3
+     - the three captures are merged by an OR into the requester's back row
 
-The demand on the fetcher is small. An all-literal chunk at 1.5:1 uses about
-11 bits a cycle across its two literal streams, against 128 bits a cycle
-that the fetcher can read, and even 11-bit codes at two symbols a cycle need
-22 bits a cycle. A single stream can take a word every six cycles, which is
-21 bits a cycle, and the decoder's own bit buffer covers the wait for the
-other requesters' grants.
+A requester asks again only after its read has arrived, at least four
+cycles after its grant, so a higher-priority requester takes at most one
+grant while a lower one waits, and no request waits more than five cycles.
+
+A stream starting at byte ``A`` reads its first word at ``A / 16`` and
+starts at column ``(A / 2) mod 8``, so the columns before it in the first
+word are never used. A one-hot column pointer picks the next granule from
+the front row. The stream's granule has the earlier byte in bits 15 to 8,
+because bit 15 is the next bit of the stream. For an even ``A`` this is the
+low byte of the column followed by its high byte. For an odd ``A`` the
+first column only loads a one-byte carry with its high byte. Every granule
+after that is the carry followed by the low byte of the next column, whose
+high byte becomes the new carry. For example, a stream at byte 33 loads the
+carry with byte 33 from column 0 of word 2, and its first granule is bytes
+33 and 34.
+
+A stream counts the whole granules left and keeps a flag for a last single
+byte. That byte goes out with a zero low byte, and from then on the stream
+offers zero granules until the next start without reading the front row.
+A stream of zero bytes offers zero granules at once and never asks for a
+read. Each stream has one output register, and the decoder's
+``granule_ready`` reaches that register and the front row's pointer.
+
+A stream can take a granule every cycle. When its front row is loaded, the
+back row is empty and a read is asked for at once, so the next row arrives
+four cycles after the grant, while the front row lasts eight cycles at a
+granule a cycle. Literal stream 0 comes first in the priority, so a raw
+literal array, which uses only that stream, can get its 16 bits every
+cycle. This is derived and not measured, since the lane's rate runs use
+Huffman-coded literals. The other streams take at most 11 bits a cycle, so
+their rows last 11 cycles or more and cover the wait for a grant.
+
+The parser reads aligned words from byte 0 of its slot and gets each front
+row as 128 bits, first byte in bits 127 to 120. When a chunk is complete the
+lane aborts the stream fetches, and a new chunk restarts them. A read still
+in flight at that moment is marked stale and dropped on arrival, and its
+requester waits for it before it asks for the next chunk's first word.
 
 Chunk parser
 ------------
 
-The parser reads the header through the fetcher as 16-byte words and makes
-the checks in header order. The first failing check ends the parse.
+The parser walks the header once, from byte 0 to the first stream, through
+the fetcher's aligned words. It holds the aligned four-byte word at its
+cursor and takes the next one from the fetcher's word, so it can read any
+four bytes from the cursor in one cycle, and it moves the cursor by two,
+three or four bytes. The bytes read are only latched, and the checks run a
+cycle later on the latched fields. The first failing check ends the parse.
 
 1. ``chunk_status`` non-zero gives that status, and a ``chunk_length``
    outside 38 to 16,384 gives ``BAD_REQUEST``. Neither reads the slot.
-2. Bytes 0 to 15 give ``SIZE`` when ``decoded_size`` is 0 or above 16,384,
-   then ``HEADER`` when ``compressed_size`` differs from ``chunk_length`` or
-   is above 16,384, when a reserved bit or byte is set, or when the CRC field
+2. The fixed header is read in three steps (four, four and two bytes). It
+   gives ``SIZE`` when ``decoded_size`` is 0 or above 16,384, then
+   ``HEADER`` when ``compressed_size`` differs from ``chunk_length`` or is
+   above 16,384, when a reserved bit or byte is set, or when the CRC field
    is non-zero without ``CRC_PRESENT``.
-3. For each array in turn, ``HEADER`` when the descriptor does not fit in
-   ``compressed_size``, the mode is above 1, the count is above 16,384, a raw
-   array's stream lengths are not ``count`` and zero, or a Huffman array's
-   code lengths do not fit.
-4. ``HEADER`` when the header size plus the eight stream lengths differs from
+3. Each descriptor is read in two steps (four and three bytes). It gives
+   ``HEADER`` when it does not fit in ``compressed_size``, the mode is above
+   1, the count is above 16,384, a raw array's stream lengths are not
+   ``count`` and zero, the token, offset or length array has a non-zero
+   ``length1``, a stream length is 16,384 or more, or a Huffman array's code
+   lengths do not fit. A stream length of 16,384 or more would fail the total
+   check anyway, and checking it here keeps the sums below 17 bits.
+4. ``HEADER`` when the header size plus the five stream lengths differs from
    ``compressed_size``.
 
-Only then does the parser pulse ``build_start`` to all four decoders with
-each array's mode, and send the 128 code-length bytes of every Huffman array
-as 32 transfers of four bytes, one array after another. After the last
-transfer it waits three cycles and then for all four ``build_done``. A
-``build_error`` of a Huffman array gives ``TABLE``. Raw arrays need no
-transfers, and their ``build_error`` is ignored.
+A descriptor that passes pulses its array's ``build_start`` with its mode at
+once, and a Huffman array's 128 code-length bytes follow as 32 transfers of
+four bytes, one a cycle while the fetcher keeps up. The decoders' shadow
+banks are free at that point, because the parser takes a chunk only after
+the control has swapped in the previous one. When a later descriptor or the
+total check fails, the parser still waits for the builds it has started
+before it reports ``HEADER``, so a build is never restarted while it runs.
+After the total check it waits three cycles and then for every
+``build_done`` it started. A ``build_error`` of a Huffman array gives
+``TABLE``. Raw arrays need no transfers, and their ``build_error`` is
+ignored.
 
-The stream start addresses follow the header, in the format's stream order.
-Because the total check has passed, every stream lies inside the chunk.
+A count of the header bytes left in ``compressed_size`` follows the cursor,
+so the fit checks compare it with 7 and 135 only. The stream addresses
+start at the cursor after the last descriptor or table, which is the header
+size, and follow the format's stream order (literal 0, literal 1, token,
+offset, length). The sum of the header size and the stream lengths is the
+total check.
 
 Symbol FIFOs
 ------------
@@ -247,7 +300,10 @@ after every command issued so far.
 
 A chunk with no tokens ends with ``TRAILING``. After the first error the
 token stage issues nothing more, so a command never writes past
-``decoded_size``. The window address is 14 bits and the half is chosen by
+``decoded_size``. A match whose offset fails is the one exception. It is
+issued like a good one, which keeps the 16-bit offset compare off the issue
+logic, and cancelled from a register in the next cycle, before it leaves the
+staging register. The window address is 14 bits and the half is chosen by
 the lane control, so the copier cannot write outside its half.
 
 Copy pipeline
@@ -274,9 +330,9 @@ off the path from the group decision back into the head.
    * - G
      - the group is formed and the window read for a match is issued
    * - G+1
-     - RAM read register
+     - RAM read register, the data stage's selects are made
    * - G+2
-     - data stage: RAM output register, bytes selected, history updated
+     - data stage: RAM output register, bytes selected, ring written
    * - G+3
      - write stage: the group is written into the window
 
@@ -288,12 +344,24 @@ is safe for every alignment when ``ceil((d - 3) / 4) >= 4``, that is for
 ``d >= 16``. This is ``4 x (L + 1)`` for the read latency ``L`` of two,
 plus four for the write stage that follows the data stage.
 
-Every match with an offset below 16 therefore takes its bytes from a history
-register that holds the last 15 output bytes as they leave the data stage.
-Byte ``k`` of a group (``k`` = 0 to 3) comes from ``d - (k mod d)`` bytes
-back, which is always an earlier byte, so the repeats of offsets 1 to 3
-inside one group need no special path. For example, offset 2 after the bytes
-``ab`` gives ``abab`` in a single cycle.
+Every match with an offset below 16 therefore takes its bytes from a ring of
+the last 16 output bytes, written as they leave the data stage. Byte ``k``
+of a group (``k`` = 0 to 3) comes from ``d - (k mod d)`` bytes back, which is
+always an earlier byte, so the repeats of offsets 1 to 3 inside one group
+need no special path. For example, offset 2 after the bytes ``ab`` gives
+``abab`` in a single cycle. A match of offset 16 or more reads only the four
+window lanes that hold its source bytes, because the other four may be
+written in the same cycle.
+
+The data stage works in bank order. Bank ``b`` (0 to 3) holds the byte of
+the group whose output position is ``b`` modulo 4. The ring has four banks
+of four entries, entry ``(x / 4) mod 4`` of bank ``x mod 4`` holding output
+byte ``x``, so each bank of the group goes into its own ring bank without a
+select, and window lane ``l`` takes bank ``l mod 4`` without a rotation. The
+four source bytes of a ring match lie in four different ring banks, and each
+bank of the group picks its ring bank, so a ring read is two 4:1 selects.
+The bank, entry and window lane of every byte are made a stage ahead, at
+G+1.
 
 Output window
 -------------
@@ -308,27 +376,37 @@ owns its half for reads and writes. The dispatcher reads the other half
 Lane control
 ------------
 
-Once a chunk is started the control waits four cycles, because ``done`` of
-the decoders and the copier's busy flag still show the previous chunk for a
-cycle after a start. From then on it watches three events.
+Once a chunk is started the control waits four cycles, because the
+decoders' ``done`` levels and the copier's busy flag still show the
+previous chunk for a cycle after a start. From then on it watches the five
+streams, the budget and the copier.
 
-* A decoder that is done with a non-zero stream status stops the copier,
+* The first stream that is done with a non-zero status stops the copier,
   one cycle later through a register.
 * The end of the cycle budget stops the copier in the same way.
 * Either of these, or the copier finishing on its own, raises ``discard``.
 
-``discard`` stays high until the next chunk is swapped in, and every decoder
-runs to the end of its array. The chunk is complete when all four decoders
-are done and the copier is idle. Its status is chosen in this order:
+``discard`` stays high until the next chunk is swapped in. Every decoder
+then drops its output, and the lane takes whatever is still in the slices
+and drops it, so no stream ever waits on a full FIFO and each one runs to
+its own end or its own first error. The chunk is complete when all three
+decoders are done and the copier is idle. Its status is chosen in this
+order:
 
 1. ``TIMEOUT`` if the budget ran out,
 2. the first non-zero stream status in the order literal 0, literal 1,
-   token 0, token 1, offset 0, offset 1, length 0, length 1,
+   token, offset, length,
 3. the copier's status (``OK`` included).
 
-Because every decoder runs to its end and the statuses are taken only at
+Because every stream runs to its end and the statuses are taken only at
 completion, the status does not depend on how the streams, the FIFOs or the
-output were timed.
+output were timed. For example, take a chunk of 1,000 tokens and 60 length
+bytes whose token 200 is an unassigned codeword. The token stream ends with
+``BAD_CODE`` while the copier waits for token 200 and the length stream is
+still running. The copier stops, the length stream's bytes are dropped
+until it reaches its own end, and the chunk ends with ``BAD_CODE``. The
+same holds the other way round, when the length stream fails while the
+copier waits for a length byte.
 
 Cycle budget
 ~~~~~~~~~~~~
@@ -341,8 +419,9 @@ ends, and the next chunk starts cleanly. Time spent waiting for a free half
 or for ``done_ready`` is not counted, so a long sleep of the SoC never fails
 a good chunk. A chunk that ends before decoding is never ``TIMEOUT``. A
 ``budget_cycles`` of zero makes every decoding chunk ``TIMEOUT``, so the
-register must be set before traffic starts. The compare is made every cycle,
-so a budget lowered during a chunk applies to that chunk at once.
+register must be set before traffic starts. The budget is loaded into a
+down counter when the chunk is taken, so a new value applies from the next
+chunk on.
 
 Malformed chunks
 ----------------
@@ -350,8 +429,8 @@ Malformed chunks
 Every check of the format ends the chunk with its status and leaves the lane
 ready for the next chunk. Three properties keep the lane from hanging.
 
-* The decoders get exactly the words of their streams, and each decoder ends
-  its array on its own, at its count or at its first error in each stream.
+* Each stream gets its own bytes and then zeros, and each decoder ends each
+  of its streams on its own, at its count or at its first error.
 * The copier never asks for more symbols than the header counts allow, and
   it stops on any error.
 * Once ``discard`` is high, no FIFO can fill, so no decoder waits on its
@@ -364,10 +443,11 @@ Rates
 -----
 
 The lane must hold 1.48 bytes a cycle. The figures below are derived from
-the design, with decoders that meet their rates of two literal symbols and
-one other symbol a cycle. The measured figures are from the lane testbench
-runs in the run record *Decode lane timing with the real decoders,
-2026-12-20*.
+the design, with decoders that meet their rates of two literal symbols, one
+offset symbol and half a token and half a length byte a cycle. The measured
+figures are from the rate suite of the lane testbench with the real
+decoders (``lane_cases rate 1``), in the run record *Decode lane with five
+streams out of context*.
 
 .. list-table::
    :header-rows: 1
@@ -380,15 +460,15 @@ runs in the run record *Decode lane timing with the real decoders,
    * - all literals, 1.47:1
      - literal decoder, 2 a cycle
      - 8,192
-     - 8,221
+     - 8,219
    * - 4-byte matches only
      - offset decoder, 2 cycles a match
      - 8,192
-     - 8,227
+     - 8,219
    * - mixed, 0 to 6 literals and 4 to 20 bytes a token
      - copy stage
      - about 4,900
-     - 5,084
+     - 5,076
 
 The copy stage needs ``ceil(r / 4) + ceil(m / 4)`` cycles for a token of
 ``r`` literals and an ``m``-byte match, and the token stage two (five for a
@@ -396,33 +476,32 @@ match of 19 bytes or more, whose length is extended). The worst
 token (one literal and a 5-byte match) gives 2.0 bytes a cycle, which is a
 margin of 1.35 over 1.48.
 
-The header and tables of the next chunk take 674 cycles with four Huffman
-arrays (run record *Decode lane rates, 2026-12-20*, measured before the
-register slices and granule queues were added and not yet repeated). About
-45 of them are the five header reads, about 200 the 32 code-length words
-(a word every six cycles, set by the read latency with one read in flight,
-while its four transfers take four), and the rest the last builder's work
-after its last transfer. This overlaps the decode of
-the current chunk, so a stream of chunks runs at one chunk every 676 cycles
-or at the decode rate, whichever is slower. A chunk of
-``1.48 x 676 = 1,001`` bytes or more holds 1.48 bytes a cycle. Measured
-streams of 950, 1,000 and 1,050-byte chunks gave 1.41, 1.48 and 1.55 bytes a
-cycle. The estimate of 1,036 bytes in the specification (section Rates and
-budgets) assumed 700 cycles for the tables alone, and our figure depends on
-the builder's own time.
+The header and tables of the next chunk take 574 to 584 cycles with four
+Huffman arrays in the same runs. The parser sends the first code lengths 17
+to 27 cycles after it takes the chunk and the last ones 168 cycles later, so
+the 128 transfers come at nearly one a cycle. The remaining 390 cycles are
+the last builder's own work after its last transfer. This overlaps the
+decode of the current chunk, so a stream of chunks runs at one chunk every
+584 cycles or at the decode rate, whichever is slower, and a chunk of
+``1.48 x 584 = 864`` bytes or more holds 1.48 bytes a cycle. This is the
+exact figure that the specification (section Rates and budgets) leaves to
+this section. A stream of 1,000-byte chunks, every second one with four
+Huffman arrays, ran at 510.6 MB/s for three lanes whose slots the testbench
+fills (``make rate-1k``, same run record).
 
-A chunk with raw arrays only needs no transfers, and its header takes 66
-cycles.
+A chunk with raw arrays only needs no transfers, and its header takes about
+40 cycles.
 
 Resources
 ---------
 
 The lane holds 47 DP16KD: 24 for the slots, 16 for the window, 2 for the
-literal and offset FIFOs and 5 for the decoders' symbol tables. The LUT
-counts and the timing of the copier alone and of the lane with a stand-in
-decoder are in the run record *Decode lane out of context, 2026-12-20*, and
-those of the lane with its decoders in the run record *Decode lane timing
-with the real decoders, 2026-12-20*.
+literal and offset FIFOs and 5 for the decoders' symbol tables. It packs
+into 10,805 logic cells (``TRELLIS_COMB``) out of context at commit d6264e1,
+against the 15,500 planned a lane. By the synthesis breakdown the three
+decoders take about 6,100 of them and the rest of the lane about 5,200 (run
+record *Decode lane with five streams out of context*, which has the figures
+by module).
 
 Verification figures
 --------------------
@@ -434,9 +513,14 @@ Verification figures
    * - Figure
      - Value
    * - shortest offset read from the window
-     - 16 bytes, offsets 1 to 15 from the history register
-   * - history register
-     - 15 bytes
+     - 16 bytes, offsets 1 to 15 from the ring
+   * - ring of output bytes
+     - 16 bytes, four banks by position modulo 4
+   * - stream granule
+     - stream bytes ``2k`` and ``2k + 1`` in bits 15 to 8 and 7 to 0,
+       zero past the stream's end and in every granule after it
+   * - stream status order
+     - literal 0, literal 1, token, offset, length, then the copier
    * - ``window_read_data`` latency
      - exactly 2 cycles
    * - chunks held by the lane
@@ -449,15 +533,11 @@ Verification figures
 Limitations
 -----------
 
-* The lane with its decoders is 16,878 LUT4 after synthesis (run record
-  *Decode lane timing with the real decoders, 2026-12-20*), so three lanes
-  take about 50,600 of the device's 83,640 LUT4.
-* The lane with its decoders reaches 114.6 to 119.2 MHz out of context with
-  the stock nextpnr settings, short of the 120 MHz each unit must meet. Its
-  worst paths have 6 to 7 ns of routing, because each decoder is spread
-  between the fetcher, its own loop and the lane control. One earlier
-  version passed on one seed of three.
-* The parser has one read in flight, so it feeds the builders a word every
-  six cycles instead of every four.
+* The lane misses 120 MHz out of context with the stock nextpnr settings.
+  At commit d6264e1 it reaches 117.72, 109.13 and 118.75 MHz on seeds 1 to
+  3, and an earlier version passed one seed at 121.05 MHz (run record
+  *Decode lane with five streams out of context*). Every worst path since
+  the parser and copier fixes of that record lies inside a decoder's own
+  lookup loop, which the placer spreads along the RAM row.
 * A decoder that never raises ``done`` hangs the lane, because the lane has
   no way to stop a decoder other than ``discard``.
