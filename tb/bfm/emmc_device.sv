@@ -61,6 +61,10 @@ module emmc_device #(
     int unsigned command_timeouts = 0;
     int timeout_index = -1;
     int unsigned data_timeouts = 0;
+    // From block fail_block on the device is dead: every block at or after
+    // it and every single-block read goes out with a bad CRC.
+    int fail_block = -1;
+    bit dead = 0;
     int unsigned blocks_sent = 0;
     int unsigned reads_started = 0;
     int unsigned stops = 0;
@@ -514,6 +518,7 @@ module emmc_device #(
                 int unsigned address;
                 int unsigned remaining;
                 bit stalled;
+                bit corrupt;
                 read_pending = 0;
                 data_active = 1;
                 address = read_address;
@@ -525,18 +530,22 @@ module emmc_device #(
                 end
                 for (int c = 0; c < ACCESS_CLOCKS && !stop_request; c++)
                     @(posedge device_clock);
+                // Icarus 13 ignores a break out of a loop whose body declares
+                // a variable, so the loop declares none
                 while (!stop_request && !stalled) begin
-                    bit corrupt;
                     // an open-ended read that reaches the end of the device stops sending (assumed)
                     if (address >= DEVICE_BYTES / 512) begin
                         reads_past_end++;
                         break;
                     end
+                    if (fail_block >= 0 && int'(address) == fail_block)
+                        dead = 1;
                     corrupt = crc_error_block == int'(address) && crc_error_times > 0;
-                    if (corrupt) begin
+                    if (corrupt)
                         crc_error_times--;
+                    corrupt = corrupt || (dead && (int'(address) >= fail_block || !read_multiple));
+                    if (corrupt)
                         crc_errors_injected++;
-                    end
                     send_block(address, corrupt);
                     if (!stop_request)
                         blocks_sent++;

@@ -119,21 +119,16 @@ by a review or a probe, with its reason.
    to 14, all eMMC and sys counters and the receiver status read zero or
    `STALE`, because the units do not bring those events out yet. The dec
    counters 0 to 9 and the error log are wired.
-5. **A reset of one side of a dual-clock FIFO reaches the other side's
-   consumer asynchronously.** The FIFO clears both sides when either resets,
-   and the consumer-facing `read_valid` and `write_ready` fall at once, not
-   on the consumer's clock. A consumer sampling them in their setup window
-   can take half a transfer. The probability is small but the crossing is
-   not safe by design. The same holds for the load fields of the storage
-   unit's load port on a dec reset. Fix: drive those signals from a reset
-   synchronized in the consumer's domain.
 6. **Hold timing is not analysed**, because nextpnr-ecp5 0.11 reports no
    hold figures. The routed delays of the clock crossings and the skew of
    the eight transmit pairs are not reported yet, and the SoC receiver
    window they are budgeted against is an assumed figure.
-7. **Icarus four-state runs.** `storage_smoke_icarus` fails: every probe
-   after the first phase step returns a bad frame under Icarus, while the
-   same bench passes under Verilator. The cause is not found.
+7. **`top_chunks_icarus` has no result.** The whole image under Icarus had
+   not finished after 40 minutes at 7558655. `storage_smoke_icarus`, listed
+   here before, failed because Icarus 13 ignores a `break` out of a loop
+   whose body declares a variable, and the eMMC device model's read loop
+   declared one, so a single-block read never stopped. The declaration moved
+   out of the loop and the test passes (129 s).
 8. **Not run yet:** line coverage of the whole image, the gate-level smoke
    test of the synthesized netlist, routed runs on four seeds and a
    bitstream of the whole image.
