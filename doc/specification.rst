@@ -95,6 +95,43 @@ slots per lane allow up to six loads in flight across the three lanes,
 which keeps all four devices busy. With two slots a lane the lanes would
 use at most three devices at a time.
 
+Smallest chunk for 400 MB/s
+---------------------------
+
+Two limits set the smallest chunk that still holds 400 MB/s, one in the
+lanes and one in the block-aligned storage format.
+
+A lane parses the next chunk's header and builds its tables while the
+current chunk decodes. With four Huffman arrays this takes at most 584
+cycles (run record *Decode lane with five streams out of context*), so a
+chunk of ``D`` bytes keeps its lane at 1.48 bytes a cycle only when
+``D >= 1.48 x 584 = 864`` bytes.
+
+The storage side moves whole blocks. If the devices deliver blocks at a
+fraction ``e`` of their raw 100 MB/s each, the four of them deliver
+``400 e`` MB/s of blocks, and a chunk of ``D`` bytes in ``n`` blocks gives
+400 MB/s of output only when ``D >= 512 n / e``. At the assumed efficiency
+of 70% that is 731 decoded bytes a block, which is the requirement's 1.5:1
+counted on whole blocks (400 / 280 = 1.43 and 1.43 x 512 = 731). A chunk
+compressed exactly 1.5:1 holds 768 decoded bytes in each full block, so it
+meets the limit only when its last block is nearly full. The worst case is a
+chunk that just spills into its last block, ``D = 768 (n - 1) + 1``, which
+holds 400 MB/s only from ``n = 21`` blocks. At 70%, every chunk compressed
+1.5:1 of 15,361 bytes or more therefore holds 400 MB/s, and a smaller one
+holds it only if it is compressed better or fills its last block.
+
+The eMMC model of the rate runs delivers blocks at 88% or more with
+streaming reads (513.1 MB/s of output for 16 KB chunks in 22 blocks, where
+the storage side need not be the limit, and 91% in the storage-bound run of
+1,000-byte chunks). At 88% the limit is 582 bytes a block. Every chunk compressed 1.5:1 of 3,073 bytes or
+more then holds 400 MB/s. The stream of 1,000-byte chunks (two blocks each,
+1,000 decoded bytes in 1,024 stored bytes) stays below both limits and gave
+354.9 MB/s, while the lanes alone ran it at 510.6 MB/s (run record *Decode
+lane with five streams out of context*). The smallest chunk size of the
+format is therefore 15,361 bytes at 1.5:1 with the assumed 70%, against
+the requirement's plain 1.5:1, and the lanes are never the limit above
+864 bytes.
+
 Memories
 --------
 
