@@ -617,8 +617,9 @@ module tb_decode_lane;
         foreach (required_chunk[c])
             check(status_compared[required_chunk[c]],
                   $sformatf("required chunk %0d never reported", required_chunk[c]));
-        if (required_chunk.size() > 0)
-            $display("decode_lane: required chunks %p compared", required_chunk);
+        // Icarus 13 cannot print a queue with %p, so the chunks go out one by one
+        foreach (required_chunk[c])
+            $display("decode_lane: required chunk %0d compared", required_chunk[c]);
         $display("decode_lane: %0d statuses and %0d bytes compared in %0d cycles, %0d long holds",
                  statuses_checked, bytes_checked, cycle, long_holds_done);
         finish();
