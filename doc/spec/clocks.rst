@@ -298,16 +298,14 @@ synchronizer. ``phase_rst`` is not tested at the top level, because the
 PLL models do not lose lock.
 
 What the RX pins carry as the receiver leaves its reset depends on how the
-link dropped. The soft rx reset of ``top_rx_reset`` is short, and the
-receiver left it while the SoC sent an IDLE message, which carries an
-acknowledgement. The receiver's event toggles return to zero with its
-reset, though, and when its training toggle was high, sys takes the change
-as a training message while the link is up and drops the link a few sys
-cycles after the rx reset starts. That is the drop the table of the
-previous section asks for, only sooner than the loss interval. With the
-rx reset of ``rx_reset_read`` held for 2.4 us, the SoC had seen the
-training blocks by then and sent the training pattern. A REQUEST message in
-that cycle was not arranged.
+link dropped. The receiver's event toggles return to zero with its reset.
+When its training toggle was high, sys takes the change as a training
+message while the link is up and drops the link a few sys cycles after the
+rx reset starts. That is the drop the table of the previous section asks
+for, only sooner than the loss interval, and the SoC then sends the
+training pattern by the time the receiver leaves its reset. Otherwise the
+SoC is still sending IDLE messages, which carry its acknowledgement. Both
+were seen. A REQUEST message in that cycle was not arranged.
 
 Dual-clock FIFOs
 ----------------
