@@ -776,7 +776,14 @@ writing entries and aborts: it sends
 ``CMD12`` if the device may be sending, checks the state with ``CMD13``,
 empties its ring and reports idle only then. A load taken but not yet
 started is dropped. A host that is idle while words or a status of its last
-load still wait in its ring drops them.
+load still wait in its ring drops them. The drop sets the write and commit
+pointers to the drain pointer, and no word is drained in a cycle of the
+drop. Otherwise the drain would step a word past the new commit pointer and
+run round the whole ring, and the next load would get stale words under its
+own number. The test ``storage_dec_reset_drain`` stops reading one device
+64 words before the end of a two-block load, lets the host's stream pause
+run out so that it goes idle with those words in its ring, and then resets
+dec. The reissued load must match the device image.
 No new load is taken while the dec reset lasts, before the abort is done or
 before the FIFO's write side is out of reset. Entries of the aborted load
 never reach the new dec side, because the FIFO flushes every entry written

@@ -879,8 +879,11 @@ module emmc_host #(
                            && (write_pointer - drain_pointer) != 10'd512;
     assign entry_room    = entry_level <= ($clog2(ENTRY_DEPTH) + 1)'(ENTRY_DEPTH - 3);
     assign status_due    = status_valid && drain_pointer == status_pointer;
+    // No word is drained while the ring is dropped, because the drop moves
+    // the commit pointer to the drain pointer's old value and a drain in the
+    // same cycle would leave the drain a word past it, to run round the ring.
     assign drain_issue   = drain_pointer != commit_pointer && entry_room && !abort_flag && !status_pending
-                           && !status_due;
+                           && !status_due && !ring_drop;
 
     assign last_word     = entry_current && !data_entry[32] && !probe_mode && block_words == 8'd127;
 

@@ -166,6 +166,7 @@ module tb_storage;
     int unsigned load_start_cycle [DEVICES];
     int unsigned emmc_cycles = 0;
     bit          traffic = 0;
+    int          stall_device = -1;
 
     always @(posedge emmc_clk)
         emmc_cycles <= emmc_cycles + 1;
@@ -276,7 +277,7 @@ module tb_storage;
                     end
                 end
 
-                read_ready[d] <= chance(ready_percent);
+                read_ready[d] <= chance(ready_percent) && stall_device != d;
 
                 if (traffic && !load_valid[d] && !pending[d] && next_load[d] < load_total[d]) begin
                     load_valid[d] <= 1;
@@ -323,12 +324,45 @@ module tb_storage;
         $display("dec reset at emmc cycle %0d cut %0d loads short, %0d reads on the devices", emmc_cycles, resets, reads_cut);
     endtask
 
+    // Dec reset while a host drains with no load of its own
+    // The dec side stops reading one device 64 words before the end of a
+    // load. The host finishes the load, its stream pause runs out and it
+    // goes idle with those words still in its ring, and then dec resets.
+    function automatic bit host_draining(int d);
+        case (d)
+            0: return !dut.host_slice[0].host.in_load && dut.host_slice[0].host.drain_pointer != dut.host_slice[0].host.commit_pointer;
+            1: return !dut.host_slice[1].host.in_load && dut.host_slice[1].host.drain_pointer != dut.host_slice[1].host.commit_pointer;
+            2: return !dut.host_slice[2].host.in_load && dut.host_slice[2].host.drain_pointer != dut.host_slice[2].host.commit_pointer;
+            default: return !dut.host_slice[3].host.in_load && dut.host_slice[3].host.drain_pointer != dut.host_slice[3].host.commit_pointer;
+        endcase
+    endfunction
+
+    bit drain_reset_done = 0;
+
+    task automatic dec_reset_while_draining(int d);
+        int unsigned waited = 0;
+        while (!(pending[d] && load_blocks[d][pending_index[d]] >= 2
+                 && words_received[d] + 64 >= load_blocks[d][pending_index[d]] * 128))
+            @(posedge dec_clk);
+        stall_device = d;
+        while (!host_draining(d) && waited < 40_000) begin
+            @(posedge emmc_clk);
+            waited++;
+        end
+        check(host_draining(d), $sformatf("device %0d: host not idle with words to drain after %0d emmc cycles", d, waited));
+        $display("storage: device %0d idle with words to drain after %0d emmc cycles of stall", d, waited);
+        dec_reset_mid_load();
+        stall_device = -1;
+        drain_reset_done = 1;
+    endtask
+
     initial begin
         string set_directory;
         int unsigned seed_value = 1;
         int unsigned crc_device = 0, crc_load = 0, crc_times = 0;
         int unsigned timeout_device = 0, command_timeouts = 0, data_timeouts = 0;
         int unsigned reset_words = 0;
+        int drain_reset_device = -1;
         int unsigned limit_cycles = 4_000_000;
         int unsigned start_cycle;
 
@@ -341,6 +375,7 @@ module tb_storage;
         void'($value$plusargs("command_timeouts=%d", command_timeouts));
         void'($value$plusargs("data_timeouts=%d", data_timeouts));
         void'($value$plusargs("reset_after_words=%d", reset_words));
+        void'($value$plusargs("drain_reset_device=%d", drain_reset_device));
         void'($value$plusargs("limit=%d", limit_cycles));
         seed(seed_value);
         if (!$value$plusargs("set=%s", set_directory)) begin
@@ -394,6 +429,8 @@ module tb_storage;
                 if (reset_words > 0) begin
                     wait (words_checked >= reset_words);
                     dec_reset_mid_load();
+                end else if (drain_reset_device >= 0) begin
+                    dec_reset_while_draining(drain_reset_device);
                 end
             end
         join_none
@@ -435,12 +472,15 @@ module tb_storage;
                   $sformatf("%0d reads in flight at the dec reset, %0d CMD12 after it", reads_cut, total_stops() - stops_before_reset));
             $display("storage: %0d stale entries dropped after the dec reset", stale_entries);
         end
-        else
+        else if (drain_reset_device >= 0) begin
+            check(drain_reset_done, "the dec reset while draining never took place");
+            $display("storage: %0d stale entries dropped after the dec reset", stale_entries);
+        end else
             check(stale_entries == 0, $sformatf("%0d entries with a load number not pending", stale_entries));
         for (int d = 0; d < DEVICES; d++) begin
             $display("storage: device %0d, %0d block and %0d failed-load pulses, %0d data words and %0d error statuses taken",
                      d, block_pulses[d], failed_pulses[d], data_taken[d], errors_taken[d]);
-            if (reset_words == 0)
+            if (reset_words == 0 && drain_reset_device < 0)
                 check(block_pulses[d] * 128 == data_taken[d] && failed_pulses[d] == errors_taken[d],
                       $sformatf("device %0d: %0d block pulses for %0d words, %0d failed-load pulses for %0d error statuses",
                                 d, block_pulses[d], data_taken[d], failed_pulses[d], errors_taken[d]));
