@@ -117,7 +117,11 @@ Every domain has its own reset. A reset synchronizer asserts it at once
 when any of its sources is active and releases it on the domain's own
 clock, three edges after the last source goes away. Logic therefore sees
 the release synchronously, whether it treats the reset as synchronous or
-asynchronous.
+asynchronous. The synchronizer flip-flops power up asserted, which is their
+init value when the device is configured. sys only starts once the link PLL
+locks, and by then its reset sources may already have gone, so without that
+value sys would start without a reset edge. The forwarded clock can start
+after the board reset in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -136,8 +140,8 @@ asynchronous.
      - core PLL not locked, board reset, soft emmc reset
      - emmc
    * - ``storage_reset``
-     - ``emmc_rst``
-     - dec
+     - ``emmc_rst``, through two dec flip-flops
+     - dec, also asserted on dec
    * - ``ctrl_rst``
      - core PLL not locked, board reset
      - ctrl
@@ -156,7 +160,23 @@ one until it sees the domain in reset and then drops it (see the control
 unit specification, section Settings and soft resets). ``dec_hard_rst``
 only clears the scheduler's load numbers, which must survive a soft dec
 reset (see the scheduler specification, section Resets). ``storage_reset``
-is the emmc reset as the scheduler sees it in dec.
+is the emmc reset as the scheduler sees it in dec. Unlike the domain
+resets, it is asserted on a dec edge, two edges after ``emmc_rst`` rises,
+and released two edges after it falls. The scheduler samples it as an
+ordinary input and gates its load commands with it, and an assertion
+between edges could reach some of a load's flip-flops a cycle before the
+others.
+
+The testbench of ``clock_reset`` runs the block with its PLL models from
+power-up. In ``clock_reset`` and ``clock_reset_icarus`` the board reset ends
+at 1 us, before the link PLL locks, and the forwarded clock starts at 3 us.
+In ``clock_reset_late_board`` the board reset ends at 4 us and the
+forwarded clock starts at 0.5 us. Every reset must read 1 at the first edge
+of its clock, and under Icarus an unknown value there fails. Then 200 soft
+reset pulses come at random times, most of them of emmc. Every reset must
+be asserted while a source is active and released within three edges after
+the last one, and ``storage_reset`` must equal ``emmc_rst`` of two dec
+edges before and change at no other time.
 
 The rx resets release only on edges of the forwarded clock, so while the
 clock is stopped they stay asserted. The link keeps its own receiver reset,
@@ -400,7 +420,7 @@ Clock-domain crossings
      - see the storage side specification
      - ``storage``
    * - emmc reset to dec
-     - reset synchronizer
+     - two-flop synchronizer
      - ``clock_reset`` (``storage_reset``)
    * - PLL lock and board reset to every domain
      - reset synchronizer per domain

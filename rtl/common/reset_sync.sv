@@ -9,6 +9,11 @@ module reset_sync #(
 
     (* async_reg = "true" *) logic [STAGES-1:0] chain;
 
+    // The chain powers up asserted, as the ECP5 flip-flops load their init
+    // value at configuration. A clock that starts only once the reset input
+    // has gone would otherwise release a domain that was never reset.
+    initial chain = '1;
+
     always_ff @(posedge clk or posedge async_reset) begin
         if (async_reset)
             chain <= '1;

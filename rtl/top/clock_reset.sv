@@ -71,7 +71,17 @@ module clock_reset (
     // released only on edges of the forwarded clock, which stops while the console sleeps
     reset_sync rx_reset (.clk(rx_clock), .async_reset(board_reset || soft_reset_rx), .sync_reset(rx_rst));
 
-    // the emmc reset as seen by the scheduler in dec
-    reset_sync storage_reset_sync (.clk(dec_clk), .async_reset(emmc_rst), .sync_reset(storage_reset));
+    // The emmc reset as seen by the scheduler in dec. It is asserted on a dec
+    // edge as well as released on one, because the scheduler samples it as a
+    // synchronous input and an edge inside the setup window could split a
+    // load command.
+    (* async_reg = "true" *) logic [1:0] storage_reset_chain;
+
+    initial storage_reset_chain = '1;
+
+    always_ff @(posedge dec_clk)
+        storage_reset_chain <= {storage_reset_chain[0], emmc_rst};
+
+    assign storage_reset = storage_reset_chain[1];
 
 endmodule
