@@ -198,7 +198,9 @@ with status ``0x00``.
      - ``LOSS_INTERVAL``
      - RW
      - 1,024
-     - bits 23 to 0, the link's loss interval in sys cycles
+     - bits 23 to 0, the link's loss interval in sys cycles. The link
+       drops when it has seen no message for this long. Values under 64
+       act as 64.
    * - 0x0012
      - ``SETTINGS_STATUS``
      - RO

@@ -495,9 +495,10 @@ The link control in sys drops the link on any of these events:
    * - forwarded clock stopped
      - no toggle of an rx divide-by-two for 64 sys cycles (427 ns)
    * - no valid message for the loss interval
-     - no good message or training message for 1,024 sys cycles, once the
-       receiver is aligned, and while the link is up whatever the receiver
-       reports (so a receiver restarted by an rx reset is seen)
+     - no good message or training message for ``LOSS_INTERVAL`` sys cycles
+       (1,024 after reset), once the receiver is aligned, and while the link
+       is up whatever the receiver reports (so a receiver restarted by an rx
+       reset is seen)
    * - damaged or illegal message
      - the receiver, signalled to sys by a toggle
    * - sequence gap or other rule broken
@@ -508,6 +509,18 @@ The link control in sys drops the link on any of these events:
      - the dispatcher, by the drop request to sys
    * - sys or rx reset
      - the link control starts down after its own reset
+
+The loss interval comes from the ``LOSS_INTERVAL`` register through the
+control unit's setting crossing into sys. A value under 64 is taken as 64,
+because a good link sees a message only every 32 rx cycles. The link
+control counts the sys cycles since it last saw a message, and the link
+goes down 2 sys cycles after the count reaches the interval, so the drop
+comes ``LOSS_INTERVAL`` + 2 sys cycles after the sys edge on which the last
+message was seen. The count is compared with ``>=``, so an interval lowered
+while the count is above it drops the link at once. The test
+``top_loss_interval`` writes 3,000, 200 and 10 over quad-SPI, waits for
+``SETTINGS_STATUS`` bit 1 each time, stops the messages with a soft rx
+reset, and checks the gap against 3,000, 200 and 64.
 
 While the console sleeps or resets the forwarded clock stops, so a drop
 never waits for anything from the rx domain. When the SoC drops the link
@@ -901,6 +914,10 @@ alone retrains the link as the table of domain resets says. Besides the lane, sc
    * - Signal
      - Dir
      - Meaning
+   * - ``loss_interval[23:0]``
+     - in, sys
+     - the ``LOSS_INTERVAL`` setting, from the control unit's setting
+       crossing
    * - ``link_up``
      - out, dec
      - the link is up and the dispatcher has agreed the numbers

@@ -18,6 +18,9 @@ module link #(
     input  logic rx_clk,
     input  logic rx_rst_in,
 
+    // LOSS_INTERVAL setting, in sys
+    input  logic [23:0] loss_interval,
+
     // lanes
     input  logic [LANES-1:0]        done_valid,
     output logic [LANES-1:0]        done_ready,
@@ -179,7 +182,7 @@ module link #(
     logic [15:0] frame_limit;
 
     link_control control (
-        .clk(sys_clk), .rst(sys_rst),
+        .clk(sys_clk), .rst(sys_rst), .loss_interval,
         .rx_clock_toggle, .rx_message_toggle, .rx_error_toggle, .rx_aligned, .rx_peer_agreed, .rx_pattern_toggle,
         .rx_nak_toggle,
         .rx_reset(rx_reset_request),

@@ -4,11 +4,13 @@
 // sleeps or resets.
 module link_control #(
     parameter int CLOCK_LOSS_CYCLES = 64,
-    parameter int MESSAGE_LOSS_CYCLES = 1024,
     parameter int RX_START_CYCLES = 64
 ) (
     input  logic        clk,
     input  logic        rst,
+
+    // LOSS_INTERVAL setting, in sys
+    input  logic [23:0] loss_interval,
 
     // receiver, not yet synchronized
     input  logic        rx_clock_toggle,
@@ -64,7 +66,7 @@ module link_control #(
     logic clock_toggle_seen, message_toggle_seen, error_toggle_seen, pattern_toggle_seen, drop_request_seen;
     logic [1:0] start_wait;
     logic [$clog2(CLOCK_LOSS_CYCLES):0]   clock_idle;
-    logic [$clog2(MESSAGE_LOSS_CYCLES):0] message_idle;
+    logic [23:0]                          message_idle;
     logic [$clog2(RX_START_CYCLES):0]     clock_active;
 
     // The sys reset can end without a sys edge inside it, since sys only
@@ -73,12 +75,19 @@ module link_control #(
     // gets a power-up value of its own.
     initial clock_active = '0;
 
+    // An interval under 64 cycles is taken as 64, because a good link has a
+    // message only every 32 rx cycles and a shorter one would never come up.
+    logic [23:0] loss_limit;
+
+    always_ff @(posedge clk)
+        loss_limit <= loss_interval[23:6] == '0 ? 24'd64 : loss_interval;
+
     // The loss flag is registered to keep the count compare off the drop
     // path, which resets most of this block. A cycle late is nothing against
-    // the 1,024-cycle interval.
+    // the shortest interval of 64 cycles.
     logic clock_stopped, message_full, message_lost;
     assign clock_stopped = clock_idle == ($clog2(CLOCK_LOSS_CYCLES) + 1)'(CLOCK_LOSS_CYCLES);
-    assign message_full  = message_idle == ($clog2(MESSAGE_LOSS_CYCLES) + 1)'(MESSAGE_LOSS_CYCLES);
+    assign message_full  = message_idle >= loss_limit;
 
     typedef enum logic [1:0] {LINK_DOWN, LINK_TRAINING, LINK_UP} link_state_t;
     link_state_t state;

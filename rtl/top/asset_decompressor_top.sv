@@ -229,10 +229,11 @@ module asset_decompressor_top (
     logic [7:0]  sys_events;
     logic        rx_clock_active;
     logic [31:0] rx_status;
+    logic [23:0] loss_interval;
 
     link link_unit (
         .dec_clk(dec_clk), .dec_rst(dec_rst), .sys_clk(sys_clk), .sys_rst(sys_rst),
-        .rx_clk(rx_clock_p), .rx_rst_in(rx_rst),
+        .rx_clk(rx_clock_p), .rx_rst_in(rx_rst), .loss_interval(loss_interval),
         .done_valid(done_valid), .done_ready(done_ready), .done_half(done_half),
         .done_sequence(done_sequence), .done_size(done_size), .done_status(done_status),
         .window_read_enable(window_read_enable), .window_read_half(window_read_half),
@@ -316,7 +317,6 @@ module asset_decompressor_top (
     // control
     logic [3:0]  qspi_io_out;
     logic        qspi_io_enable;
-    logic [23:0] loss_interval;
 
     control control_unit (
         .ctrl_clk(ctrl_clk), .ctrl_rst(ctrl_rst),
@@ -350,11 +350,9 @@ module asset_decompressor_top (
     assign flash_wp_n   = 1'b1;
     assign flash_hold_n = 1'b1;
 
-    // The loss interval setting does not reach the link yet, which keeps its
-    // fixed 1,024 sys cycles.
     /* verilator lint_off UNUSEDSIGNAL */
     logic unused_outputs;
-    assign unused_outputs = ^{loss_interval, delay_limit, protocol_error, internal_error, underrun, drop_count};
+    assign unused_outputs = ^{delay_limit, protocol_error, internal_error, underrun, drop_count};
     /* verilator lint_on UNUSEDSIGNAL */
 
     // board

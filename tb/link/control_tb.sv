@@ -17,8 +17,8 @@ module control_tb;
     logic link_training, link_running, drop, rx_ready;
     logic [15:0] frame_limit, drop_count;
 
-    link_control #(.MESSAGE_LOSS_CYCLES(256)) dut (
-        .clk, .rst, .rx_clock_toggle, .rx_message_toggle, .rx_error_toggle, .rx_aligned, .rx_peer_agreed,
+    link_control dut (
+        .clk, .rst, .loss_interval(24'd256), .rx_clock_toggle, .rx_message_toggle, .rx_error_toggle, .rx_aligned, .rx_peer_agreed,
         .rx_pattern_toggle, .rx_reset, .credit_valid, .credit_ready, .credit_data,
         .drop_request, .drop_acknowledge, .dec_in_reset, .drop_toggle, .link_up, .session,
         .train_agreed, .link_training, .link_running, .drop, .rx_ready, .frame_limit, .drop_count

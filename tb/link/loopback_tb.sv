@@ -43,7 +43,7 @@ module loopback_tb;
     logic        flush = 0;
 
     link #(.RX_SETTLE_CYCLES(2), .RX_CHECK_CYCLES(40), .RX_TAPS(4)) dut (
-        .dec_clk, .dec_rst, .sys_clk, .sys_rst, .rx_clk, .rx_rst_in(1'b0),
+        .dec_clk, .dec_rst, .sys_clk, .sys_rst, .rx_clk, .rx_rst_in(1'b0), .loss_interval(24'd1024),
         .done_valid, .done_ready, .done_half, .done_sequence, .done_size, .done_status,
         .window_read_enable, .window_read_half, .window_read_address, .window_read_data,
         .release_valid, .release_half,

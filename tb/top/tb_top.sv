@@ -298,6 +298,7 @@ module tb_top #(
 
     // found through the testbench include path, tb/common
     `include "../top/scenarios_control.svh"
+    `include "../top/scenarios_settings.svh"
 
     // chunk plan of a scenario
     function automatic int find_entry(int unsigned smallest, int unsigned largest, int skip);
@@ -549,6 +550,8 @@ module tb_top #(
             default: begin
                 bit known = 0;
                 disturb_control(scenario, known);
+                if (!known)
+                    disturb_settings(scenario, known);
                 if (!known)
                     fail({"unknown scenario ", scenario});
             end
