@@ -200,14 +200,33 @@
 
     // Frames as the SoC parses them. A DATA or STATUS frame counts as sent
     // again when it is not past the last one seen since the last drop, and
-    // a TRAIN frame marks a drop.
+    // a TRAIN frame marks a drop. With +resend_check a frame may be sent again
+    // only in a run that starts at the frame named by a NAK.
     bit          trace_frames_again = 0;
-    initial trace_frames_again = $test$plusargs("frames_again_trace");
+    bit          resend_check = 0;
     int unsigned frames_seen = 0;
     int unsigned frames_again = 0;
     bit          frame_seen_since_drop = 0;
     logic [15:0] last_frame_chunk;
     int unsigned last_frame_number;
+    logic [15:0] nak_chunks [$];
+    int unsigned nak_frames [$];
+    bit          resend_run = 0;
+
+    initial begin
+        trace_frames_again = $test$plusargs("frames_again_trace");
+        resend_check = $test$plusargs("resend_check");
+    end
+
+    always @(soc.naks_sent) begin
+        nak_chunks.push_back(soc.expected_chunk);
+        nak_frames.push_back(soc.expected_frame);
+    end
+
+    function automatic bit frame_past(logic [15:0] chunk, int unsigned number, logic [15:0] than_chunk,
+                                      int unsigned than_number);
+        return soc.sequence_before(than_chunk, chunk) || (chunk == than_chunk && number > than_number);
+    endfunction
 
     always @(negedge soc.in_frame) begin
         logic [3:0]  kind;
@@ -216,20 +235,40 @@
         kind = soc.frame_words[0][11:8];
         chunk = soc.frame_words[0][31:16];
         number = soc.frame_words[1][5:0];
-        if (kind == 4'd3)
+        if (kind == 4'd3) begin
             frame_seen_since_drop = 0;
-        else if (kind == 4'd1 || kind == 4'd2) begin
+            resend_run = 0;
+            nak_chunks.delete();
+            nak_frames.delete();
+        end else if (kind == 4'd1 || kind == 4'd2) begin
             frames_seen++;
-            if (frame_seen_since_drop && !(soc.sequence_before(last_frame_chunk, chunk)
-                                           || (chunk == last_frame_chunk && number > last_frame_number))) begin
+            if (frame_seen_since_drop && !frame_past(chunk, number, last_frame_chunk, last_frame_number)) begin
                 frames_again++;
                 if (trace_frames_again)
                     $display("top: %0.3f us frame %0d of chunk %0d sent again, after frame %0d of chunk %0d",
                              $realtime / 1.0e6, number, chunk, last_frame_number, last_frame_chunk);
+                if (resend_check && !resend_run) begin
+                    check(nak_chunks.size() > 0 && nak_chunks[0] == chunk && nak_frames[0] == number,
+                          (nak_chunks.size() == 0)
+                          ? $sformatf("frame %0d of chunk %0d sent again without a NAK", number, chunk)
+                          : $sformatf("frame %0d of chunk %0d sent again, the NAK named frame %0d of chunk %0d",
+                                      number, chunk, nak_frames[0], nak_chunks[0]));
+                    if (nak_chunks.size() > 0) begin
+                        void'(nak_chunks.pop_front());
+                        void'(nak_frames.pop_front());
+                    end
+                end
+                resend_run = 1;
             end else begin
+                // a NAK that names a frame never seen whole is answered by a new one
+                while (nak_chunks.size() > 0 && nak_chunks[0] == chunk && nak_frames[0] == number) begin
+                    void'(nak_chunks.pop_front());
+                    void'(nak_frames.pop_front());
+                end
                 last_frame_chunk = chunk;
                 last_frame_number = number;
                 frame_seen_since_drop = 1;
+                resend_run = 0;
             end
         end
     end
