@@ -153,8 +153,8 @@ module tb_clock_reset;
         void'($value$plusargs("pulses=%d", pulses));
         seed(seed_value);
 
-        // power-up: the board reset ends before the link PLL locks, and the
-        // forwarded clock starts later still
+        // power-up, by default with the board reset ending before the link
+        // PLL locks and the forwarded clock starting later still
         fork
             #(64'(board_release_ns) * 1000) board_reset_n = 1;
             #(64'(rx_start_ns) * 1000) rx_running = 1;
