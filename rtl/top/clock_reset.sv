@@ -79,8 +79,10 @@ module clock_reset (
 
     initial storage_reset_chain = '1;
 
+    /* verilator lint_off SYNCASYNCNET */
     always_ff @(posedge dec_clk)
         storage_reset_chain <= {storage_reset_chain[0], emmc_rst};
+    /* verilator lint_on SYNCASYNCNET */
 
     assign storage_reset = storage_reset_chain[1];
 
