@@ -87,6 +87,10 @@ edge that finds `link_up` low. The expected gap is the interval plus 3.
 | 200 | 203 | 1,027 | 203 |
 | 10 | 67 | 1,027 | 67 |
 
+Synthesized alone with `synth_ecp5`, the link control grows from 187 to
+249 cells (22 to 40 CCU2C, 103 to 140 TRELLIS_FF) for the 24-bit count, the
+held setting and the compare. The whole image was not synthesized again.
+
 The run with the fix took 252 s of wall time for 10 ms of simulated time,
 so the test is in the full group. All 10 chunks arrived and compared after
 the three retrains in both runs.
@@ -111,7 +115,10 @@ The storage and fifo tests and the scheduler check ran with the power-up
 value written as a declaration initializer. Verilator's lint then refused
 it (PROCASSINIT), so it became an `initial` statement, and the reset,
 storage, link and control checks and the top-level tests ran again on that
-form. The other tests of the full group were not run.
+form. The other tests of the full group were not run. `make lint` failed
+after 76378a4 on SYNCASYNCNET, because `emmc_rst` is now a data input of the
+dec synchronizer as well as an asynchronous reset elsewhere. f53d534 waives
+it there, and `make lint` passes.
 
 ## Not checked
 
