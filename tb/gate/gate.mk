@@ -23,15 +23,18 @@ GATE_TB := tb/common/tb_util.sv tb/bfm/qspi_controller.sv tb/bfm/spi_flash.sv tb
 # recodes them one-hot, and the bench reads nothing or the wrong value.
 GATE_KEEP := $(shell $(PYTHON) tb/gate/gate_shell.py --references --testbench $(GATE_TB) 2>/dev/null)
 
-# the top_pins test by default
+# the top_pins test, and the plain chunk scenario of top_chunks (about 9 ms
+# of simulated time, over 20 minutes on the netlist)
 GATE_PLUSARGS ?= +seed=1 +set=$(abspath tests/cases/smoke) +watch_us=100
+GATE_CHUNKS   ?= +seed=4 +set=$(abspath tests/cases/smoke) +first_sequence=65500 +chunks +scenarios=plain \
+                 +chunks_us=15000 +scenario_us=4000 +watch_us=20
 GATE_JOBS     ?= 3
 
 # GATE_FAULT=NET inverts the LUT that drives NET, into a run folder of its own
 GATE_FAULT ?=
 GATE_RUN   := $(GATE_DIR)/$(if $(GATE_FAULT),fault,clean)
 
-.PHONY: gate-netlist gate-smoke gate-ram-check
+.PHONY: gate-netlist gate-smoke gate-chunks gate-ram-check
 
 gate-netlist: $(GATE_DIR)/netlist.json
 
@@ -91,8 +94,15 @@ gate-ram-check: $(GATE_RAM)/sim
 	$(GATE_RAM)/sim +seed=1 > $(GATE_RAM)/run.log 2>&1; grep -E '^(RESULT|ERROR)' $(GATE_RAM)/run.log | head -5; \
 	    grep -q '^RESULT PASS' $(GATE_RAM)/run.log
 
-# The verdict is the bench's RESULT line, so a crash or a missing line fails
+# The verdict is the bench's RESULT line, so a crash, a missing line or a
+# run stopped at its time limit fails. Line buffering keeps the lines of a
+# stopped run.
+gate_run = cd $(GATE_RUN) && /usr/bin/time -f "gate bench run %e s" timeout $(3) stdbuf -oL ./sim $(1) > $(2).log 2>&1; \
+	grep -E '^(top:|RESULT|ERROR)|gate bench|status' $(GATE_RUN)/$(2).log | head -40; \
+	grep -q '^RESULT PASS' $(GATE_RUN)/$(2).log
+
 gate-smoke: gate-ram-check $(GATE_RUN)/sim
-	cd $(GATE_RUN) && /usr/bin/time -f "gate bench run %e s" ./sim $(GATE_PLUSARGS) > run.log 2>&1; \
-	    grep -E '^(top:|RESULT|ERROR)|gate bench' $(GATE_RUN)/run.log | head -40; \
-	    grep -q '^RESULT PASS' $(GATE_RUN)/run.log
+	$(call gate_run,$(GATE_PLUSARGS),run,600)
+
+gate-chunks: gate-ram-check $(GATE_RUN)/sim
+	$(call gate_run,$(GATE_CHUNKS),chunks,3600)
