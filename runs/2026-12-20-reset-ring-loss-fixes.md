@@ -106,16 +106,18 @@ With all three fixes in the tree, on a machine shared with other runs:
 | Check | Result |
 |---|---|
 | `tools/unit_checks.py storage scheduler link control` | 4 passed (storage 226 s) |
-| `run_tests.py --short 'storage_*' 'fifo_*'` | 18 passed |
+| `run_tests.py --short 'storage_*' 'fifo_*'` | 17 passed |
 | `run_tests.py 'clock_reset*' 'reset_sync*' 'cdc_sync*'` | 7 passed |
 | `top_reset_icarus`, `top_pins`, `top_chunks`, `top_dec_reset` | passed |
 | `top_emmc_reset`, `top_rx_reset`, `top_domain_resets` | passed |
 
-The storage and fifo tests and the scheduler check ran with the power-up
-value written as a declaration initializer. Verilator's lint then refused
-it (PROCASSINIT), so it became an `initial` statement, and the reset,
-storage, link and control checks and the top-level tests ran again on that
-form. The other tests of the full group were not run. `make lint` failed
+The power-up value was first written as a declaration initializer, which
+Verilator's lint refused (PROCASSINIT), so it became an `initial`
+statement. Every check in the table ran on the final form except
+`top_reset_icarus`, `top_pins`, `top_chunks`, `top_dec_reset`,
+`top_emmc_reset`, `top_rx_reset` and `top_domain_resets`, whose RTL differs
+from the final one only in that lint waiver. The other tests of the full
+group were not run. `make lint` failed
 after 76378a4 on SYNCASYNCNET, because `emmc_rst` is now a data input of the
 dec synchronizer as well as an asynchronous reset elsewhere. f53d534 waives
 it there, and `make lint` passes.
