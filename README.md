@@ -128,4 +128,20 @@ by a review or a probe, with its reason.
 8. **Not run yet:** line coverage of the whole image, the gate-level smoke
    test of the synthesized netlist, routed runs on four seeds and a
    bitstream of the whole image.
+9. **A calibration probe that never gets its data costs 100 ms a probe.**
+   A probe that ends by the data timeout is not followed by `CMD12`, so the
+   device stays in the data state and ignores the next `CMD17`, and every
+   later probe of that device waits the full data limit while the sweep
+   holds all four hosts. It was seen once, with a stalled read planted
+   during the bring-up sweep (run record *Domain resets and storage faults
+   at the top level*), and not traced cycle by cycle.
+10. **The storage read port relies on two synchronizers agreeing.** The
+    entry FIFO's flush and `storage_reset` carry the same emmc reset into dec
+    through separate two-flop synchronizers. In simulation they resolve on
+    the same edge, but on the board one may be a cycle late, and the
+    scheduler, whose `read_ready` ignores `storage_reset`, can then take an
+    entry of a dropped load while `storage_reset` is asserted. The entry is
+    discarded by its load number. Before 76378a4, which moved
+    `storage_reset` onto dec edges, `top_emmc_reset_read` failed on exactly
+    this.
 
