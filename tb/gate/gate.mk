@@ -17,11 +17,12 @@ GATE_CELL_MODELS := $(GATE_DATDIR)/ecp5/common_sim.vh $(GATE_DATDIR)/ecp5/ccu2c_
 
 GATE_TB := tb/common/tb_util.sv tb/bfm/qspi_controller.sv tb/bfm/spi_flash.sv tb/bfm/emmc_device.sv \
            tb/bfm/soc_link.sv tb/top/tb_top.sv
+GATE_TB_INCLUDES := $(wildcard tb/top/*.svh)
 
 # Nets that the bench reads inside the image are kept and their state
 # encoding left alone. Otherwise Yosys merges some of them into LUTs or
 # recodes them one-hot, and the bench reads nothing or the wrong value.
-GATE_KEEP := $(shell $(PYTHON) tb/gate/gate_shell.py --references --testbench $(GATE_TB) 2>/dev/null)
+GATE_KEEP := $(shell $(PYTHON) tb/gate/gate_shell.py --references --testbench $(GATE_TB) --include tb/common 2>/dev/null)
 
 # the top_pins test, and the plain chunk scenario of top_chunks (about 9 ms
 # of simulated time, over 20 minutes on the netlist)
@@ -64,9 +65,9 @@ $(GATE_RUN)/netlist.v: $(GATE_DIR)/netlist.json tb/gate/invert_lut.py $(if $(GAT
 	yosys -q -p "read_json $(@D)/netlist.json; write_verilog -noattr $@.tmp"
 	mv $@.tmp $@
 
-$(GATE_RUN)/shell.sv: $(GATE_RUN)/netlist.v tb/gate/gate_shell.py $(GATE_TB)
+$(GATE_RUN)/shell.sv: $(GATE_RUN)/netlist.v tb/gate/gate_shell.py $(GATE_TB) $(GATE_TB_INCLUDES)
 	$(PYTHON) tb/gate/gate_shell.py $(@D)/netlist.json --module $(SYN_TOP)_gates --shell $(SYN_TOP) \
-	    --testbench $(GATE_TB) --black-box $(GATE_MODELS) --output $@
+	    --testbench $(GATE_TB) --include tb/common --black-box $(GATE_MODELS) --output $@
 
 $(GATE_RUN)/sim: $(GATE_RUN)/shell.sv $(GATE_MODEL_FILES) tb/gate/dp16kd.v
 	rm -rf $(@D)/obj

@@ -3,18 +3,41 @@
 
 import argparse
 import json
+import os
 import re
 import sys
 
 REFERENCE = re.compile(r"\bdut\.([A-Za-z_]\w*(?:\.[A-Za-z_]\w*)*)")
+FORCED = re.compile(r"\b(?:force|release)\s+dut\.([A-Za-z_]\w*(?:\.[A-Za-z_]\w*)*)")
+INCLUDE = re.compile(r'^\s*`include\s+"([^"]+)"', re.MULTILINE)
 
 
-def references(paths):
+def sources(paths, include_dirs):
+    """The testbench files and every file they include, each once."""
     found = []
-    for path in paths:
+    pending = list(paths)
+    while pending:
+        path = os.path.normpath(pending.pop(0))
+        if path in found:
+            continue
+        found.append(path)
         with open(path) as handle:
             text = handle.read()
-        for match in REFERENCE.finditer(text):
+        for name in INCLUDE.findall(text):
+            places = [os.path.join(os.path.dirname(path), name)] + [os.path.join(place, name) for place in include_dirs]
+            place = next((candidate for candidate in places if os.path.exists(candidate)), None)
+            if place is None:
+                raise SystemExit(f"gate_shell: {path} includes {name}, which is not found")
+            pending.append(place)
+    return found
+
+
+def references(paths, include_dirs, pattern=REFERENCE):
+    found = []
+    for path in sources(paths, include_dirs):
+        with open(path) as handle:
+            text = handle.read()
+        for match in pattern.finditer(text):
             if match.group(1) not in found:
                 found.append(match.group(1))
     return found
@@ -42,6 +65,7 @@ def main():
     parser.add_argument("--module", help="netlist module name")
     parser.add_argument("--shell", help="module name that the testbench instantiates")
     parser.add_argument("--testbench", nargs="+", required=True, help="files whose dut. references must resolve")
+    parser.add_argument("--include", nargs="*", default=[], help="include directories of the testbench")
     parser.add_argument("--black-box", nargs="*", default=[], help="module types kept as simulation models")
     parser.add_argument("--output")
     parser.add_argument("--references", action="store_true",
@@ -49,7 +73,7 @@ def main():
     args = parser.parse_args()
 
     if args.references:
-        print(" ".join(references(args.testbench)))
+        print(" ".join(references(args.testbench, args.include)))
         return 0
     if not (args.netlist and args.module and args.shell and args.output):
         parser.error("a netlist, --module, --shell and --output are needed to write a shell")
@@ -66,7 +90,8 @@ def main():
     # scopes as nested dicts, with nets of the netlist or members of kept models as leaves
     tree = {}
     problems = []
-    for reference in references(args.testbench):
+    forced = references(args.testbench, args.include, FORCED)
+    for reference in references(args.testbench, args.include):
         parts = reference.split(".")
         if reference in nets:
             net = nets[reference]
@@ -78,7 +103,7 @@ def main():
             if "onehot" in net.get("attributes", {}):
                 problems.append(f"dut.{reference}: recoded one-hot by synthesis, so its values differ from the RTL's")
                 continue
-            leaf = ("net", reference, len(net["bits"]), net.get("offset", 0), net.get("upto", 0))
+            leaf = ("net", reference, len(net["bits"]), net.get("offset", 0), net.get("upto", 0), reference in forced)
         else:
             cell_name = ".".join(parts[:-1])
             cell = module["cells"].get(cell_name)
@@ -120,9 +145,13 @@ def main():
                 emit(value, depth + 1)
                 lines.append(f"{pad}end")
             elif value[0] == "net":
-                _, net, width, offset, upto = value
+                _, net, width, offset, upto, is_forced = value
                 bounds = f"[{offset}:{offset + width - 1}] " if upto else f"[{offset + width - 1}:{offset}] "
                 lines.append(f"{pad}wire {bounds if width > 1 else ''}{name} = gates.{escaped(net)};")
+                # a force on the shell's copy never reaches the netlist, so it stops the run
+                if is_forced:
+                    lines.append(f"{pad}always @({name}) if ({name} !== gates.{escaped(net)})")
+                    lines.append(f'{pad}    $fatal(1, "force on dut.{net} does not reach the netlist");')
             else:
                 _, cell, member = value
                 lines.append(f"{pad}wire {name} = gates.{escaped(cell)}.{member};")
@@ -132,7 +161,8 @@ def main():
     lines.append("endmodule")
     with open(args.output, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    print(f"gate_shell: {len(references(args.testbench))} testbench references resolved in {args.output}")
+    print(f"gate_shell: {len(references(args.testbench, args.include))} testbench references resolved in {args.output}, "
+          f"{len(forced)} of them forced")
     return 0
 
 
