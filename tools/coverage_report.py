@@ -12,7 +12,8 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 UNITS = ("top", "lane", "emmc", "sched", "link", "ctrl", "common")
 
-# Verilator puts a line point on every process, and on branches only inside functions
+# Verilator puts line points on processes and their branches and on branches inside
+# functions, none on a continuous assignment or an instance
 PROCESS = re.compile(r"^\s*(always|always_ff|always_comb|always_latch|initial|final)\b", re.MULTILINE)
 HEADER = re.compile(r"^\s*(end\s+)?(else\b|if\b|unique\s+case|unique0\s+case|priority\s+case|case[zx]?\b|"
                     r"always\w*|initial\b|function\b|task\b|for\b|foreach\b|while\b|repeat\b|default\b|[\w.:']+\s*(,\s*[\w.:']+\s*)*:(?!:))")
@@ -25,7 +26,7 @@ CAUSES = (
     ("model", "simulation models of hard primitives (the branch without SYNTHESIS)"),
     ("reset", "reset branches"),
     ("error", "error, timeout and recovery paths"),
-    ("default", "default and unreachable arms"),
+    ("default", "default arms of case statements"),
     ("function", "functions that run only at elaboration, or never"),
     ("debug", "debug and unused outputs"),
     ("functional", "functional lines no test reaches"),
@@ -208,10 +209,10 @@ def classify(source, number, chain, model_lines, functions, lines):
     innermost = chain[0] if chain else ("", False)
     if not innermost[1] and RESET.search(innermost[0]):
         return "reset"
-    if ERROR.search(own) or any(ERROR.search(header) and not negated for header, negated in chain[:3]):
-        return "error"
     if innermost[0].startswith("default") or re.search(r"\$(fatal|error)\b", own):
         return "default"
+    if ERROR.search(own) or any(ERROR.search(header) and not negated for header, negated in chain[:3]):
+        return "error"
     if DEBUG.search(own) or any(DEBUG.search(header) for header, _ in chain[:3]):
         return "debug"
     return "functional"
