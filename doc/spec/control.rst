@@ -479,10 +479,18 @@ stopped, and ctrl resets swept over the protect, erase and program steps.
 ``tb/unit/ctrl/plant.sh`` plants eight faults in copies of the RTL and
 requires a named check to fail for each.
 
-Not checked so far: the unit under Icarus (the dual-clock FIFO of the
-common RTL does not elaborate there), an erase or program interrupted by a
-power loss, a flash part other than the model, and the dual-boot fallback on
-a device.
+The top-level testbench runs a full update through the quad-SPI pins with
+a power loss injected during the status write, an erase and two programs
+(``top_flash_power_erase`` and ``top_flash_power_program``). After each
+loss it compares the protected region and the jump page byte for byte, reads
+the protect bits and applies the dual-boot rule of the flash model to a
+stand-in image format. ``top_flash_boundary`` checks every refused command at
+the protected boundary.
+
+Not checked so far: the unit alone under Icarus (the image with this unit
+runs there in ``top_reset_icarus``), a flash part other than the model, a
+real ECP5 bitstream in the boot rule, and the dual-boot fallback on a
+device.
 
 Resources and timing
 --------------------
