@@ -226,7 +226,11 @@ A reset of one domain alone
 No port accepts a transfer while the logic behind it is in reset. Every
 unit holds its ready outputs, and the scheduler also its valid outputs, low
 while its reset is asserted. A dual-clock FIFO is flushed when either side
-resets (see the section Dual-clock FIFOs).
+resets (see the section Dual-clock FIFOs). The scheduler's storage read
+port is held by ``storage_reset`` as well as by ``dec_rst``, because each
+storage FIFO learns of the emmc reset through its own synchronizer and may
+still offer an entry on the third dec edge, one edge after
+``storage_reset`` has risen.
 
 The capture domain has no reset of its own. Its reset synchronizer takes
 ``emmc_rst``, so it is reset with emmc and only then. ``dec_hard_rst`` comes

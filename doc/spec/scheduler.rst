@@ -183,12 +183,18 @@ without the soft reset. After a soft dec reset the next number of a device
 is therefore one past the number of the load that was aborted, and no entry
 of that load can match.
 
-**Emmc reset.** While ``storage_reset`` is high, no load is outstanding and
-every entry is dropped. The issue pointer returns to the read pointer and
-the pending number to the next number. Each device then waits for its host
-to report idle, which it does only after bring-up, and issues its unfinished
-loads again in order with new load numbers. Each slot is written again from
-word 0.
+**Emmc reset.** While ``storage_reset`` is high, no load is outstanding,
+``read_ready`` is low and an entry already held in an entry register is
+dropped. The storage FIFOs see the emmc reset through synchronizers of their
+own and can still offer an entry on the dec edge after ``storage_reset``
+rises (see the clocks and resets specification, section Dual-clock FIFOs),
+so ``read_ready`` is gated by ``storage_reset`` itself. The entry would be
+of a dropped load and harmless, but the port would take a transfer while
+the logic behind it is in reset. The issue pointer returns to the read
+pointer and the pending number to the next number. Each device then waits
+for its host to report idle, which it does only after bring-up, and issues
+its unfinished loads again in order with new load numbers. Each slot is
+written again from word 0.
 
 The storage side specification suggests that the scheduler detect a
 dropped load by ``host_idle`` rising while a load is outstanding. We use the

@@ -224,9 +224,12 @@ module request_scheduler #(
     logic [31:0] entry_data   [DEVICES];
     logic [3:0]  entry_take;
 
+    // The storage FIFO hides its entries behind its own synchronizer of the
+    // emmc reset, which can resolve a cycle after storage_reset, so the read
+    // port is held off by storage_reset as well.
     always_comb
         for (int d = 0; d < DEVICES; d++)
-            read_ready[d] = !rst && (!entry_valid[d] || entry_take[d]);
+            read_ready[d] = !rst && !storage_reset && (!entry_valid[d] || entry_take[d]);
 
     always_ff @(posedge clk)
         for (int d = 0; d < DEVICES; d++) begin
