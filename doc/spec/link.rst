@@ -762,6 +762,17 @@ epoch change. An epoch change stops further reads at once, but the
 descriptor of a frame whose first read was issued is still written, so the
 transmitter never sees payload without its descriptor.
 
+An acknowledgement releases its chunks one half a cycle from the front of
+the replay list. The writer keeps its place as an index into the replay
+list and a frame number, so each release also moves the index back by one.
+No frame starts while a release is in progress, but a frame already started
+is finished, and its end can fall in a release cycle. When that frame is the
+chunk's last, the writer's step to the next chunk and the release cancel
+and the index stays. For example, with ``base`` at 40 and the writer ending
+chunk 42 (index 2) as chunk 40 is released, the index stays at 2, which is
+now chunk 43. After a retrain the writer waits at index 0 while the SoC's
+``ack`` releases the chunks before it, and only its frame number is reset.
+
 Frame FIFO entries are 72 bits:
 
 .. list-table::
@@ -1159,6 +1170,14 @@ counterexample of the models or a case of the design review.
    * - ``requests_over_queue``
      - The SoC has twice the queue depth of requests to post. It never
        exceeds ``request_limit``, and acknowledgements keep flowing.
+   * - ``top_release_at_chunk_end``
+     - ``requests_over_queue`` four times on the corrupt set, so STATUS
+       frames of one frame each go out under credit holds, with the resend
+       check on. Releases fall in cycles in which the writer ends a chunk,
+       and no frame is sent again except in a run that starts at a frame a
+       NAK named. Found by the top-level testbench, where such a release
+       undid the writer's step and chunks 44, 300 and 361 went out again
+       from frame 0.
    * - ``bad_request_length``
      - Requests with lengths 37 and 16,385 are answered in order by STATUS
        frames with ``BAD_REQUEST``, between good chunks.

@@ -276,6 +276,10 @@ module link_dispatcher
                      || (write_state == WRITE_DESCRIPTOR && write_word < frame_words && epoch_state == EPOCH_IDLE)
                      || (write_state == WRITE_PAYLOAD && write_word < frame_words && epoch_state == EPOCH_IDLE);
 
+    logic chunk_written;
+    assign chunk_written = (write_state == WRITE_DESCRIPTOR || write_state == WRITE_PAYLOAD)
+                        && epoch_state == EPOCH_IDLE && !issue_read && write_frame == write_last_frame;
+
     always_comb begin
         for (int l = 0; l < LANES; l++) begin
             window_read_enable[l]  = issue_read && write_lane == 2'(l);
@@ -573,8 +577,10 @@ module link_dispatcher
                         replay_lane[replay_count - 1'b1] <= order_lane;
                         replay_half[replay_count - 1'b1] <= order_half;
                     end
-                    if (write_index != 0) begin
-                        write_index <= write_index - 1'b1;
+                    // the writer may end a chunk in this cycle, and its step
+                    // to the next chunk is kept, since this assignment wins
+                    if (write_index != 0 || chunk_written) begin
+                        write_index <= write_index - 1'b1 + SLOT_BITS'(chunk_written);
                     end else begin
                         write_frame <= '0;
                     end
