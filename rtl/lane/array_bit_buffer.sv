@@ -66,50 +66,63 @@ module array_bit_buffer #(
 
     assign ahead = window_fine[offset[1:0]];
 
-    // Next head. The thermometer is turned into a shift by 0, 4 or 8 and a
-    // shift by the length modulo 4, which together are also the binary code
-    // length. An all-zero thermometer (an unassigned code) keeps the head
-    // where it is. consume comes from registers, so it gates the results
-    // last instead of the thermometer first.
-    logic [1:0]       length_high;
-    logic [1:0]       length_low;
-    logic [13:0]      head_coarse;
-    logic [3:0][10:0] head_fine;
-    logic [10:0]      next_head;
+    // Next head, offset and granule shift. Each code length gives its own
+    // candidate from registers alone, and the thermometer picks one in two
+    // levels of 4:1 selects, so no binary length or adder follows the
+    // compare. consume only gates the last select, which leaves an idle
+    // stream or an unassigned code (an all-zero thermometer) in place. In
+    // the one-stream form the keep attributes hold the candidates and the
+    // first select level apart, because ABC otherwise folds the window and
+    // both levels into one cone up to twice as deep behind the compare. The
+    // two-stream form shifts from a registered thermometer, so there the
+    // window is the late input and ABC is left to merge it into the selects.
+    (* keep = STREAMS == 1 *) logic [11:0][15:0] after;
+    (* keep = STREAMS == 1 *) logic [15:0]       short_code;
+    (* keep = STREAMS == 1 *) logic [15:0]       middle_code;
+    (* keep = STREAMS == 1 *) logic [15:0]       long_code;
+    logic [15:1]                  taken;
+    (* keep *) logic              up_to_8;
+    (* keep *) logic              up_to_11;
 
-    always_comb begin
-        if (consume_below[3] || !consume_below[11]) begin
-            length_high = 2'd0;
-            head_coarse = ahead[21:8];
-        end else if (consume_below[7]) begin
-            length_high = 2'd1;
-            head_coarse = ahead[17:4];
-        end else begin
-            length_high = 2'd2;
-            head_coarse = ahead[13:0];
+    // Offset after each length and the shift. The sum is spelled out in
+    // gates, because an adder maps to a short carry chain and a table indexed
+    // by the offset is taken for a ROM, whose output register Yosys then
+    // moves behind the loop.
+    function automatic logic [4:0] offset_step(input logic [3:0] at, input logic [3:0] length);
+        logic [3:0] sum;
+        logic       carry;
+
+        carry = 1'b0;
+        for (int bit_index = 0; bit_index < 4; bit_index++) begin
+            sum[bit_index] = at[bit_index] ^ length[bit_index] ^ carry;
+            carry = (at[bit_index] && length[bit_index]) || (carry && (at[bit_index] ^ length[bit_index]));
         end
-        length_low[0] = consume_below[1] || (consume_below[3] && !consume_below[2])
-                        || (consume_below[5] && !consume_below[4]) || (consume_below[7] && !consume_below[6])
-                        || (consume_below[9] && !consume_below[8]) || (consume_below[11] && !consume_below[10]);
-        length_low[1] = (consume_below[3] && !consume_below[1]) || (consume_below[7] && !consume_below[5])
-                        || (consume_below[11] && !consume_below[9]);
-        for (int step = 0; step < 4; step++)
-            head_fine[step] = head_coarse[13 - step -: 11];
-    end
-
-    assign next_head = consume ? head_fine[length_low] : ahead[21:11];
-
-    // The code crosses into the next granule when its length is at least 16
-    // less the offset, which is one thermometer bit picked by the offset, so
-    // the shift comes as early as the head.
-    logic [15:0] longer;
-    logic [3:0]  next_offset;
+        return {sum, carry};
+    endfunction
 
     always_comb
-        for (int at = 0; at < 16; at++)
-            longer[at] = at >= 5 && consume_below[11] && (at == 15 || !consume_below[at >= 5 && at < 15 ? 15 - at : 1]);
+        for (int length = 0; length < 12; length++)
+            after[length] = {ahead[21 - length -: 11], offset_step(offset, 4'(length))};
 
-    assign next_offset = offset + {length_high, length_low};
+    assign short_code = consume_below[2] ? (consume_below[1] ? after[1] : after[2])
+                                         : (consume_below[3] ? after[3] : after[4]);
+    assign middle_code = consume_below[6] ? (consume_below[5] ? after[5] : after[6])
+                                          : (consume_below[7] ? after[7] : after[8]);
+    assign long_code = consume_below[9] ? after[9] : consume_below[10] ? after[10] : after[11];
+    assign up_to_8 = consume && consume_below[8];
+    assign up_to_11 = consume && consume_below[11];
+    assign taken = up_to_8 ? (consume_below[4] ? short_code[15:1] : middle_code[15:1])
+                           : (up_to_11 ? long_code[15:1] : after[0][15:1]);
+
+    // The shift gets a kept net of its own, so the queue control behind it
+    // is not merged into the select.
+    logic [10:0]            next_head;
+    logic [3:0]             next_offset;
+    (* keep *) logic        crossing;
+
+    assign {next_head, next_offset} = taken;
+    assign crossing = up_to_8 ? (consume_below[4] ? short_code[0] : middle_code[0])
+                              : up_to_11 && long_code[0];
 
     // per-stream queue, granules and offset, only stream 0 with a raw port
     /* verilator lint_off UNUSEDSIGNAL */
@@ -123,18 +136,22 @@ module array_bit_buffer #(
     for (genvar stream = 0; stream < 2; stream++) begin : streams
         if (stream < STREAMS) begin : used
             logic        selected;
+            logic [1:0][15:0] entry;
+            logic        write_at;
+            logic        read_at;
             logic [15:0] front_granule;
             logic        front_full;
-            logic [15:0] back;
             logic        back_valid;
             logic        back_free;
             logic        back_valid_next;
             logic        push;
-            logic        pop;
+            (* keep *) logic pop;
             logic        shift;
+            (* keep *) logic advance;
             logic [15:0] current;
             logic [15:0] following;
             logic [3:0]  position;
+            logic        near;
             logic [1:0]  primed;
             logic        head_valid;
             logic [10:0] head_bits;
@@ -145,8 +162,10 @@ module array_bit_buffer #(
             assign pop = front_full && (shift || stop[stream] || (stream == 0 && front_take));
             assign back_valid_next = !start && !pop && (back_valid || (front_full && push));
 
-            // The back entry loads whenever it is empty, so its enable does
-            // not wait for the shift decision.
+            // The queue's two entries are read and written through pointers,
+            // so a pop moves only the read pointer and no granule register
+            // waits for the shift decision.
+            assign front_granule = entry[read_at];
 
             // A granule taken in the cycle of start belongs to the previous
             // stream.
@@ -154,27 +173,30 @@ module array_bit_buffer #(
                 if (rst || start) begin
                     front_full <= 1'b0;
                     back_valid <= 1'b0;
+                    write_at <= 1'b0;
+                    read_at <= 1'b0;
                 end else begin
                     if (pop || !front_full)
                         front_full <= back_valid || push;
                     back_valid <= back_valid_next;
+                    if (push)
+                        write_at <= !write_at;
+                    if (pop)
+                        read_at <= !read_at;
                 end
                 back_free <= rst || !back_valid_next;
 
-                if (pop)
-                    front_granule <= back_valid ? back : granule[stream];
-                else if (!front_full)
-                    front_granule <= granule[stream];
-                if (!back_valid)
-                    back <= granule[stream];
+                if (push)
+                    entry[write_at] <= granule[stream];
             end
 
-            assign shift = !(stream == 0 && direct) && (primed[1] ? selected && consume && longer[position] : 1'b1);
+            assign shift = !(stream == 0 && direct) && (primed[1] ? selected && crossing : 1'b1);
+            assign advance = shift && front_full;
 
             // After a start two granules are shifted in, and the head is
             // loaded the next time the stream is selected.
             always_ff @(posedge clk) begin
-                if (shift && front_full) begin
+                if (advance) begin
                     current <= following;
                     following <= front_granule;
                 end
@@ -184,13 +206,18 @@ module array_bit_buffer #(
                     primed <= '0;
                     head_valid <= 1'b0;
                     position <= '0;
+                    near <= 1'b1;
                 end else begin
-                    if (!primed[1] && shift && front_full)
+                    // same as advance while not primed, without the
+                    // compare in its enable
+                    if (!primed[1] && !(stream == 0 && direct) && front_full)
                         primed <= {primed[0], 1'b1};
                     if (selected && primed[1])
                         head_valid <= 1'b1;
-                    if (selected && primed[1] && consume)
+                    if (selected && primed[1]) begin
                         position <= next_offset;
+                        near <= next_offset < 4'd5;
+                    end
                 end
             end
 
@@ -199,7 +226,9 @@ module array_bit_buffer #(
             assign granules_of[stream] = {current, following, front_granule[15:11]};
             assign offset_of[stream] = position;
             assign head[stream] = head_bits;
-            assign head_ready[stream] = head_valid && (position < 4'd5 || front_full);
+            // A code from offset 5 on can reach the front granule, so the flag for an
+            // offset below 5 is registered with the offset to keep it off the loop.
+            assign head_ready[stream] = head_valid && (near || front_full);
         end else begin : unused
             assign granules_of[stream] = '0;
             assign offset_of[stream] = '0;

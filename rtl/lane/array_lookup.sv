@@ -1,11 +1,11 @@
 // Symbol lookup behind one compare loop: rank, stream checks, symbol RAM, FIFO
 //
-// A code issued by the loop gets its rank among the used symbols one stage
-// later, and the rank reads the symbol RAM in the next stage, beside the
-// stream's bit checks. A code that fails its check is read but never written
-// to the FIFO. With two streams (token and length) each stream has its own
-// table, symbol RAM and FIFO, the stages carry the stream, and the binary
-// code length gets a stage of its own.
+// A code issued by the loop gets its binary length one stage later and its
+// rank among the used symbols in the next, and the rank reads the symbol RAM
+// in the stage after that, beside the stream's bit checks. A code that fails
+// its check is read but never written to the FIFO. With two streams (token
+// and length) each stream has its own table, symbol RAM and FIFO, and the
+// stages carry the stream.
 module array_lookup #(
     parameter int STREAMS = 1,
     parameter int FIFO_DEPTH = 16
@@ -91,9 +91,10 @@ module array_lookup #(
         lookup_last <= issue_pair ? two_left_of[stream_now] : one_left_of[stream_now];
     end
 
-    // Length stage, the binary code length from the thermometer. The
-    // single-stream form leaves it out, because it meets timing without it
-    // and the extra registers cost it about 300 LUTs after mapping.
+    // Length stage, the binary code length from the thermometer. It keeps
+    // the length encoder and the base select apart, because the two in one
+    // stage failed in the lane, where the loop and the symbol RAM sit far
+    // apart.
     logic [1:0]  length_high;
     logic [1:0]  length_low;
     logic        length_valid;
@@ -119,43 +120,28 @@ module array_lookup #(
                         || (lookup_below[11] && !lookup_below[9]);
     end
 
-    if (STREAMS > 1) begin : length_stage
-        always_ff @(posedge clk) begin
-            if (rst || start)
-                length_valid <= 1'b0;
-            else
-                length_valid <= lookup_valid;
-            length_stream <= lookup_stream;
-            length_bad <= !lookup_below[11];
-            length_code <= {length_high, length_low};
-            length_head <= lookup_head;
-            length_pair <= lookup_pair;
-            length_check <= lookup_check;
-            length_last <= lookup_last;
-        end
-    end else begin : no_length_stage
-        assign length_valid = lookup_valid;
-        assign length_stream = lookup_stream;
-        assign length_bad = !lookup_below[11];
-        assign length_code = {length_high, length_low};
-        assign length_head = lookup_head;
-        assign length_pair = lookup_pair;
-        assign length_check = lookup_check;
-        assign length_last = lookup_last;
+    always_ff @(posedge clk) begin
+        if (rst || start)
+            length_valid <= 1'b0;
+        else
+            length_valid <= lookup_valid;
+        length_stream <= lookup_stream;
+        length_bad <= !lookup_below[11];
+        length_code <= {length_high, length_low};
+        length_head <= lookup_head;
+        length_pair <= lookup_pair;
+        length_check <= lookup_check;
+        length_last <= lookup_last;
     end
 
-    // Rank stage. The code length selects the base and the code bits. With
-    // two streams the stream's bases are picked a stage earlier, to keep the
-    // stream select out of this stage.
+    // Rank stage. The code length selects the base and the code bits. The
+    // stream's bases are picked a stage earlier, to keep the stream select
+    // out of this stage.
     logic [11:0][7:0] base_by_length;
     logic [7:0]       code_offset;
 
-    if (STREAMS > 1) begin : stream_bases
-        always_ff @(posedge clk)
-            base_by_length <= {table_base[lookup_stream], 8'h00};
-    end else begin : one_base
-        assign base_by_length = {table_base[0], 8'h00};
-    end
+    always_ff @(posedge clk)
+        base_by_length <= {table_base[STREAMS > 1 ? lookup_stream : 1'b0], 8'h00};
 
     assign code_offset = 8'({length_head, 11'b0} >> (5'd22 - {1'b0, length_code}));
 
@@ -263,6 +249,6 @@ module array_lookup #(
         end
     end
 
-    assign idle = !lookup_valid && !(STREAMS > 1 && length_valid) && !check_valid && !read_valid && fifo_valid == '0;
+    assign idle = !lookup_valid && !length_valid && !check_valid && !read_valid && fifo_valid == '0;
 
 endmodule

@@ -117,8 +117,20 @@ module literal_decoder (
     );
 
     // loops
+    // Each loop compares with its own copy of the limits, so the two loops
+    // and the builder do not pull one another apart. The copy lags by a
+    // cycle, which is harmless because a swap comes only while the decoder
+    // is idle.
     for (genvar s = 0; s < 2; s++) begin : loops
-        limit_compare compare (.head(head[s]), .limit, .below(below[s]));
+        logic [11:1][11:0] staged_limit;
+        logic [11:1][11:0] compare_limit;
+
+        always_ff @(posedge clk) begin
+            staged_limit <= limit;
+            compare_limit <= staged_limit;
+        end
+
+        limit_compare compare (.head(head[s]), .limit(compare_limit), .below(below[s]));
 
         assign issue[s] = busy && huffman && has_symbols[s] && !finished[s] && head_ready[s] && credit[s];
     end

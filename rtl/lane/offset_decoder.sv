@@ -88,7 +88,18 @@ module offset_decoder (
         .front, .front_valid, .front_take(1'b0)
     );
 
-    limit_compare compare (.head, .limit, .below);
+    // The loop compares with its own copy of the limits, so the builder's
+    // registers do not pull it apart. The copy lags by a cycle, which is
+    // harmless because a swap comes only while the decoder is idle.
+    logic [11:1][11:0] staged_limit;
+    logic [11:1][11:0] compare_limit;
+
+    always_ff @(posedge clk) begin
+        staged_limit <= limit;
+        compare_limit <= staged_limit;
+    end
+
+    limit_compare compare (.head, .limit(compare_limit), .below);
 
     assign issue = busy && has_symbols && !stream_done && head_ready && credit;
 

@@ -23,7 +23,7 @@ mutants=(
     "token_length|token_length_decoder.sv|s/.error(error != '0),/.error(error == 2'b11),/"
     'literal offset token_length|array_bit_buffer.sv|s/assign granule_ready\[stream\] = back_free \&\& !rst;/assign granule_ready[stream] = back_free;/'
     'literal offset token_length|table_builder.sv|s/if (code_end > span)/if (code_end >= span)/'
-    "literal offset token_length|array_bit_buffer.sv|s/position < 4'd5 || front_full/position < 4'd6 || front_full/"
+    "literal offset token_length|array_bit_buffer.sv|s/near <= next_offset < 4'd5;/near <= next_offset < 4'd6;/"
     'literal|literal_decoder.sv|s/assign symbol_data = turn ? {fifo_data\[0\], fifo_data\[1\]}/assign symbol_data = turn ? {fifo_data[1], fifo_data[0]}/'
 )
 
