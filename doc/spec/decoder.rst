@@ -70,6 +70,11 @@ length 11 (the Kraft sum) is an unassigned codeword. The compares form a
 thermometer with a one for every length from the code's own up, and the
 thermometer selects the next head from the bit buffer directly. No binary
 code length, adder or block RAM sits between the compare and the head.
+Each loop compares with its own copy of the active limits, which is placed
+beside the compare. In the literal and offset decoders the copy is two
+registers behind the table's and trails a swap by two cycles, which is
+harmless because a swap comes only while the decoder is idle and the first
+code is compared at least four cycles after ``start``.
 
 For example, take the lengths A = 1, B = 2, C = 3 and D = 3. The codes are
 ``0``, ``10``, ``110`` and ``111``, the limits of lengths 1, 2 and 3 are
@@ -94,8 +99,7 @@ never written to the FIFO.
      - compare the head with the limits, shift the bit buffer, register the
        head and the thermometer
    * - length
-     - token-and-length decoder only: the binary code length, and the
-       bases of the stream's table
+     - the binary code length, and the bases of the stream's table
    * - rank
      - select the base and the code bits by the code length and add them
    * - check
@@ -157,11 +161,25 @@ four, the form that maps to the fewest LUTs.
 
 When a code runs past the current granule (offset plus length of 16 or
 more), the following granule becomes the current one, the queue front
-becomes the following one, and the queue is popped. The shift decision is
-one thermometer bit picked by the offset, so it is ready as early as the
-head. From offset 5 on a code can cross into the next granule, which then needs
-the queue front, so a loop issues only while its offset is below 5 or the
-front is valid.
+becomes the following one, and the queue is popped. The queue's two
+entries are written and read through pointers, so a pop moves only the read
+pointer. From offset 5 on a code can cross into the next granule, which then
+needs the queue front, so a loop issues only while its offset is below 5 or
+the front is valid. The flag for an offset below 5 is registered with the
+offset.
+
+Every code length ``l`` from 0 (no code) to 11 gives a candidate from
+registers alone, which is the head at window bits ``21 - l`` to ``11 - l``,
+the offset plus ``l`` modulo 16 and whether the code crosses into the next
+granule. The thermometer picks one candidate in two levels of 4:1 selects.
+The first level picks within lengths 1 to 4, 5 to 8 and 9 to 11, and the
+second takes one of these three or the candidate of length 0. Only the
+second level sees ``consume``, and an all-zero thermometer (an unassigned
+code) also picks length 0, so the buffer stays where it is. For example, a
+thermometer of ``111 1110 0000`` (code length 6) picks the candidate of
+length 6 in the first level, because lengths 5 and 6 are told apart by bit
+5 and the 5-to-8 group by bit 6, and the second level takes that group
+because bit 8 is set and bit 4 is not.
 
 After a start the buffer shifts in two granules and loads the head in the
 next cycle in which its stream is selected, so the first code is compared
@@ -294,9 +312,10 @@ Memories
      - 11x8 registers a table, two banks
      - ``base[l]``
    * - compare registers
-     - 77 bits
-     - token-and-length decoder only, the limits of the stream compared
-       next
+     - 77 bits, twice in the literal and offset loops
+     - the active limits beside each loop's compare, in two stages in the
+       literal and offset decoders and as the limits of the stream compared
+       next in the token-and-length decoder
    * - length store
      - 32x32 distributed RAM a builder
      - the code lengths of the array being built
@@ -313,9 +332,8 @@ Timing and size
 Each form is timed alone out of context at 120 MHz (the 90 MHz dec clock
 plus the margin that the full device takes back), with the flow of
 ``syn/ooc`` and the stock nextpnr settings. The figures below are from the
-run record *Decoder forms out of context*, the literal decoder at commit
-0589537 and the other two at 49983c1. Cells are ``TRELLIS_COMB`` after
-packing.
+run record *Decoder loops in the lane out of context*, at commit d7cc519.
+Cells are ``TRELLIS_COMB`` after packing.
 
 .. list-table::
    :header-rows: 1
@@ -329,44 +347,62 @@ packing.
      - Cells
      - Fmax, seeds 1, 2 and 3
    * - literal
-     - 1,461
-     - 188
-     - 834
+     - 2,122
+     - 190
+     - 1,120
      - 2
-     - 2,171
-     - 130.53, 120.88 and 120.76 MHz
+     - 2,836
+     - 131.23, 122.93 and 129.25 MHz
    * - offset
-     - 804
+     - 1,291
      - 115
-     - 635
+     - 898
      - 1
-     - 1,288
-     - 124.41, 132.35 and 131.93 MHz
+     - 1,775
+     - 138.70, 138.87 and 132.73 MHz
    * - token and length
-     - 1,755
+     - 1,743
      - 193
-     - 1,418
+     - 1,424
      - 2
-     - 2,607
-     - 124.22, 120.48 and 127.11 MHz
+     - 2,595
+     - 125.87, 135.35 and 130.14 MHz
 
-A lane's three decoders take 6,066 cells and 496 carry chains, against
-16,576 cells and 1,757 for the four array decoders they replace. Most of
-the saving is in the bit buffers, which no longer hold 128-bit words and
-select their window from 16 cases instead of 27.
+Alone, the forms take 7,206 cells against 6,066 before the loops were
+shortened, and the literal and offset decoders are above their aims of
+2,600 and 1,500 cells. In the lane the same sources take 288 cells more
+than before (11,093 against 10,805), so most of the difference is in how
+ABC maps a form on its own. Against the four array decoders they replace
+(16,576 cells and 1,757 carry chains a lane), the saving is in the bit
+buffers, which no longer hold 128-bit words and select their window from
+16 cases instead of 27.
 
-Three choices keep the loop short. Every input of the loop other than the
-head and the offset comes from a register. The thermometer selects the
-next head in two steps (a shift by 0, 4 or 8, then by the length modulo 4),
-which are also the binary length that updates the offset. The shift
-decision is picked from the thermometer by the offset. In the
-token-and-length decoder the rank stage with the stream select in front of
-it was too long, so that form gets the extra length stage. The one-stream
-forms meet timing without it, and there the stage made the mapped netlist
-larger. The literal decoder's rank stage and the token-and-length
-decoder's shared window have the least slack (0.03 to 0.06 ns on one seed
-or two), so they are the first places to look when the lane misses the dec
-clock.
+The loop is kept short in four ways. Every input of the loop other than
+the head and the offset comes from a register, and each loop has its own
+copy of the limits beside its compare. The thermometer picks the next head,
+offset and granule shift from per-length candidates in two select levels,
+so two LUT levels follow the compare where the binary length and the
+two-step shift took six. The queue pops by moving a pointer, and the flag
+that gates the issue on the queue front is registered. Every form has the
+length stage, which keeps the length encoder and the base select in
+separate stages.
+
+Left to itself, ABC folds the window and both select levels into one cone
+of seven or eight LUT levels, so the one-stream forms carry ``keep``
+attributes on the candidates and the first select level. The
+token-and-length decoder shifts from a registered thermometer and is left
+without them.
+
+In the lane the forms are slower than alone, because the lane's 47 block
+RAMs fill most of one RAM row and the placer stretches each decoder between
+its symbol RAM and the fetcher. The paths left are the loops' queue control
+(from the head through the compare and the shift decision into the queue's
+read pointer or ``granule_ready``) and the token-and-length decoder's
+window, from the offset through the stream select into the head. With the
+stock settings the lane reaches 117.44, 115.30 and 112.98 MHz out of
+context. The static placer keeps each decoder within 13 to 28 columns, and
+with router1 the lane then reaches 123.84, 124.55 and 119.77 MHz. Router2,
+which the full-image flow uses, loses that margin again.
 
 Integration notes
 -----------------
