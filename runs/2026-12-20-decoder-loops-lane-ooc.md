@@ -15,7 +15,7 @@ Run f failed on paths from a loop's head through the limit compare into the next
 Info:    routing  2.30  4.87 Net offset_decoder.lookup.issue_below_LUT4_Z_3_D (30,23) -> (58,14)
 ```
 
-The lane's 47 DP16KD fill most of the block RAM row at Y 22 from column 4 to 89, so a lane is spread over about 85 columns whatever the logic does. With the stock HeAP placer the decoders span 16 to 38 columns in run f (10th to 90th percentile of their cells) and 39 to 63 in run g, whose extra limit and length registers let them stretch further.
+The lane's 47 DP16KD fill most of the block RAM row at Y 22 from column 4 to 89, so a lane is spread over about 85 columns whatever the logic does. With the stock HeAP placer the decoders span 16 to 38 columns in run f (10th to 90th percentile of their cells) and 39 to 63 in run g. A run of run g's sources with one limit register instead of two (not committed) spread them over 37 to 59 columns and gave 118.16, 111.69 and 117.72 MHz at 11,069 cells, so the second register is not why they spread further, and we did not find what is.
 
 ## Fixes
 
