@@ -80,7 +80,7 @@ The full-image flow places with `--placer static` and routes with `--router rout
 
 The static placer is not the cause of the full-image settings' lower figures. Its placements are better than HeAP's by nextpnr's own estimate, and it keeps each decoder within 13 to 28 columns against 39 to 63. Router2 is the cause. It ends below the placement estimate on two seeds, with 7.1 to 8.6 ns of routing on 1.8 to 2.0 ns of logic, while router1 gains 17 to 23 MHz over the estimate on the same placements. With `--tmg-ripup`, router2 reached 116.81 MHz on seed 2 in 91 s and was still ripping up failing arcs after eight minutes on seeds 1 and 3, which we stopped.
 
-With the static placer and router1 the lane meets 120 MHz on two seeds of three, both at d7cc519 and at 6e9921e, and the loop changes lifted the worst seed from 113.29 to 119.77 MHz. These runs used nextpnr directly and not `ooc.sh`, whose settings are unchanged.
+With the static placer and router1 the lane meets 120 MHz on two seeds of three, both at d7cc519 and at 6e9921e, and the loop changes lifted the worst seed from 113.29 to 119.77 MHz. `syn/ooc/ooc.sh ... -x "--placer static"` at d7cc519 gives the same 123.84, 124.55 and 119.77 MHz. The settings of `ooc.sh` are unchanged.
 
 ## Region constraints
 
@@ -88,8 +88,8 @@ A `--pre-place` script (not committed) put each decoder in a rectangle of its ow
 
 ## Checks run
 
-At d7cc519: `make -C tb/unit/decoder run` passes 335, 334 and 354 cases and measures 427 cycles from the first length transfer to `build_done` and 523 cycles for a chunk's tables (limit 700). `make -C tb/unit/decoder mutants` catches 9 of 9 planted bugs, with the head-ready bug moved to the registered flag. The 14 suites of `make -C tb/unit/lane check DECODER=real` pass, and `python3 tb/run_tests.py 'lane_*'` passes 17 tests. The three forms compile under Icarus 13.
+At d7cc519: `make -C tb/unit/decoder run` passes 335, 334 and 354 cases and measures 427 cycles from the first length transfer to `build_done` and 523 cycles for a chunk's tables (limit 700). `make -C tb/unit/decoder mutants` catches 9 of 9 planted bugs, with the head-ready bug moved to the registered flag. The 14 suites of `make -C tb/unit/lane check DECODER=real` pass, and `python3 tb/run_tests.py 'lane_*'` passes 17 tests. The three forms compile under Icarus 13, and the full-image `make lint` is clean. `make rate-16k` passes with 466.7 MB/s for the lanes alone and 513.0 MB/s with the storage unit (466.7 and 513.1 MB/s in the run record *Decode lane with five streams out of context*).
 
 ## Not met or not checked
 
-With the stock settings the lane misses 120 MHz on all three seeds, and the token-and-length decoder's window and the loops' queue control are the open paths. `ooc.sh` and the full-image flow were not changed, so neither uses router1 or the static placer's result above. No rate run (`make rate-16k` and the others) was made after the change, and the full image was not placed. Only the lane out of context was timed with the full-image settings.
+With the stock settings the lane misses 120 MHz on all three seeds, and the token-and-length decoder's window and the loops' queue control are the open paths. `ooc.sh` and the full-image flow were not changed, so neither uses router1 or the static placer's result above. `make rate-2k4k`, `rate-1k` and `rate-packages` were not run after the change, and the full image was not placed. Only the lane out of context was timed with the full-image settings.
