@@ -1076,10 +1076,15 @@ the middle of a frame, or a damaged frame. A stale message from an older
 session can sit in the acknowledgement FIFO across a drop. It checks that
 the dispatcher reads only halves it holds, that every read returns its
 own chunk, that the replay list stays in request order, that the
-transmitter never sees payload without its descriptor, and that every chunk
-is delivered and released from any state. It leaves out the training
-exchange (one step), frame credits, and dec resets, which the message model
-covers.
+transmitter never sees payload without its descriptor, that no chunk the
+SoC already holds is sent again, and that every chunk is delivered and
+released from any state. It leaves out the training exchange (one step),
+frame credits, and dec resets, which the message model covers. An
+acknowledgement is acted on in one step, where the dispatcher releases one
+half a cycle, but it still meets the writer's last frame in the same cycle.
+The model applies the release before the writer's step to the next chunk,
+so the step is kept, and a planted change that loses it is caught as a
+chunk sent again.
 
 Test cases
 ----------

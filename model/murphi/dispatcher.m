@@ -215,6 +215,20 @@ begin
   base := a;
 end;
 
+-- The writer steps to the next chunk after its last frame. A release in the
+-- same cycle has already moved write_index back, and the step must survive it.
+procedure end_frame();
+begin
+  writer := W_IDLE;
+  if write_frame = frames_of(replay[write_index].chunk) then
+    write_index := write_index + 1;
+    write_frame := 0;
+  else
+    write_frame := write_frame + 1;
+  endif;
+  write_word := 0;
+end;
+
 procedure start_epoch_change();
 begin
   epoch_phase := EP_DRAIN;
@@ -389,14 +403,7 @@ begin
     if write_word < words_of(replay[write_index].chunk) & epoch_phase = EP_IDLE then
       writer := W_WORDS;
     else
-      writer := W_IDLE;
-      if write_frame = frames_of(replay[write_index].chunk) then
-        write_index := write_index + 1;
-        write_frame := 0;
-      else
-        write_frame := write_frame + 1;
-      endif;
-      write_word := 0;
+      end_frame();
     endif;
   endif;
 
@@ -404,14 +411,7 @@ begin
     issue := read_of(replay[write_index], write_frame, write_word, epoch);
     write_word := write_word + 1;
     if write_word = words_of(replay[write_index].chunk) then
-      writer := W_IDLE;
-      if write_frame = frames_of(replay[write_index].chunk) then
-        write_index := write_index + 1;
-        write_frame := 0;
-      else
-        write_frame := write_frame + 1;
-      endif;
-      write_word := 0;
+      end_frame();
     endif;
   elsif writer = W_WORDS & epoch_phase != EP_IDLE then
     -- frame dropped: the transmitter aborts it
@@ -665,7 +665,9 @@ begin
           soc_frame := soc_frame + 1;
         endif;
       elsif soc_cur_chunk < soc_chunk | (soc_cur_chunk = soc_chunk & soc_cur_frame < soc_frame) then
-        -- replay of something held
+        -- Only the chunk under way is sent again, from frame 0 after a
+        -- retrain. A NAK rewinds to the frame it names.
+        assert soc_cur_chunk = soc_chunk "chunk sent again without a NAK";
       else
         lost := true;
       endif;
