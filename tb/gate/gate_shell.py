@@ -148,9 +148,10 @@ def main():
                 _, net, width, offset, upto, is_forced = value
                 bounds = f"[{offset}:{offset + width - 1}] " if upto else f"[{offset + width - 1}:{offset}] "
                 lines.append(f"{pad}wire {bounds if width > 1 else ''}{name} = gates.{escaped(net)};")
-                # a force on the shell's copy never reaches the netlist, so it stops the run
+                # A force on the shell's copy never reaches the netlist, so it stops the run. The
+                # compare waits 1 ps for the copy to settle after the net changes.
                 if is_forced:
-                    lines.append(f"{pad}always @({name}) if ({name} !== gates.{escaped(net)})")
+                    lines.append(f"{pad}always @({name}) #1 if ({name} !== gates.{escaped(net)})")
                     lines.append(f'{pad}    $fatal(1, "force on dut.{net} does not reach the netlist");')
             else:
                 _, cell, member = value
