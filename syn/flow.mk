@@ -75,9 +75,10 @@ $(SYN_DIR)/pins.txt: $(SYN_DIR)/pins.stamp $(SYN_DIR)/$(SYN_TOP).json
 	mv $@.tmp $@
 
 # packing and place and route
-# router2 finished the full image in under four minutes where router1 still
-# had most arcs to route after twenty
-PNR_SETTINGS := --85k --package CABGA381 --speed 8 --placer static --router router2
+# router1 gave 17 to 22 MHz more than router2 on dec at the same route time
+# once the image was below 60% of the logic cells (record Router choice for
+# the whole image)
+PNR_SETTINGS := --85k --package CABGA381 --speed 8 --placer static --router router1
 
 $(SYN_DIR)/pack/packed.json: $(SYN_DIR)/$(SYN_TOP).json $(SYN_DIR)/place.stamp $(SYN_DIR)/pins.txt
 	mkdir -p $(@D)
@@ -88,7 +89,7 @@ $(SYN_DIR)/pack/packed.json: $(SYN_DIR)/$(SYN_TOP).json $(SYN_DIR)/place.stamp $
 $(SYN_DIR)/seed%/routed.json: $(SYN_DIR)/$(SYN_TOP).json $(SYN_DIR)/place.stamp $(SYN_DIR)/pins.txt
 	mkdir -p $(@D)
 	rm -f $(@D)/report.json
-	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --placer static --router router2 --seed $* --json $< --lpf $(SYN_LPF) \
+	nextpnr-ecp5 $(PNR_SETTINGS) --seed $* --json $< --lpf $(SYN_LPF) \
 		--report $(@D)/report.json --textcfg $(@D)/$(SYN_TOP).config --write $@.tmp -q -l $(@D)/nextpnr.log \
 		|| { $(PYTHON) syn/report.py $(@D)/report.json $(@D)/nextpnr.log > $(@D)/summary.failed; cat $(@D)/summary.failed; exit 1; }
 	mv $@.tmp $@
