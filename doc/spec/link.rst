@@ -459,9 +459,11 @@ The epoch is a 4-bit number that only the dispatcher changes. It raises the
 epoch on a NAK and on every link drop. Every frame-FIFO entry carries the
 epoch of the dispatcher when it was written. A change is made in this order:
 
-1. The dispatcher stops writing and waits until its window reads in flight
-   have landed. They are written with the old epoch.
-2. It sets the new epoch and toggles the epoch request to sys.
+1. The dispatcher stops writing and waits until its window reads and
+   delayed entries in flight have reached the FIFO. They are written with
+   the old epoch.
+2. It sets the new epoch and toggles the epoch request to sys once no entry
+   of the old epoch is left in its delay registers.
 3. The transmitter samples the new epoch, aborts any frame it is sending,
    reads and discards FIFO entries until the FIFO has been empty for four
    cycles in a row, and then toggles the acknowledge.
@@ -724,8 +726,21 @@ sequence is not the one the head names for that lane stalls the dispatcher
 and is counted as an internal error. A half stays in the table from ``done``
 until its release.
 
-The frame writer issues one window read a cycle. The data lands two cycles
-later and is written into the frame FIFO with the epoch it was issued in.
+The frame writer issues one window read a cycle. The read passes two
+registers on its way to the lane, one placed by the dispatcher and one per
+lane placed by that lane, and reaches the lane's window port two cycles after
+it was issued. The lane returns the data two cycles later, and the dispatcher
+takes it into a landing register before it masks the frame's last word, so a
+read issued in cycle t is written into the frame FIFO in cycle t + 5 with the
+epoch it was issued in. The writer decides in cycle t as if the data came
+back in cycle t + 2, and every entry that is not window data (descriptors,
+TRAIN entries and request limits) goes through three delay registers, so the
+order of the entries in the FIFO is the one that decision gives. The two
+registers towards the lanes and the landing register were added because the
+path from the writer's decision to a far lane's window block RAMs crossed
+most of the die (see Whole image timing, five-stream lanes, in the run
+records).
+
 A frame is written as one descriptor entry and ``ceil(length / 8)`` payload
 entries. The writer issues the first payload read one cycle before it writes
 the descriptor, so the entries of a frame are written in consecutive cycles.
@@ -734,9 +749,13 @@ never runs dry inside a frame and can send a frame as soon as its
 descriptor arrives.
 
 The writer starts a frame only when the FIFO has room for all of it (33
-entries, counting reads in flight) and no read was issued in the previous
-cycle, so its descriptor never meets the previous frame's last word at the
-FIFO. The frame's lane, half, length and last-frame flag are looked up two
+entries) and no read was issued in the previous cycle, so its descriptor
+never meets the previous frame's last word at the FIFO. The room is a
+register, taken from the FIFO level one cycle earlier less a margin of ten
+entries: five window reads and three other entries can be on their way to
+the FIFO, and two more can start in the cycle the level is sampled. The
+margin leaves at most ten of the 512 entries unused, against 33 for a
+frame. The frame's lane, half, length and last-frame flag are looked up two
 cycles ahead into registers, so full frames start 34 cycles apart, which is
 90 MHz x 256 / 34 = 677 MB/s against the 600 MB/s that the line takes.
 Acknowledgement FIFO entries are read into a register and acted on in the

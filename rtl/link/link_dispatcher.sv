@@ -112,6 +112,18 @@ module link_dispatcher
     logic [3:0] stage1_epoch, stage2_epoch;
     logic [3:0] stage1_tail, stage2_tail;
 
+    // The window reads leave through two registers and their data lands in
+    // a third, so every frame FIFO entry is written WRITE_DELAY cycles later
+    // than stage1 and stage2 alone would write it. The stall and collision
+    // checks still work on stage1 and stage2.
+    localparam int WRITE_DELAY = 3;
+    logic [WRITE_DELAY-1:0]       late_valid;
+    logic [WRITE_DELAY-1:0][1:0]  late_lane;
+    logic [WRITE_DELAY-1:0][3:0]  late_epoch;
+    logic [WRITE_DELAY-1:0][3:0]  late_tail;
+    logic [WRITE_DELAY-1:0]       entry_valid_delay;
+    logic [WRITE_DELAY-1:0][71:0] entry_data_delay;
+
     // epoch change
     typedef enum logic [1:0] {EPOCH_IDLE, EPOCH_DRAIN, EPOCH_REQUEST, EPOCH_WAIT} epoch_state_t;
     epoch_state_t         epoch_state;
@@ -249,9 +261,16 @@ module link_dispatcher
     assign writer_enabled = agreed && !train_due && !drop_seen && epoch_state == EPOCH_IDLE
                          && !rewind_pending && !releasing;
 
+    // Room is registered from the FIFO level with a margin for every entry
+    // that can be in flight, so the level subtraction stays off the frame
+    // start. Five reads, three other entries and two entered in the cycle
+    // of the sample make the margin.
+    localparam int ROOM_MARGIN = (2 + WRITE_DELAY) + WRITE_DELAY + 2;
     logic [LEVEL_BITS:0] room;
-    assign room = (LEVEL_BITS + 1)'(FRAME_FIFO_DEPTH) - (LEVEL_BITS + 1)'(frame_write_level)
-                  - (LEVEL_BITS + 1)'(stage1_valid) - (LEVEL_BITS + 1)'(stage2_valid);
+    logic [LEVEL_BITS+1:0] room_next;
+    assign room_next = (LEVEL_BITS + 2)'(FRAME_FIFO_DEPTH - ROOM_MARGIN) - (LEVEL_BITS + 2)'(frame_write_level);
+    always_ff @(posedge clk)
+        room <= (rst || room_next[LEVEL_BITS+1]) ? '0 : room_next[LEVEL_BITS:0];
 
     logic start_frame;
     logic append_order;
@@ -273,22 +292,37 @@ module link_dispatcher
                      || (write_state == WRITE_DESCRIPTOR && write_word < frame_words && epoch_state == EPOCH_IDLE)
                      || (write_state == WRITE_PAYLOAD && write_word < frame_words && epoch_state == EPOCH_IDLE);
 
-    always_comb begin
+    // A near register set and one far set per lane, which loads only on
+    // its own lane's enable so synthesis keeps the copies apart.
+    logic [LANES-1:0] read_enable_near;
+    logic             read_half_near;
+    logic [10:0]      read_address_near;
+    always_ff @(posedge clk) begin
+        for (int l = 0; l < LANES; l++)
+            read_enable_near[l] <= !rst && issue_read && write_lane == 2'(l);
+        read_half_near    <= write_half;
+        read_address_near <= {write_frame, 5'(write_word)};
+    end
+
+    always_ff @(posedge clk) begin
         for (int l = 0; l < LANES; l++) begin
-            window_read_enable[l]  = issue_read && write_lane == 2'(l);
-            window_read_half[l]    = write_half;
-            window_read_address[l] = {write_frame, 5'(write_word)};
+            window_read_enable[l] <= !rst && read_enable_near[l];
+            if (read_enable_near[l]) begin
+                window_read_half[l]    <= read_half_near;
+                window_read_address[l] <= read_address_near;
+            end
         end
     end
 
     // frame FIFO write
     logic [63:0] landing_data;
     logic [63:0] landing_mask;
-    always_comb begin
-        landing_data = window_read_data[stage2_lane];
+    always_ff @(posedge clk)
+        landing_data <= window_read_data[late_lane[WRITE_DELAY-2]];
+    always_comb
         for (int b = 0; b < 8; b++)
-            landing_mask[8*b +: 8] = (stage2_tail == 4'd0 || 4'(b) < stage2_tail) ? 8'hFF : 8'h00;
-    end
+            landing_mask[8*b +: 8] = (late_tail[WRITE_DELAY-1] == 4'd0 || 4'(b) < late_tail[WRITE_DELAY-1])
+                                   ? 8'hFF : 8'h00;
 
     logic [63:0] descriptor;
     logic [3:0]  descriptor_type;
@@ -306,25 +340,39 @@ module link_dispatcher
                       && epoch_state == EPOCH_IDLE && !drop_seen && !start_frame
                       && limit_written != request_limit && room != '0;
 
+    // entries other than window data, in the slots stage2 leaves free
+    logic        entry_valid;
+    logic [71:0] entry_data;
     always_comb begin
-        frame_write_valid = 1'b0;
-        frame_write_data  = '0;
+        entry_valid = 1'b0;
+        entry_data  = '0;
         if (stage2_valid) begin
-            frame_write_valid = 1'b1;
-            frame_write_data  = {2'b00, ENTRY_PAYLOAD, stage2_epoch, landing_data & landing_mask};
+            // window data goes in this slot
         end else if (write_state == WRITE_DESCRIPTOR) begin
-            frame_write_valid = 1'b1;
-            frame_write_data  = {2'b00, ENTRY_DESCRIPTOR, epoch, descriptor};
+            entry_valid = 1'b1;
+            entry_data  = {2'b00, ENTRY_DESCRIPTOR, epoch, descriptor};
         end else if (write_state == WRITE_TRAIN) begin
-            frame_write_valid = 1'b1;
-            frame_write_data  = {2'b00, ENTRY_DESCRIPTOR, epoch, train_descriptor};
+            entry_valid = 1'b1;
+            entry_data  = {2'b00, ENTRY_DESCRIPTOR, epoch, train_descriptor};
         end else if (write_state == WRITE_TRAIN_PAYLOAD) begin
-            frame_write_valid = 1'b1;
-            frame_write_data  = {2'b00, ENTRY_PAYLOAD, epoch, train_payload};
+            entry_valid = 1'b1;
+            entry_data  = {2'b00, ENTRY_PAYLOAD, epoch, train_payload};
         end else if (write_limit) begin
-            frame_write_valid = 1'b1;
-            frame_write_data  = {2'b00, ENTRY_LIMIT, epoch, 48'd0, request_limit};
+            entry_valid = 1'b1;
+            entry_data  = {2'b00, ENTRY_LIMIT, epoch, 48'd0, request_limit};
         end
+    end
+
+    always_ff @(posedge clk) begin
+        entry_valid_delay <= rst ? '0 : {entry_valid_delay[WRITE_DELAY-2:0], entry_valid};
+        entry_data_delay  <= {entry_data_delay[WRITE_DELAY-2:0], entry_data};
+    end
+
+    always_comb begin
+        frame_write_valid = late_valid[WRITE_DELAY-1] || entry_valid_delay[WRITE_DELAY-1];
+        frame_write_data  = entry_data_delay[WRITE_DELAY-1];
+        if (late_valid[WRITE_DELAY-1])
+            frame_write_data = {2'b00, ENTRY_PAYLOAD, late_epoch[WRITE_DELAY-1], landing_data & landing_mask};
     end
 
     // requests
@@ -416,6 +464,10 @@ module link_dispatcher
             stage2_epoch        <= '0;
             stage1_tail         <= '0;
             stage2_tail         <= '0;
+            late_valid          <= '0;
+            late_lane           <= '0;
+            late_epoch          <= '0;
+            late_tail           <= '0;
             epoch_state         <= EPOCH_IDLE;
             epoch               <= '0;
             epoch_request       <= 1'b0;
@@ -457,6 +509,10 @@ module link_dispatcher
             stage2_lane  <= stage1_lane;
             stage2_epoch <= stage1_epoch;
             stage2_tail  <= stage1_tail;
+            late_valid   <= {late_valid[WRITE_DELAY-2:0], stage2_valid};
+            late_lane    <= {late_lane[WRITE_DELAY-2:0], stage2_lane};
+            late_epoch   <= {late_epoch[WRITE_DELAY-2:0], stage2_epoch};
+            late_tail    <= {late_tail[WRITE_DELAY-2:0], stage2_tail};
 
             // writer
             if (append_order) begin
@@ -511,14 +567,17 @@ module link_dispatcher
             // epoch change
             case (epoch_state)
                 EPOCH_DRAIN:
-                    if (!stage1_valid && !stage2_valid && !issue_read && write_state != WRITE_DESCRIPTOR) begin
+                    if (!stage1_valid && !stage2_valid && !issue_read && write_state != WRITE_DESCRIPTOR
+                        && late_valid == '0 && entry_valid_delay == '0) begin
                         epoch       <= epoch + 1'b1;
                         epoch_state <= EPOCH_REQUEST;
                     end
-                EPOCH_REQUEST: begin
-                    epoch_request <= !epoch_request;
-                    epoch_state   <= EPOCH_WAIT;
-                end
+                // the old epoch's last entries reach the FIFO before the request
+                EPOCH_REQUEST:
+                    if (late_valid == '0 && entry_valid_delay == '0 && !entry_valid) begin
+                        epoch_request <= !epoch_request;
+                        epoch_state   <= EPOCH_WAIT;
+                    end
                 EPOCH_WAIT:
                     if (epoch_acknowledge == epoch_request) begin
                         epoch_state <= EPOCH_IDLE;

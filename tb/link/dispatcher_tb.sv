@@ -101,7 +101,7 @@ module dispatcher_tb;
 
         // the reset is handled as a drop: epoch change, then a TRAIN
         wait (drop_acknowledge == drop_toggle);
-        repeat (5) @(posedge clk);
+        repeat (8) @(posedge clk);
         index = -1;
         for (int i = 0; i < entries.size(); i++)
             if (field(i, 69, 68) == ENTRY_DESCRIPTOR && field(i, 35, 32) == FRAME_TRAIN)
@@ -137,7 +137,7 @@ module dispatcher_tb;
 
         // exchange: the SoC expects chunk 0
         send_message(NOTICE_TRAIN, 16'd0, 16'd0, 6'd0);
-        repeat (5) @(posedge clk);
+        repeat (8) @(posedge clk);
         check(field(entries.size() - 2, 35, 32) == FRAME_TRAIN && field(entries.size() - 1, 33, 33) == 1,
               "AGREED TRAIN");
         link_up_sys <= 1;
@@ -194,12 +194,12 @@ module dispatcher_tb;
             @(posedge clk);
             $display("take cycle: message_take=%0b drop_seen=%0b", dut.message_take, dut.drop_seen);
             wait (drop_acknowledge == drop_toggle);
-            repeat (5) @(posedge clk);
+            repeat (8) @(posedge clk);
             $display("after drop: rewind_pending=%0b write_index=%0d write_frame=%0d agreed=%0b", dut.rewind_pending, dut.write_index, dut.write_frame, dut.agreed);
             entries.delete();
             // retrain: the SoC expects chunk 0 from frame 0
             send_message(NOTICE_TRAIN, 16'd0, 16'd0, 6'd0);
-            repeat (5) @(posedge clk);
+            repeat (8) @(posedge clk);
             link_up_sys <= 1;
             repeat (80) @(posedge clk);
             for (int i = 0; i < entries.size(); i++)

@@ -429,8 +429,9 @@ module loopback_tb;
         check(unexpected <= (stop_clock || lost_run || damage || flush_run || sys_reset_run ? 1 : 0),
               $sformatf("%0d frames after a lost one", unexpected));
         check(damage ? naks == 1 && damaged : naks == 0, $sformatf("%0d NAKs", naks));
-        // the frame on the line when the link drops is aborted with a bad CRC
-        check(crc_errors <= (stop_clock || lost_run || flush_run || sys_reset_run ? 1 : 0),
+        // the frame on the line when the link drops, or when the epoch
+        // changes for the NAK, is aborted with a bad CRC
+        check(crc_errors <= (stop_clock || lost_run || damage || flush_run || sys_reset_run ? 1 : 0),
               $sformatf("%0d frames with a bad CRC-32", crc_errors));
         check(errors_seen == 0, "no protocol error");
         // frame FIFO writes are refused only while a sys reset clears it
