@@ -90,7 +90,7 @@ module async_fifo #(
     // The pointer synchronizers are cleared synchronously while their side is
     // in reset, and load nothing from the other side meanwhile.
     (* async_reg = "true" *) logic [AW:0] read_gray_meta, read_gray_in_write;
-    logic [AW:0] read_binary_in_write;
+    logic [AW:0] read_binary_next, read_binary_in_write;
     logic        write_fire;
 
     always_ff @(posedge write_clk) begin
@@ -104,13 +104,33 @@ module async_fifo #(
     end
 
     always_comb begin
-        read_binary_in_write[AW] = read_gray_in_write[AW];
+        read_binary_next[AW] = read_gray_in_write[AW];
         for (int i = AW - 1; i >= 0; i--)
-            read_binary_in_write[i] = read_binary_in_write[i + 1] ^ read_gray_in_write[i];
+            read_binary_next[i] = read_binary_next[i + 1] ^ read_gray_in_write[i];
+    end
+
+    // The full flag is worked out one cycle ahead for both outcomes of the
+    // write, so a write only selects it. The decoded read pointer is a
+    // register, one cycle later than the synchronizer, which only makes the
+    // level look higher.
+    logic        write_full, full_after_write, full_after_none;
+    logic [AW:0] write_binary_step;
+    assign write_binary_step = write_binary + 1'b1;
+    assign full_after_write  = (write_binary_step ^ read_binary_next) == {1'b1, AW'(0)};
+    assign full_after_none   = (write_binary ^ read_binary_next) == {1'b1, AW'(0)};
+
+    always_ff @(posedge write_clk) begin
+        if (write_side_reset) begin
+            read_binary_in_write <= '0;
+            write_full           <= 1'b0;
+        end else begin
+            read_binary_in_write <= read_binary_next;
+            write_full           <= write_fire ? full_after_write : full_after_none;
+        end
     end
 
     assign write_level = write_side_reset ? '0 : write_binary - read_binary_in_write;
-    assign write_ready = !write_side_reset && (write_level != (AW + 1)'(DEPTH));
+    assign write_ready = !write_side_reset && !write_full;
     assign write_fire  = write_valid && write_ready;
 
     // The pointers take no reset of their own. They change only in a flush,
