@@ -93,6 +93,17 @@ module link_transmitter
     logic head_frame_registered, head_is_frame;
     assign head_is_frame = head_frame_registered && fifo_valid && !await_epoch && !purging;
 
+    // The FIFO read takes its view of the head from registers of the same
+    // kind, so the decode of the FIFO's output register stays off the read
+    // enables. An entry is therefore taken at the earliest in the second
+    // cycle it is at the head, which the payload, one entry every two
+    // cycles, never notices. The one exception is the low word that ends a
+    // frame right after a take. That entry can only be this frame's payload
+    // or an entry of an older epoch, because the dispatcher writes nothing
+    // else until this side has acknowledged its epoch change, so it is taken
+    // without a look.
+    logic head_known, head_payload, head_limit, head_train, head_stale;
+
     // Credit is registered. It is one cycle old when a frame starts, and a
     // frame is at least four cycles long, so the number has been counted.
     logic [15:0] credit;
@@ -140,16 +151,15 @@ module link_transmitter
     logic train_on_line;
     assign train_on_line = last_word || (!payload_from_fifo && send_state != SEND_BLOCK && send_state != SEND_CRC);
 
-    assign take_side = fifo_valid && (send_state != SEND_PAYLOAD || !payload_from_fifo)
-                    && (await_epoch || purging || entry_epoch != epoch
-                        || entry_kind == ENTRY_LIMIT
-                        || (entry_kind == ENTRY_DESCRIPTOR && entry_type == FRAME_TRAIN)
-                        || (entry_kind == ENTRY_PAYLOAD && (train_payload_due ? !train_on_line : !in_data_frame)));
+    assign take_side = fifo_valid && head_known && (send_state != SEND_PAYLOAD || !payload_from_fifo)
+                    && (await_epoch || purging || head_stale || head_limit || head_train
+                        || (head_payload && (train_payload_due ? !train_on_line : !in_data_frame)));
 
     logic take_payload;
     assign take_payload = send_state == SEND_PAYLOAD && payload_from_fifo && !aborting && fifo_valid
-                       && entry_current && entry_kind == ENTRY_PAYLOAD
-                       && (high_half || words_left == 6'd0);
+                       && !await_epoch && !purging
+                       && (head_known ? !head_stale && head_payload && (high_half || words_left == 6'd0)
+                                      : !high_half && words_left == 6'd0);
 
     assign fifo_ready = take_side || take_payload || start_data;
 
@@ -208,6 +218,7 @@ module link_transmitter
             crc               <= '1;
             stage_word        <= '0;
             head_frame_registered <= 1'b0;
+            head_known        <= 1'b0;
             last_word         <= 1'b0;
             stage_fold        <= 1'b0;
             stage_crc         <= 1'b0;
@@ -247,6 +258,12 @@ module link_transmitter
                                         || (send_state == SEND_HEADER2 && payload_words == 7'd0));
             head_frame_registered <= entry_current && !fifo_ready && entry_kind == ENTRY_DESCRIPTOR
                                      && (entry_type == FRAME_DATA || entry_type == FRAME_STATUS);
+            head_known   <= fifo_valid && !fifo_ready;
+            head_payload <= entry_kind == ENTRY_PAYLOAD;
+            head_limit   <= entry_kind == ENTRY_LIMIT;
+            head_train   <= entry_kind == ENTRY_DESCRIPTOR && entry_type == FRAME_TRAIN;
+            // an epoch change in between also starts the purge, which takes everything
+            head_stale   <= entry_epoch != epoch;
             stage_word  <= line_word;
             stage_fold  <= send_state != SEND_CRC && send_state != SEND_BLOCK;
             stage_crc   <= send_state == SEND_CRC;
