@@ -72,6 +72,18 @@ module asset_decompressor_top (
         .core_locked(core_locked), .link_locked(link_locked)
     );
 
+    // reset copies
+    // The scheduler, the storage's dec side, the link and each lane take the
+    // dec and sys resets one cycle late from registers of their own, which
+    // are placed among the flip-flops they reset. The synchronizers' nets
+    // crossed the die and missed 90 and 150 MHz. Keep stops synthesis from
+    // merging the copies.
+    logic scheduler_rst, storage_dec_rst, link_dec_rst, link_sys_rst;
+    (* keep *) always_ff @(posedge dec_clk) scheduler_rst   <= dec_rst;
+    (* keep *) always_ff @(posedge dec_clk) storage_dec_rst <= dec_rst;
+    (* keep *) always_ff @(posedge dec_clk) link_dec_rst    <= dec_rst;
+    (* keep *) always_ff @(posedge sys_clk) link_sys_rst    <= sys_rst;
+
     // Link transmit pins, UI 0 of a sys cycle first. The geared outputs are
     // reset with the divider, from the PLL lock, because a sys reset routed
     // from the fabric to nine I/O cells missed 150 MHz on its own.
@@ -126,7 +138,7 @@ module asset_decompressor_top (
     logic [2:0][7:0]   chunk_status;
 
     request_scheduler scheduler (
-        .clk(dec_clk), .rst(dec_rst), .hard_rst(dec_hard_rst), .storage_reset(storage_reset),
+        .clk(dec_clk), .rst(scheduler_rst), .hard_rst(dec_hard_rst), .storage_reset(storage_reset),
         .request_valid(request_valid), .request_ready(request_ready),
         .request_sequence(request_sequence), .request_device(request_device),
         .request_start_block(request_start_block), .request_length(request_length),
@@ -159,7 +171,7 @@ module asset_decompressor_top (
     logic              emmc_calibrate;
 
     storage storage_side (
-        .dec_clk(dec_clk), .dec_rst(dec_rst), .emmc_clk(emmc_clk), .emmc_rst(emmc_rst),
+        .dec_clk(dec_clk), .dec_rst(storage_dec_rst), .emmc_clk(emmc_clk), .emmc_rst(emmc_rst),
         .capture_clk(capture_clk), .phase_rst(!core_locked),
         .load_valid(load_valid), .load_ready(load_ready), .load_number(load_number),
         .load_block(load_block), .load_count(load_count),
@@ -199,8 +211,11 @@ module asset_decompressor_top (
     logic [23:0]       budget_cycles;
 
     for (genvar lane = 0; lane < 3; lane++) begin : lanes
+        logic lane_rst;
+        (* keep *) always_ff @(posedge dec_clk) lane_rst <= dec_rst;
+
         decode_lane decoder (
-            .clk(dec_clk), .rst(dec_rst),
+            .clk(dec_clk), .rst(lane_rst),
             .slot_write_valid(slot_write_valid[lane]), .slot_write_slot(slot_write_slot[lane]),
             .slot_write_address(slot_write_address[lane]), .slot_write_data(slot_write_data[lane]),
             .chunk_valid(chunk_valid[lane]), .chunk_ready(chunk_ready[lane]),
@@ -223,7 +238,7 @@ module asset_decompressor_top (
     logic [15:0] drop_count;
 
     link link_unit (
-        .dec_clk(dec_clk), .dec_rst(dec_rst), .sys_clk(sys_clk), .sys_rst(sys_rst),
+        .dec_clk(dec_clk), .dec_rst(link_dec_rst), .sys_clk(sys_clk), .sys_rst(link_sys_rst),
         .rx_clk(rx_clock_p), .rx_rst_in(rx_rst),
         .done_valid(done_valid), .done_ready(done_ready), .done_half(done_half),
         .done_sequence(done_sequence), .done_size(done_size), .done_status(done_status),
