@@ -276,7 +276,21 @@ module link_receiver
             endcase
 
             // a whole message
+            // The entries load at every slot end and only their write
+            // enables wait for the CRC, so the last nibble's compare stays
+            // off the entry registers' enables.
             if (slot_end) begin
+                credit_write_data  <= {session, message_limit};
+                request_write_data <= {session, complete[105:90], complete[89:58],
+                                       complete[57:56], complete[55:40]};
+                notice_write_data  <= {session, 4'd0, 2'b00, NOTICE_ACK, 22'd0, message_ack};
+                if (message_type == MESSAGE_NAK)
+                    notice_write_data <= {session, 4'd0, 2'b00, NOTICE_NAK,
+                                          complete[61:56], complete[55:40], message_ack};
+                if (message_type == MESSAGE_TRAIN)
+                    notice_write_data <= {session, complete[59:56], complete[5:4], NOTICE_TRAIN,
+                                          22'd0, message_ack};
+
                 if (pattern_seen) begin
                     pattern_toggle <= !pattern_toggle;
                 end else if (!crc_good || message_type > MESSAGE_TRAIN) begin
@@ -284,26 +298,15 @@ module link_receiver
                 end else begin
                     message_toggle     <= !message_toggle;
                     credit_write_valid <= 1'b1;
-                    credit_write_data  <= {session, message_limit};
 
-                    if (message_type == MESSAGE_REQUEST) begin
+                    if (message_type == MESSAGE_REQUEST)
                         request_write_valid <= 1'b1;
-                        request_write_data  <= {session, complete[105:90], complete[89:58],
-                                                complete[57:56], complete[55:40]};
-                    end
 
                     if (message_type == MESSAGE_NAK || message_type == MESSAGE_TRAIN
                         || !ack_written || message_ack != last_ack) begin
                         notice_write_valid <= 1'b1;
                         ack_written        <= 1'b1;
                         last_ack           <= message_ack;
-                        notice_write_data  <= {session, 4'd0, 2'b00, NOTICE_ACK, 22'd0, message_ack};
-                        if (message_type == MESSAGE_NAK)
-                            notice_write_data <= {session, 4'd0, 2'b00, NOTICE_NAK,
-                                                  complete[61:56], complete[55:40], message_ack};
-                        if (message_type == MESSAGE_TRAIN)
-                            notice_write_data <= {session, complete[59:56], complete[5:4], NOTICE_TRAIN,
-                                                  22'd0, message_ack};
                     end
 
                     if (message_type == MESSAGE_TRAIN && complete[5] && complete[59:56] == session)
