@@ -721,7 +721,9 @@ The dispatcher accepts every lane's ``done`` at once and records the
 chunk's sequence, size and status against the lane and half. It then follows
 the sequence FIFO: the head entry names the lane holding the next chunk, and
 once that lane has reported a half with that sequence, the chunk moves to
-the end of the replay list and its frames are written. A ``done`` whose
+the end of the replay list and its frames are written. The head entry is first
+taken into a register of the dispatcher, so the table lookup does not reach
+the scheduler's FIFO, and the next entry is read after the chunk has moved. A ``done`` whose
 sequence is not the one the head names for that lane stalls the dispatcher
 and is counted as an internal error. A half stays in the table from ``done``
 until its release.

@@ -136,7 +136,10 @@ Each device has one entry register between the storage port and the rest
 of the scheduler, which keeps the load-number match and the lane
 arbitration behind flops. ``read_ready`` is high when the register is empty
 or its entry is taken in the same cycle, so a device crosses one entry a
-cycle, 90 million a second. A device delivers 25 million words a second,
+cycle, 90 million a second. A spare register behind it takes an entry that
+arrives while the entry register is held, and ``read_ready`` is simply that
+the spare is empty, so the match and the lane grant do not reach the storage
+side's FIFO, which is placed far from the scheduler in the image. A device delivers 25 million words a second,
 and the faster drain empties the storage FIFO quickly behind the last block
 of a load. The lane and slot of the oldest load are held in registers and
 move on with each status entry.

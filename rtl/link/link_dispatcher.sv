@@ -234,18 +234,25 @@ module link_dispatcher
     end
 
     // head of the sequence FIFO is done in its lane
+    // The head is taken into a register of its own first, so the table
+    // lookup stays off the read enables of the scheduler's sequence FIFO.
+    logic        order_head_valid;
+    logic [1:0]  order_head_lane;
+    logic [15:0] order_head_sequence;
+    assign order_ready = !rst && !order_head_valid;
+
     logic order_found;
     logic order_half;
     logic [1:0]       order_held;
     logic [1:0][15:0] order_sequences;
-    assign order_held      = held[order_lane];
-    assign order_sequences = held_sequence[order_lane];
+    assign order_held      = held[order_head_lane];
+    assign order_sequences = held_sequence[order_head_lane];
     always_comb begin
         order_found = 1'b0;
         order_half  = 1'b0;
         for (int h = 0; h < 2; h++)
-            if (!order_found && 32'(order_lane) < LANES && order_held[h]
-                && order_sequences[h] == order_sequence) begin
+            if (!order_found && 32'(order_head_lane) < LANES && order_held[h]
+                && order_sequences[h] == order_head_sequence) begin
                 order_found = 1'b1;
                 order_half  = h[0];
             end
@@ -280,11 +287,23 @@ module link_dispatcher
         if (write_state == WRITE_IDLE && writer_enabled && !stage1_valid) begin
             if (write_index < replay_count)
                 start_frame = frame_info_valid && room >= (LEVEL_BITS + 1)'(frame_words) + 1;
-            else if (order_valid && order_found && 32'(replay_count) < SLOTS)
+            else if (order_head_valid && order_found && 32'(replay_count) < SLOTS)
                 append_order = 1'b1;
         end
     end
-    assign order_ready = append_order;
+
+    always_ff @(posedge clk) begin
+        if (rst || flush)
+            order_head_valid <= 1'b0;
+        else if (order_valid && order_ready)
+            order_head_valid <= 1'b1;
+        else if (append_order)
+            order_head_valid <= 1'b0;
+        if (order_valid && order_ready) begin
+            order_head_lane     <= order_lane;
+            order_head_sequence <= order_sequence;
+        end
+    end
 
     // window reads
     logic issue_read;
@@ -516,7 +535,7 @@ module link_dispatcher
 
             // writer
             if (append_order) begin
-                replay_lane[replay_count] <= order_lane;
+                replay_lane[replay_count] <= order_head_lane;
                 replay_half[replay_count] <= order_half;
                 replay_count <= replay_count + 1'b1;
             end
@@ -622,7 +641,7 @@ module link_dispatcher
                     end
                     replay_count <= replay_count - 1'b1 + SLOT_BITS'(append_order);
                     if (append_order) begin
-                        replay_lane[replay_count - 1'b1] <= order_lane;
+                        replay_lane[replay_count - 1'b1] <= order_head_lane;
                         replay_half[replay_count - 1'b1] <= order_half;
                     end
                     if (write_index != 0) begin

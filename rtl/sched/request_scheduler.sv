@@ -214,32 +214,42 @@ module request_scheduler #(
 
     // One register per device holds the entry taken from the storage side.
     // It is refilled in the cycle it empties, so a device can cross one
-    // entry a cycle.
+    // entry a cycle. A spare register behind it takes the entry that
+    // arrives while it is held, so read_ready is a flop and the match and
+    // lane grant stay off the storage FIFO's read enables.
     logic [3:0]  entry_valid;
     logic [3:0]  entry_last;
     logic [3:0]  entry_error;
     logic [3:0]  entry_number [DEVICES];
     logic [31:0] entry_data   [DEVICES];
     logic [3:0]  entry_take;
+    logic [3:0]  spare_valid;
+    logic [37:0] spare        [DEVICES];
+    logic [3:0]  read_fire;
 
     always_comb
-        for (int d = 0; d < DEVICES; d++)
-            read_ready[d] = !rst && (!entry_valid[d] || entry_take[d]);
+        for (int d = 0; d < DEVICES; d++) begin
+            read_ready[d] = !rst && !spare_valid[d];
+            read_fire[d]  = read_valid[d] && read_ready[d];
+        end
 
     always_ff @(posedge clk)
         for (int d = 0; d < DEVICES; d++) begin
-            if (rst)
+            if (rst) begin
                 entry_valid[d] <= 1'b0;
-            else if (read_valid[d] && read_ready[d])
-                entry_valid[d] <= 1'b1;
-            else if (entry_take[d])
-                entry_valid[d] <= 1'b0;
-            if (read_valid[d] && read_ready[d]) begin
-                entry_number[d] <= read_number[d];
-                entry_last[d]   <= read_last[d];
-                entry_error[d]  <= read_error[d];
-                entry_data[d]   <= read_data[d];
+                spare_valid[d] <= 1'b0;
+            end else if (entry_valid[d] && !entry_take[d]) begin
+                if (read_fire[d])
+                    spare_valid[d] <= 1'b1;
+            end else begin
+                entry_valid[d] <= read_fire[d] || spare_valid[d];
+                spare_valid[d] <= 1'b0;
             end
+            if (read_fire[d])
+                spare[d] <= {read_number[d], read_last[d], read_error[d], read_data[d]};
+            if (!entry_valid[d] || entry_take[d])
+                {entry_number[d], entry_last[d], entry_error[d], entry_data[d]}
+                    <= spare_valid[d] ? spare[d] : {read_number[d], read_last[d], read_error[d], read_data[d]};
         end
 
     // entries of the oldest load in flight
