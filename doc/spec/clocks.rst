@@ -202,6 +202,17 @@ A reset of one domain alone
        values in their domains for the length of the reset. Traffic keeps
        running.
 
+The large blocks do not take ``dec_rst`` and ``sys_rst`` from the
+synchronizers directly. Each lane, the scheduler, the storage's dec side and
+the link take them through a register of their own in the top level, and
+inside the link the frame FIFO's read side and the transmitter take the
+link's sys reset through one more register each. The placer puts every copy
+among the flip-flops it resets. Without them the synchronizers' nets crossed
+the die and the reset paths missed 90 and 150 MHz (see Whole image timing,
+five-stream lanes, in the run records). These blocks therefore enter and
+leave reset one or two cycles after the control unit and the top level's own
+registers, which only lengthens the reset as they see it.
+
 No port accepts a transfer while the logic behind it is in reset. Every
 unit holds its ready outputs, and the scheduler also its valid outputs, low
 while its reset is asserted. A dual-clock FIFO is flushed when either side
@@ -228,6 +239,12 @@ changes in more than one bit while a synchronizer samples it. A side is in
 reset from its own reset, or from the moment it sees the handshake, until the
 handshake has ended on both sides. While a side is in reset, its
 ``read_valid`` or ``write_ready`` is low and ``write_level`` reads zero.
+
+On the write side, ``write_ready`` comes from a full flag register that is
+worked out a cycle ahead for both outcomes of the write in that cycle, and
+the decoded read pointer behind ``write_level`` is a register one cycle
+after its synchronizer. The level can therefore read one cycle's reads
+high, never low.
 
 What each side sees of a flush:
 

@@ -69,11 +69,17 @@ module link #(
     logic        frame_read_valid, frame_read_ready;
     logic [71:0] frame_read_data;
 
+    // The read side takes the sys reset one cycle late from a register of its
+    // own, for the same reason as the transmitter below.
+    logic frame_read_rst;
+    (* keep *) always_ff @(posedge sys_clk)
+        frame_read_rst <= sys_rst;
+
     async_fifo #(.WIDTH(72), .DEPTH(FRAME_FIFO_DEPTH)) frame_fifo (
         .write_clk(dec_clk), .write_rst(dec_rst),
         .write_valid(frame_write_valid), .write_ready(frame_write_ready),
         .write_data(frame_write_data), .write_level(frame_write_level),
-        .read_clk(sys_clk), .read_rst(sys_rst),
+        .read_clk(sys_clk), .read_rst(frame_read_rst),
         .read_valid(frame_read_valid), .read_ready(frame_read_ready), .read_data(frame_read_data)
     );
 
@@ -172,8 +178,16 @@ module link #(
         .drop_count
     );
 
+    // The transmitter takes the sys reset one cycle late from a register of
+    // its own, placed among its flip-flops, because the reset from the
+    // synchronizer reached its few hundred flip-flops too late at 150 MHz.
+    // It only sees the other sys blocks leave reset a cycle ahead of it.
+    logic transmitter_rst;
+    (* keep *) always_ff @(posedge sys_clk)
+        transmitter_rst <= sys_rst;
+
     link_transmitter transmitter (
-        .clk(sys_clk), .rst(sys_rst),
+        .clk(sys_clk), .rst(transmitter_rst),
         .fifo_valid(frame_read_valid), .fifo_ready(frame_read_ready), .fifo_data(frame_read_data),
         .dispatcher_epoch(epoch), .epoch_request(epoch_request_sys), .epoch_acknowledge,
         .link_training, .link_running, .drop, .rx_ready, .session, .frame_limit,
