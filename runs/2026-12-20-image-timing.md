@@ -106,8 +106,8 @@ emmc, ctrl and capture meet on every seed. dec meets on seed 3 only and not on t
 
 ## Checks
 
-On d6533bb the link quick check (`bash tb/link/run.sh`, all 18 lines), the link and scheduler unit checks (`python3 tools/unit_checks.py link scheduler`) and the top tests top_pins, top_chunks and top_dec_reset (`python3 tb/run_tests.py ...`) passed. The storage, control and lane unit checks passed on the sources of v2 with the receiver change, and the eleven FIFO tests (`fifo_*`) after the FIFO change. The dispatcher bench now waits eight cycles instead of five before it looks for the TRAIN entries, and the loopback bench allows one frame with a bad CRC-32 with `+damage`, because the three extra cycles put a frame on the line when the NAK's epoch change aborts it, which the specification allows. A full flag that ignores the write fails fifo_write_fast, and a scheduler whose entry register never loads from the spare fails the scheduler unit check (181 errors). Taking the frame-ending low word only after a look is not told apart by any bench, because the entry is then discarded one cycle later with the same result on the line.
+On d6533bb the link quick check (`bash tb/link/run.sh`, all 18 lines), the link and scheduler unit checks (`python3 tools/unit_checks.py link scheduler`) and the top tests top_pins, top_chunks and top_dec_reset (`python3 tb/run_tests.py ...`) passed. The Icarus four-state run top_reset_icarus passed on d6533bb too (952 output samples, 0 with an unknown), although tb/known_misses.txt still lists it. The storage, control and lane unit checks passed on the sources of v2 with the receiver change, and the eleven FIFO tests (`fifo_*`) after the FIFO change. The dispatcher bench now waits eight cycles instead of five before it looks for the TRAIN entries, and the loopback bench allows one frame with a bad CRC-32 with `+damage`, because the three extra cycles put a frame on the line when the NAK's epoch change aborts it, which the specification allows. A full flag that ignores the write fails fifo_write_fast, and a scheduler whose entry register never loads from the spare fails the scheduler unit check (181 errors). Taking the frame-ending low word only after a look is not told apart by any bench, because the entry is then discarded one cycle later with the same result on the line.
 
 ## Not checked
 
-Seed 4 of the base run and seed 1 of v1 were stopped in the router (1,141 and 440 overused wires after 32 and 52 iterations), and v3 was stopped during placement. The rate benches, the full test group, the coverage run and the Icarus four-state run were not run on the changed sources. No region constraint was tried. The hold analysis is nextpnr's own; the SDF hold check of the project was not run on these images.
+Seed 4 of the base run and seed 1 of v1 were stopped in the router (1,141 and 440 overused wires after 32 and 52 iterations), and v3 was stopped during placement. The rate benches, the full test group and the coverage run were not run on the changed sources. No region constraint was tried. The hold analysis is nextpnr's own; the SDF hold check of the project was not run on these images.
