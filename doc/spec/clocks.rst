@@ -117,7 +117,11 @@ Every domain has its own reset. A reset synchronizer asserts it at once
 when any of its sources is active and releases it on the domain's own
 clock, three edges after the last source goes away. Logic therefore sees
 the release synchronously, whether it treats the reset as synchronous or
-asynchronous.
+asynchronous. The synchronizer flip-flops power up asserted, which is their
+init value when the device is configured. sys only starts once the link PLL
+locks, and by then its reset sources may already have gone, so without that
+value sys would start without a reset edge. The forwarded clock can start
+after the board reset in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -136,8 +140,8 @@ asynchronous.
      - core PLL not locked, board reset, soft emmc reset
      - emmc
    * - ``storage_reset``
-     - ``emmc_rst``
-     - dec
+     - ``emmc_rst``, through two dec flip-flops
+     - dec, also asserted on dec
    * - ``ctrl_rst``
      - core PLL not locked, board reset
      - ctrl
@@ -156,15 +160,32 @@ one until it sees the domain in reset and then drops it (see the control
 unit specification, section Settings and soft resets). ``dec_hard_rst``
 only clears the scheduler's load numbers, which must survive a soft dec
 reset (see the scheduler specification, section Resets). ``storage_reset``
-is the emmc reset as the scheduler sees it in dec.
+is the emmc reset as the scheduler sees it in dec. Unlike the domain
+resets, it is asserted on a dec edge, two edges after ``emmc_rst`` rises,
+and released two edges after it falls. The scheduler samples it as an
+ordinary input and gates its load commands with it, and an assertion
+between edges could reach some of a load's flip-flops a cycle before the
+others.
+
+The testbench of ``clock_reset`` runs the block with its PLL models from
+power-up. In ``clock_reset`` and ``clock_reset_icarus`` the board reset ends
+at 1 us, before the link PLL locks, and the forwarded clock starts at 3 us.
+In ``clock_reset_late_board`` the board reset ends at 4 us and the
+forwarded clock starts at 0.5 us. Every reset must read 1 at the first edge
+of its clock, and under Icarus an unknown value there fails. Then 200 soft
+reset pulses come at random times, most of them of emmc. Every reset must
+be asserted while a source is active and released within three edges after
+the last one, and ``storage_reset`` must equal ``emmc_rst`` of two dec
+edges before and change at no other time.
 
 The rx resets release only on edges of the forwarded clock, so while the
 clock is stopped they stay asserted. The link keeps its own receiver reset,
 which sys raises on a link drop and which releases 16 forwarded-clock edges
 after sys lets it go (see the link specification, section Drop procedure).
-``rx_rst`` of this block resets only the control unit's receiver snapshot.
-A soft rx reset therefore does not yet reach the link's receiver, which
-needs a reset input on the link to fix.
+``rx_rst`` resets the control unit's receiver snapshot and also reaches the
+link, where it joins the link control's request at the receiver's reset
+synchronizer. A soft rx reset alone therefore restarts the receiver, sys
+sees no more messages and the link retrains.
 
 A reset of one domain alone
 ---------------------------
@@ -216,7 +237,110 @@ registers, which only lengthens the reset as they see it.
 No port accepts a transfer while the logic behind it is in reset. Every
 unit holds its ready outputs, and the scheduler also its valid outputs, low
 while its reset is asserted. A dual-clock FIFO is flushed when either side
-resets (see the section Dual-clock FIFOs).
+resets (see the section Dual-clock FIFOs). The scheduler's storage read
+port is held by ``storage_reset`` as well as by ``dec_rst``, because each
+storage FIFO learns of the emmc reset through its own synchronizer and may
+still offer an entry on the third dec edge, one edge after
+``storage_reset`` has risen.
+
+The capture domain has no reset of its own. Its reset synchronizer takes
+``emmc_rst``, so it is reset with emmc and only then. ``dec_hard_rst`` comes
+only with a lost core PLL lock or the board reset, and ``phase_rst`` only
+with a lost core PLL lock.
+
+Testing a domain reset
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top-level testbench resets each domain alone while chunks are in
+flight. The SoC model compares every chunk after the reset with the model,
+byte for byte and in request order, so a chunk that is lost or sent twice
+fails the test, and a reset that drops dec must be followed by an exchange
+with ``FLUSHED``. In the first cycle after the reset ends, the testbench
+makes an access at each port of the domain:
+
+* A register read over quad-SPI is timed so that the target starts the
+  read's snapshot in the first ctrl cycle after the domain's reset ends. For
+  this the testbench holds the domain in reset at the input of its reset
+  synchronizer, where the soft reset enters, and lets it go three domain
+  edges before that ctrl edge. The answer must be ``STALE`` with zero data
+  or a good answer, and a later read of the same register must be good
+  (dec, emmc and sys).
+* A request or an acknowledgement at the dispatcher is an entry placed on
+  the dispatcher's side of the receive FIFO for one dec cycle. The FIFO is
+  idle then, and its read pointer must not move.
+* A quad-SPI transaction of the ctrl domain starts with CS_N falling 5 ns
+  after the ctrl reset ends.
+
+Throughout every top-level test a monitor fails the run on any transfer at
+a port whose logic is in reset. It watches the scheduler's request port,
+the storage load and read ports, the inbound request and acknowledgement
+FIFOs, both sides of the frame FIFO and the receiver's FIFO writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 34 24
+
+   * - Reset
+     - Access in the first cycle
+     - Outcome
+     - Test (scenario)
+   * - dec
+     - read of ``DEC_COUNTER[6]``, a request and an acknowledgement at the
+       dispatcher, the storage load port
+     - read ``STALE`` or good, both entries dropped, no host that was busy
+       at the reset offers a load. After the retrain, a request of the
+       session before it, with the number the dispatcher expects next, is
+       dropped.
+     - ``top_dec_reset`` (``dec_reset``, ``flush_mid_frame``),
+       ``top_domain_resets`` (``dec_reset_read``)
+   * - emmc, with ``storage_reset`` and capture
+     - read of ``EMMC_STATE[0]``, the load port in dec, the eMMC pins
+     - read ``STALE`` or good, state ``RESET`` a few microseconds later, no
+       load offered or taken until the host reports idle again, RST_N low.
+       Every device is brought up again and the dropped loads are issued
+       again.
+     - ``top_emmc_reset`` (``emmc_reset_mid_traffic``),
+       ``top_emmc_reset_read`` (``emmc_reset_read``)
+   * - sys
+     - read of ``SYS_COUNTER[0]``
+     - read ``STALE`` or good, one retrain that the SoC sees as one drop
+     - ``top_sys_reset_mid_frame``, ``top_dec_reset``
+       (``sys_reset_mid_frame``), ``top_domain_resets``
+       (``sys_reset_read``)
+   * - rx
+     - read of ``RX_STATUS``, the RX pins as the link's receiver leaves its
+       reset
+     - read ``STALE`` or good. Nothing is written into the receive FIFOs
+       before the receiver is aligned again, and the link retrains once.
+     - ``top_rx_reset`` (``rx_reset_mid_traffic``), ``top_domain_resets``
+       (``rx_reset_read``)
+   * - ctrl
+     - a write in progress when the reset ends, a write and a read whose
+       CS_N falls in the first ctrl cycle
+     - the first write ignored, the others carried out whole or ignored
+       whole. Registers at their reset values, settings applied again, and
+       traffic runs on with no retrain.
+     - ``top_domain_resets`` (``ctrl_reset_mid_traffic``)
+   * - board
+     - a read whose CS_N falls in the first ctrl cycle after ``ctrl_rst``
+       ends
+     - carried out whole or ignored whole, every device brought up again,
+       one retrain with ``FLUSHED``, ``SCRATCH`` zero
+     - ``top_board_reset`` (``board_reset_mid_traffic``)
+
+A ctrl reset has no soft source, so the testbench holds it at its reset
+synchronizer. ``phase_rst`` is not tested at the top level, because the
+PLL models do not lose lock.
+
+What the RX pins carry as the receiver leaves its reset depends on how the
+link dropped. The receiver's event toggles return to zero with its reset.
+When its training toggle was high, sys takes the change as a training
+message while the link is up and drops the link a few sys cycles after the
+rx reset starts. That is the drop the table of the previous section asks
+for, only sooner than the loss interval, and the SoC then sends the
+training pattern by the time the receiver leaves its reset. Otherwise the
+SoC is still sending IDLE messages, which carry its acknowledgement. Both
+were seen. A REQUEST message in that cycle was not arranged.
 
 Dual-clock FIFOs
 ----------------
@@ -317,7 +441,7 @@ Clock-domain crossings
      - see the storage side specification
      - ``storage``
    * - emmc reset to dec
-     - reset synchronizer
+     - two-flop synchronizer
      - ``clock_reset`` (``storage_reset``)
    * - PLL lock and board reset to every domain
      - reset synchronizer per domain

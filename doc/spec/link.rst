@@ -497,8 +497,10 @@ The link control in sys drops the link on any of these events:
    * - forwarded clock stopped
      - no toggle of an rx divide-by-two for 64 sys cycles (427 ns)
    * - no valid message for the loss interval
-     - no good message or training message for 1,024 sys cycles, once the
-       receiver is aligned
+     - no good message or training message for ``LOSS_INTERVAL`` sys cycles
+       (1,024 after reset), once the receiver is aligned, and while the link
+       is up whatever the receiver reports (so a receiver restarted by an rx
+       reset is seen)
    * - damaged or illegal message
      - the receiver, signalled to sys by a toggle
    * - sequence gap or other rule broken
@@ -509,6 +511,18 @@ The link control in sys drops the link on any of these events:
      - the dispatcher, by the drop request to sys
    * - sys or rx reset
      - the link control starts down after its own reset
+
+The loss interval comes from the ``LOSS_INTERVAL`` register through the
+control unit's setting crossing into sys. A value under 64 is taken as 64,
+because a good link sees a message only every 32 rx cycles. The link
+control counts the sys cycles since it last saw a message, and the link
+goes down 2 sys cycles after the count reaches the interval, so the drop
+comes ``LOSS_INTERVAL`` + 2 sys cycles after the sys edge on which the last
+message was seen. The count is compared with ``>=``, so an interval lowered
+while the count is above it drops the link at once. The test
+``top_loss_interval`` writes 3,000, 200 and 10 over quad-SPI, waits for
+``SETTINGS_STATUS`` bit 1 each time, stops the messages with a soft rx
+reset, and checks the gap against 3,000, 200 and 64.
 
 While the console sleeps or resets the forwarded clock stops, so a drop
 never waits for anything from the rx domain. When the SoC drops the link
@@ -769,6 +783,17 @@ epoch change. An epoch change stops further reads at once, but the
 descriptor of a frame whose first read was issued is still written, so the
 transmitter never sees payload without its descriptor.
 
+An acknowledgement releases its chunks one half a cycle from the front of
+the replay list. The writer keeps its place as an index into the replay
+list and a frame number, so each release also moves the index back by one.
+No frame starts while a release is in progress, but a frame already started
+is finished, and its end can fall in a release cycle. When that frame is the
+chunk's last, the writer's step to the next chunk and the release cancel
+and the index stays. For example, with ``base`` at 40 and the writer ending
+chunk 42 (index 2) as chunk 40 is released, the index stays at 2, which is
+now chunk 43. After a retrain the writer waits at index 0 while the SoC's
+``ack`` releases the chunks before it, and only its frame number is reset.
+
 Frame FIFO entries are 72 bits:
 
 .. list-table::
@@ -921,6 +946,10 @@ alone retrains the link as the table of domain resets says. Besides the lane, sc
    * - Signal
      - Dir
      - Meaning
+   * - ``loss_interval[23:0]``
+     - in, sys
+     - the ``LOSS_INTERVAL`` setting, from the control unit's setting
+       crossing
    * - ``link_up``
      - out, dec
      - the link is up and the dispatcher has agreed the numbers
@@ -942,6 +971,87 @@ alone retrains the link as the table of domain resets says. Besides the lane, sc
      - out, sys
      - pulse, the transmitter ran dry inside a frame and aborted it. This
        happens when the dispatcher drops a frame it was writing.
+   * - ``dec_events[3:0]``
+     - out, dec
+     - pulses for the dec counters: bit 0 a NAK rewind, bit 1 an epoch
+       change, bit 2 an inbound entry of another session dropped, bit 3 a
+       cycle with the frame FIFO full
+   * - ``sys_events[7:0]``
+     - out, sys
+     - pulses for the sys counters 0 to 7, below
+   * - ``rx_clock_active``
+     - out, sys
+     - the forwarded clock has toggled for 64 sys cycles since it was last
+       seen stopped
+   * - ``rx_status[31:0]``
+     - out, rx
+     - the receiver's status word, below
+
+The events come from the units that see them. The dispatcher counts a NAK
+rewind when the writer moves back to the named frame, so a NAK whose rewind
+a drop or flush cancels is not counted, and an epoch change when it raises
+the epoch. It drops every inbound request or acknowledgement entry of
+another session (section Drop procedure). In a cycle in which it drops such
+an acknowledgement entry it leaves a stale request for the next cycle, so
+that at most one of these events comes per cycle. The transmitter and the
+link control give the sys events:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Bit
+     - Pulse
+   * - 0
+     - a DATA or STATUS frame sent whole, in the cycle its CRC goes out. An
+       aborted frame is not counted.
+   * - 1
+     - such a frame whose chunk and frame number are not past the last frame
+       sent whole since the last drop, which is a frame sent again after a
+       NAK. The frames resumed after a drop are not counted here.
+   * - 2
+     - a drop of a link that was training or up
+   * - 3
+     - a training completed, the link going from training to up
+   * - 4
+     - a good message, CRC and type correct, training patterns excluded
+   * - 5
+     - a damaged message, bad CRC or unknown type
+   * - 6
+     - a good NAK message, whatever its session
+   * - 7
+     - the forwarded clock seen stopped (64 sys cycles without a toggle),
+       once per stop
+
+The receiver's toggles for messages, damaged messages, training patterns
+and NAKs take no reset, because a toggle returned to zero by a reset would
+be one more event. The link control counts them only once its synchronizers
+have settled after a sys reset.
+
+.. list-table:: Receiver status word (``rx_status``)
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - 31:28
+     - the session the receiver tags its entries with
+   * - 26:24
+     - training step: 0 delay sweep, 1 centring, 2 bit phase, 3 marker
+       search, 4 marker check, 5 running
+   * - 21:20
+     - bit-phase shift of pair 1 and pair 0
+   * - 17
+     - TRAIN with ``AGREED`` of the current session received
+   * - 16
+     - aligned (``RX_READY``)
+   * - 14:8
+     - delay tap of pair 1, the middle of its widest passing run
+   * - 6:0
+     - delay tap of pair 0
+
+The other bits are zero. The taps are those of the last sweep and are
+meaningful from the bit-phase step on.
 
 Parameters are ``LANES`` (3), ``REQUEST_QUEUE_DEPTH`` (64, also the depth
 of the request FIFO), ``FRAME_FIFO_DEPTH`` (512 entries of 72 bits) and the
@@ -1081,6 +1191,14 @@ counterexample of the models or a case of the design review.
    * - ``requests_over_queue``
      - The SoC has twice the queue depth of requests to post. It never
        exceeds ``request_limit``, and acknowledgements keep flowing.
+   * - ``top_release_at_chunk_end``
+     - ``requests_over_queue`` four times on the corrupt set, so STATUS
+       frames of one frame each go out under credit holds, with the resend
+       check on. Releases fall in cycles in which the writer ends a chunk,
+       and no frame is sent again except in a run that starts at a frame a
+       NAK named. Found by the top-level testbench, where such a release
+       undid the writer's step and chunks 44, 300 and 361 went out again
+       from frame 0.
    * - ``bad_request_length``
      - Requests with lengths 37 and 16,385 are answered in order by STATUS
        frames with ``BAD_REQUEST``, between good chunks.

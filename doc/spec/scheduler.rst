@@ -52,6 +52,9 @@ those of the storage unit, one per device, packed as ``[lane]`` or
    * - ``load_*[3:0]``, ``read_*[3:0]``, ``host_idle[3:0]``
      - out, in
      - to and from devices 0 to 3
+   * - ``entry_dropped``
+     - out
+     - pulse, a storage entry of a load that is not in flight was dropped
 
 .. list-table::
    :header-rows: 1
@@ -121,7 +124,8 @@ load in flight, and it goes up by one with each status entry. Only entries
 that carry it reach a slot, and every other entry is taken and dropped, so
 the tail of a load cut short by a reset can never land in a new load's
 slot. At most nine loads of a device are in flight, well inside the 16
-numbers.
+numbers. Dropped entries are taken one a cycle, lowest device first, and
+each one gives a pulse on ``entry_dropped`` for the dec counter.
 
 For example, device 2 holds loads for chunks 6 and 10. Chunk 6 goes out as
 load 3 and, as soon as the host can take another load, chunk 10 as load 4.
@@ -182,12 +186,18 @@ without the soft reset. After a soft dec reset the next number of a device
 is therefore one past the number of the load that was aborted, and no entry
 of that load can match.
 
-**Emmc reset.** While ``storage_reset`` is high, no load is outstanding and
-every entry is dropped. The issue pointer returns to the read pointer and
-the pending number to the next number. Each device then waits for its host
-to report idle, which it does only after bring-up, and issues its unfinished
-loads again in order with new load numbers. Each slot is written again from
-word 0.
+**Emmc reset.** While ``storage_reset`` is high, no load is outstanding,
+``read_ready`` is low and an entry already held in an entry register is
+dropped. The storage FIFOs see the emmc reset through synchronizers of their
+own and can still offer an entry on the dec edge after ``storage_reset``
+rises (see the clocks and resets specification, section Dual-clock FIFOs),
+so ``read_ready`` is gated by ``storage_reset`` itself. The entry would be
+of a dropped load and harmless, but the port would take a transfer while
+the logic behind it is in reset. The issue pointer returns to the read
+pointer and the pending number to the next number. Each device then waits
+for its host to report idle, which it does only after bring-up, and issues
+its unfinished loads again in order with new load numbers. Each slot is
+written again from word 0.
 
 The storage side specification suggests that the scheduler detect a
 dropped load by ``host_idle`` rising while a load is outstanding. We use the

@@ -115,10 +115,6 @@ by a review or a probe, with its reason.
    not data. A read can run past the last block of a device, so the packer
    never uses a device's last block. The streaming change has not had an
    independent review yet.
-4. **Several dec, eMMC and sys counters are not wired.** The dec counters 10
-   to 14, all eMMC and sys counters and the receiver status read zero or
-   `STALE`, because the units do not bring those events out yet. The dec
-   counters 0 to 9 and the error log are wired.
 6. **Hold timing is not analysed**, because nextpnr-ecp5 0.11 reports no
    hold figures. The routed delays of the clock crossings and the skew of
    the eight transmit pairs are not reported yet, and the SoC receiver
@@ -132,4 +128,20 @@ by a review or a probe, with its reason.
 8. **Not run yet:** line coverage of the whole image, the gate-level smoke
    test of the synthesized netlist, routed runs on four seeds and a
    bitstream of the whole image.
+9. **A calibration probe that never gets its data costs 100 ms a probe.**
+   A probe that ends by the data timeout is not followed by `CMD12`, so the
+   device stays in the data state and ignores the next `CMD17`, and every
+   later probe of that device waits the full data limit while the sweep
+   holds all four hosts. It was seen once, with a stalled read planted
+   during the bring-up sweep (run record *Domain resets and storage faults
+   at the top level*), and not traced cycle by cycle.
+10. **The storage read port relies on two synchronizers agreeing.** The
+    entry FIFO's flush and `storage_reset` carry the same emmc reset into dec
+    through separate two-flop synchronizers. In simulation they resolve on
+    the same edge, but on the board one may be a cycle late, and the
+    scheduler, whose `read_ready` ignores `storage_reset`, can then take an
+    entry of a dropped load while `storage_reset` is asserted. The entry is
+    discarded by its load number. Before 76378a4, which moved
+    `storage_reset` onto dec edges, `top_emmc_reset_read` failed on exactly
+    this.
 
