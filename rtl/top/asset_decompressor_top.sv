@@ -47,13 +47,14 @@ module asset_decompressor_top (
 
     // clocks and resets
     logic dec_clk, emmc_clk, ctrl_clk, capture_clk, sys_clk, eclk;
-    logic dec_hard_rst, emmc_rst, storage_reset, ctrl_rst, sys_rst, rx_rst;
+    logic dec_hard_rst, emmc_rst, storage_reset, ctrl_rst, rx_rst;
 
-    // The lanes and the scheduler use dec_rst as a synchronous reset and the
-    // control unit as an asynchronous one. Both are safe because every
-    // domain reset is released synchronously to its clock.
+    // The lanes, the scheduler and the link take dec_rst and sys_rst through
+    // registers as synchronous resets, and the control unit uses them as
+    // asynchronous ones. Both are safe because every domain reset is
+    // released synchronously to its clock.
     /* verilator lint_off SYNCASYNCNET */
-    logic dec_rst;
+    logic dec_rst, sys_rst;
     /* verilator lint_on SYNCASYNCNET */
     logic core_locked, link_locked;
     logic soft_reset_dec, soft_reset_emmc, soft_reset_sys, soft_reset_rx;
