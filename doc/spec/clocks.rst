@@ -226,13 +226,16 @@ A reset of one domain alone
 The large blocks do not take ``dec_rst`` and ``sys_rst`` from the
 synchronizers directly. Each lane, the scheduler, the storage's dec side and
 the link take them through a register of their own in the top level, and
-inside the link the frame FIFO's read side and the transmitter take the
-link's sys reset through one more register each. The placer puts every copy
-among the flip-flops it resets. Without them the synchronizers' nets crossed
+inside the link the frame FIFO's read side, the transmitter, and the link
+control with the credit FIFO's read side take the link's sys reset through
+one more register each. In the storage unit each host, with its load port
+and the emmc side of its capture, takes ``emmc_rst`` through a register of
+its own. The placer puts every copy among the flip-flops it resets. Without them the synchronizers' nets crossed
 the die and the reset paths missed 90 and 150 MHz (see Whole image timing,
 five-stream lanes, in the run records). These blocks therefore enter and
 leave reset one or two cycles after the control unit and the top level's own
-registers, which only lengthens the reset as they see it.
+registers, which only lengthens the reset as they see it. The hosts leave
+reset one emmc cycle after the phase calibrator.
 
 No port accepts a transfer while the logic behind it is in reset. Every
 unit holds its ready outputs, and the scheduler also its valid outputs, low
@@ -369,6 +372,12 @@ worked out a cycle ahead for both outcomes of the write in that cycle, and
 the decoded read pointer behind ``write_level`` is a register one cycle
 after its synchronizer. The level can therefore read one cycle's reads
 high, never low.
+
+The frame FIFO's read side has a spare register behind its output register.
+A word that leaves the block RAM while the output register is held waits in
+the spare, so the RAM fetch depends on registers only and the transmitter's
+read reaches just the output register. The spare holds a word that has not
+been read, so a read reset without a flush fetches it again like the others.
 
 What each side sees of a flush:
 

@@ -10,7 +10,8 @@
 // same cycle as read_valid (first-word fall-through).
 module async_fifo #(
     parameter int WIDTH = 32,
-    parameter int DEPTH = 16
+    parameter int DEPTH = 16,
+    parameter bit SPARE = 1'b0
 ) (
     input  logic             write_clk,
     input  logic             write_rst,
@@ -174,7 +175,15 @@ module async_fifo #(
         end
     end
 
-    assign advance = ram_full && (!output_full || read_ready);
+    // With SPARE set, a word that arrives while the output register is held
+    // waits in a spare register, so the block RAM side advances on registers
+    // only and the consumer's ready reaches just the output register.
+    logic             spare_full;
+    logic [WIDTH-1:0] spare_word;
+    logic             take;
+
+    assign take    = output_full && read_ready;
+    assign advance = SPARE ? ram_full && !spare_full : ram_full && (!output_full || read_ready);
     assign fetch   = !read_side_reset && (fetch_binary ^ (fetch_binary >> 1)) != write_gray_in_read
                      && (!ram_full || advance);
 
@@ -182,18 +191,31 @@ module async_fifo #(
         if (read_rst) begin
             ram_full    <= 1'b0;
             output_full <= 1'b0;
+            spare_full  <= 1'b0;
         end else if (read_side_reset) begin
             ram_full    <= 1'b0;
             output_full <= 1'b0;
+            spare_full  <= 1'b0;
         end else begin
             if (fetch)
                 ram_full <= 1'b1;
             else if (advance)
                 ram_full <= 1'b0;
-            if (advance)
-                output_full <= 1'b1;
-            else if (read_ready)
-                output_full <= 1'b0;
+            if (!SPARE) begin
+                if (advance)
+                    output_full <= 1'b1;
+                else if (read_ready)
+                    output_full <= 1'b0;
+            end else begin
+                if (advance || spare_full)
+                    output_full <= 1'b1;
+                else if (take)
+                    output_full <= 1'b0;
+                if (take)
+                    spare_full <= 1'b0;
+                else if (advance && output_full)
+                    spare_full <= 1'b1;
+            end
         end
     end
 
@@ -218,8 +240,17 @@ module async_fifo #(
     always_ff @(posedge read_clk) begin
         if (fetch)
             ram_word <= memory[fetch_binary[AW-1:0]];
-        if (advance)
-            read_data <= ram_word;
+        if (!SPARE) begin
+            if (advance)
+                read_data <= ram_word;
+        end else begin
+            if (spare_full && take)
+                read_data <= spare_word;
+            else if (advance && (!output_full || take))
+                read_data <= ram_word;
+            if (advance && output_full && !take)
+                spare_word <= ram_word;
+        end
     end
 
     assign read_valid = output_full && !read_side_reset;

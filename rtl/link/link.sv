@@ -79,12 +79,13 @@ module link #(
     logic [71:0] frame_read_data;
 
     // The read side takes the sys reset one cycle late from a register of its
-    // own, for the same reason as the transmitter below.
+    // own, for the same reason as the transmitter below. Its spare output
+    // register keeps the transmitter's read off the block RAM fetch.
     logic frame_read_rst;
     (* keep *) always_ff @(posedge sys_clk)
         frame_read_rst <= sys_rst;
 
-    async_fifo #(.WIDTH(72), .DEPTH(FRAME_FIFO_DEPTH)) frame_fifo (
+    async_fifo #(.WIDTH(72), .DEPTH(FRAME_FIFO_DEPTH), .SPARE(1'b1)) frame_fifo (
         .write_clk(dec_clk), .write_rst(dec_rst),
         .write_valid(frame_write_valid), .write_ready(frame_write_ready),
         .write_data(frame_write_data), .write_level(frame_write_level),
@@ -125,10 +126,16 @@ module link #(
         .read_valid(message_valid), .read_ready(message_ready), .read_data(message_data)
     );
 
+    // The link control and the credit FIFO's read side take one more copy of
+    // the sys reset, for the same reason as the transmitter below.
+    logic control_rst;
+    (* keep *) always_ff @(posedge sys_clk)
+        control_rst <= sys_rst;
+
     async_fifo #(.WIDTH(20), .DEPTH(16)) credit_fifo (
         .write_clk(rx_clk), .write_rst(rx_rst),
         .write_valid(credit_write_valid), .write_ready(), .write_data(credit_write_data), .write_level(),
-        .read_clk(sys_clk), .read_rst(sys_rst),
+        .read_clk(sys_clk), .read_rst(control_rst),
         .read_valid(credit_valid), .read_ready(credit_ready), .read_data(credit_data)
     );
     /* verilator lint_on PINCONNECTEMPTY */
@@ -188,7 +195,7 @@ module link #(
     logic [15:0] frame_limit;
 
     link_control control (
-        .clk(sys_clk), .rst(sys_rst), .loss_interval,
+        .clk(sys_clk), .rst(control_rst), .loss_interval,
         .rx_clock_toggle, .rx_message_toggle, .rx_error_toggle, .rx_aligned, .rx_peer_agreed, .rx_pattern_toggle,
         .rx_nak_toggle,
         .rx_reset(rx_reset_request),
