@@ -86,7 +86,8 @@ module link_receiver
     // message assembly
     logic [127:0] message;
     logic [15:0]  crc;
-    logic [15:0]  last_ack;
+    logic [15:0]  last_ack, slot_ack;
+    logic         ack_take;
     logic         ack_written;
 
     logic [127:0] complete;
@@ -138,6 +139,8 @@ module link_receiver
             message             <= '0;
             crc                 <= 16'hFFFF;
             last_ack            <= '0;
+            slot_ack            <= '0;
+            ack_take            <= 1'b0;
             ack_written         <= 1'b0;
             delay_load          <= 2'b11;
             delay_move          <= '0;
@@ -154,6 +157,7 @@ module link_receiver
             delay_load          <= '0;
             delay_move          <= '0;
             request_write_valid <= 1'b0;
+            ack_take            <= 1'b0;
 
             slot_end <= state == RUN && slot == 5'd30;
             if (slot_end || state != RUN) begin
@@ -284,10 +288,15 @@ module link_receiver
             endcase
 
             // a whole message
-            // The entries load at every slot end and only their write
-            // enables wait for the CRC, so the last nibble's compare stays
-            // off the entry registers' enables.
+            // The entries and the slot's ack load at every slot end and only
+            // their write enables wait for the CRC, so the last nibble's
+            // compare stays off the enables of these registers. last_ack
+            // takes the ack a cycle later, long before the next slot end.
+            if (ack_take)
+                last_ack <= slot_ack;
+
             if (slot_end) begin
+                slot_ack           <= message_ack;
                 credit_write_data  <= {session, message_limit};
                 request_write_data <= {session, complete[105:90], complete[89:58],
                                        complete[57:56], complete[55:40]};
@@ -316,7 +325,7 @@ module link_receiver
                         || !ack_written || message_ack != last_ack) begin
                         notice_write_valid <= 1'b1;
                         ack_written        <= 1'b1;
-                        last_ack           <= message_ack;
+                        ack_take           <= 1'b1;
                     end
 
                     if (message_type == MESSAGE_TRAIN && complete[5] && complete[59:56] == session)
