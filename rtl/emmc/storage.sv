@@ -13,7 +13,11 @@ module storage #(
     input  logic                      dec_clk,
     input  logic                      dec_rst,
     input  logic                      emmc_clk,
+    // The host reset copies register emmc_rst as a synchronous reset, and the
+    // capture reset synchronizer and the FIFO flushes take it asynchronously.
+    /* verilator lint_off SYNCASYNCNET */
     input  logic                      emmc_rst,
+    /* verilator lint_on SYNCASYNCNET */
     input  logic                      capture_clk,
     input  logic                      phase_rst,
 
@@ -117,6 +121,13 @@ module storage #(
 
         ddr_out clock_output (.clk(emmc_clk), .d_rise(clock_rise), .d_fall(clock_fall), .pad(emmc_clock[device]));
 
+        // Each host, its load port and its capture's emmc side take the emmc
+        // reset one cycle late from a register of their own, because the
+        // synchronizer's net crossed the die to reach all four hosts.
+        logic host_rst;
+        (* keep *) always_ff @(posedge emmc_clk)
+            host_rst <= emmc_rst;
+
         // capture domain
         logic        fast_mode, receive_enable;
         logic [1:0]  receive_epoch;
@@ -128,7 +139,7 @@ module storage #(
         emmc_capture capture (
             .capture_clk(capture_clk), .capture_rst(capture_rst),
             .cmd_rise(cmd_rise), .cmd_fall(cmd_fall), .dat_rise(dat_rise), .dat_fall(dat_fall),
-            .emmc_clk(emmc_clk), .emmc_rst(emmc_rst),
+            .emmc_clk(emmc_clk), .emmc_rst(host_rst),
             .fast_mode(fast_mode), .receive_enable(receive_enable), .receive_epoch(receive_epoch),
             .cmd_rising(cmd_rising[device]),
             .cmd_level(cmd_level), .dat0_level(dat0_level),
@@ -146,7 +157,7 @@ module storage #(
         logic [4:0]  entry_level;
 
         emmc_load_port #(.ENTRY_DEPTH(16)) load_port (
-            .dec_clk(dec_clk), .dec_rst(dec_rst), .emmc_clk(emmc_clk), .emmc_rst(emmc_rst),
+            .dec_clk(dec_clk), .dec_rst(dec_rst), .emmc_clk(emmc_clk), .emmc_rst(host_rst),
             .load_valid(load_valid[device]), .load_ready(load_ready[device]),
             .load_number(load_number[device]), .load_block(load_block[device]),
             .load_count(load_count[device]),
@@ -167,7 +178,7 @@ module storage #(
             .DATA_LIMIT(DATA_LIMIT), .BUSY_LIMIT(BUSY_LIMIT), .PAUSE_CYCLES(PAUSE_CYCLES),
             .ENTRY_DEPTH(16)
         ) host (
-            .clk(emmc_clk), .rst(emmc_rst), .dec_reset(dec_reset_emmc),
+            .clk(emmc_clk), .rst(host_rst), .dec_reset(dec_reset_emmc),
             .request_valid(request_valid), .request_number(request_number),
             .request_block(request_block), .request_count(request_count),
             .request_take(request_take), .idle(emmc_idle),
