@@ -101,12 +101,12 @@ module chunk_parser (
     logic [3:0][7:0] field;
     logic [7:0]      word_index;
     logic [1:0]      offset;
+    // next_index follows word_index + 1 in a register of its own, so the
+    // word select needs no adder behind the word index
     logic [1:0]      next_index;
     logic [3:0]      step;
     logic            stepping;
     logic [2:0]      advanced;
-
-    assign next_index = word_index[1:0] + 2'd1;
 
     always_comb begin
         case (next_index)
@@ -211,6 +211,7 @@ module chunk_parser (
             offset <= advanced[1:0];
             if (advanced[2]) begin
                 word_index <= word_index + 8'd1;
+                next_index <= next_index + 2'd1;
                 held       <= next_word;
             end
         end
@@ -244,6 +245,7 @@ module chunk_parser (
                     if (fetch_word_valid && !fetch_start) begin
                         held        <= {fetch_word[103:96], fetch_word[111:104], fetch_word[119:112], fetch_word[127:120]};
                         word_index  <= '0;
+                        next_index  <= 2'd1;
                         offset      <= '0;
                         array_index <= '0;
                         started     <= '0;
