@@ -18,23 +18,26 @@ function automatic void transfer_in_reset(string port);
         fail($sformatf("%s: transfer at %0t while the logic behind it is in reset", port, $time));
 endfunction
 
+// Each port is checked against the reset of the unit behind it. The units
+// take dec_rst and sys_rst through a register of their own, a cycle late.
 always @(posedge dut.dec_clk) begin
-    if (dut.dec_rst && dut.request_valid && dut.request_ready)
+    if (dut.scheduler_rst && dut.request_valid && dut.request_ready)
         transfer_in_reset("scheduler request");
-    if ((dut.dec_rst || dut.storage_reset) && |(dut.load_valid & dut.load_ready))
+    if ((dut.storage_dec_rst || dut.storage_reset) && |(dut.load_valid & dut.load_ready))
         transfer_in_reset("storage load");
-    if ((dut.dec_rst || dut.storage_reset) && |(dut.read_valid & dut.read_ready))
+    if ((dut.scheduler_rst || dut.storage_reset) && |(dut.read_valid & dut.read_ready))
         transfer_in_reset("storage read");
-    if (dut.dec_rst && dut.link_unit.inbound_request_valid && dut.link_unit.inbound_request_ready)
+    if (dut.link_dec_rst && dut.link_unit.inbound_request_valid && dut.link_unit.inbound_request_ready)
         transfer_in_reset("inbound request");
-    if (dut.dec_rst && dut.link_unit.message_valid && dut.link_unit.message_ready)
+    if (dut.link_dec_rst && dut.link_unit.message_valid && dut.link_unit.message_ready)
         transfer_in_reset("inbound acknowledgement");
-    if (dut.dec_rst && dut.link_unit.frame_write_valid && dut.link_unit.frame_write_ready)
+    if (dut.link_dec_rst && dut.link_unit.frame_write_valid && dut.link_unit.frame_write_ready)
         transfer_in_reset("frame write");
 end
 
 always @(posedge dut.sys_clk)
-    if (dut.sys_rst && dut.link_unit.frame_read_valid && dut.link_unit.frame_read_ready)
+    if ((dut.link_unit.frame_read_rst || dut.link_unit.transmitter_rst)
+        && dut.link_unit.frame_read_valid && dut.link_unit.frame_read_ready)
         transfer_in_reset("frame read");
 
 always @(posedge rx_clock_p)
