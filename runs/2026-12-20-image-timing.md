@@ -14,6 +14,7 @@ Seed 1 is the committed seed. nextpnr prints one worst path per clock, so each r
 | v1 | 9da7558 and the transmitter reset register of d6533bb | dispatcher window registers and room register, FIFO full flag, transmitter head registers, transmitter reset register | 2 (1 stopped in the router) |
 | v2 | 62bc735 and the same register | v1 and the reset copies in the top level | 1, 2, 3 |
 | v4 | d6533bb | v2, the receiver's entry loads, the dispatcher's order head register, the scheduler's spare entry registers and the frame FIFO read reset register | 1, 2, 3, 4 |
+| v5 | 789d72d without the decoder loop merge 7f9ead6 (0ee4bfe and the four v5 commits) | v4, the frame FIFO's spare output register, the link control's reset copy, the receiver's ack register, the hosts' emmc reset copies and the parser's next word index register | 2, 3 (1 and 4 stopped in the router) |
 
 A run v3 (v2 with the receiver change alone) was stopped during placement to free the cores for v4.
 
@@ -32,6 +33,8 @@ Fmax in MHz per clock and seed (targets dec 90, sys 150, rx 150, emmc, ctrl and 
 | v4 | 2 | 81.92 | 117.36 | 126.42 | 51.16 | 103.17 | 167.20 |
 | v4 | 3 | 90.03 | 116.71 | 128.60 | 97.18 | 105.59 | 172.38 |
 | v4 | 4 | 77.59 | 122.80 | 132.71 | 66.86 | 97.89 | 170.04 |
+| v5 | 2 | 79.88 | 130.29 | 123.46 | 91.52 | 104.69 | 139.37 |
+| v5 | 3 | 82.24 | 97.49 | 122.62 | 91.38 | 105.98 | 151.86 |
 
 No run listed a hold violation. Before and after, as the range over the routed seeds:
 
@@ -103,6 +106,75 @@ emmc, ctrl and capture meet on every seed. dec meets on seed 3 only and not on t
 - sys (96.40 to 122.80 MHz): from the frame FIFO's read reset register through the read side's fetch and advance into its 72-bit output register, with the transmitter's read on the way (6.7 to 8.7 ns of routing, the FIFO's block RAMs placed up to 24 columns from its logic). On seed 4 it is the link's reset copy, placed 98 columns away from the link, into the credit FIFO and the link control. The fix would be an output stage in the FIFO whose block RAM fetch depends on registers only, and a second reset copy for the credit FIFO and the link control.
 - rx (126.42 to 132.71 MHz): the receiver's own logic near the pins, from the input registers through the CRC compare into `last_ack` (seeds 1 and 4), the alignment search (seed 2) and the training pattern compare (seed 3), 5.9 to 6.3 ns of routing each.
 - emmc passes, but on seed 2 only by 0.45 ns, on a path from the emmc reset synchronizer with 13.72 ns of routing to a host's ring RAM. The emmc reset wants the same copies as dec and sys.
+
+## Round v5
+
+The fifth round took the v4 paths listed above. We routed 0ee4bfe with the four v5 changes, exported at the time the route started, so the decoder loop rework that was merged into the branch during the run (7f9ead6) is not in these images. Apart from that merge, the routed sources differ from 789d72d only in a lint waiver comment in the storage unit.
+
+| Clock | v4 path | v5 change |
+|---|---|---|
+| sys | read reset through the frame FIFO's fetch and advance into its 72-bit output register | `async_fifo` gets a `SPARE` option, set only for the frame FIFO. A word that leaves the block RAM while the output register is held waits in a spare register, so fetch and advance depend on registers only. |
+| sys | seed 4, the link's reset copy 98 columns away, into the credit FIFO and the link control | the link control and the credit FIFO's read side take a reset copy of their own |
+| rx | last nibble's CRC compare into the enables of the 16 `last_ack` registers | the slot's ack loads at every slot end and `last_ack` takes it a cycle later under one flag |
+| emmc | `emmc_rst` with 13.72 ns of routing to a host's ring RAM (seed 2) | each host, its load port and its capture's emmc side take a reset copy of their own |
+| dec | lane 0's parser, word index through an adder and the field select into `crc_low` (seed 1) | `next_index` is a register kept alongside `word_index` |
+
+The image grows to 48,579 `TRELLIS_COMB` (58.1%) and 33,053 flip-flops, with the same 154 DP16KD. The spare, the slot ack, the reset copies and the parser registers account for about 100 of the 365 new flip-flops. We did not look into the rest.
+
+Before and after on the seeds that routed:
+
+| Clock | Target | v4 seed 2 | v5 seed 2 | v4 seed 3 | v5 seed 3 |
+|---|---|---|---|---|---|
+| dec | 90 | 81.92 | 79.88 | 90.03 | 82.24 |
+| sys | 150 | 117.36 | 130.29 | 116.71 | 97.49 |
+| rx | 150 | 126.42 | 123.46 | 128.60 | 122.62 |
+| emmc | 50 | 51.16 | 91.52 | 97.18 | 91.38 |
+| ctrl | 50 | 103.17 | 104.69 | 105.59 | 105.98 |
+| capture | 50 | 167.20 | 139.37 | 172.38 | 151.86 |
+
+No v5 run listed a hold violation.
+
+```
+ERROR: Max frequency for clock                  '$glbnet$sys_clk': 130.29 MHz (FAIL at 150.01 MHz)
+Info: Max frequency for clock                 '$glbnet$emmc_clk': 91.52 MHz (PASS at 50.00 MHz)
+```
+
+Seeds 2 and 3 routed (seed 2 in 55 router iterations). Seeds 1 and 4 did not: their overuse fell to 35 and 9 wires (iterations 122 and 115) and then grew again, to 323 and 989 wires after 295 and 319 iterations, and we stopped them so the record could be written in time. nextpnr's estimates after placement, before routing, cover all four seeds (MHz, dec / sys / rx / emmc):
+
+| Seed | v4 placed | v5 placed |
+|---|---|---|
+| 1 | 59.34 / 97.05 / 114.47 / 85.01 | 79.57 / 119.10 / 115.55 / 80.77 |
+| 2 | 79.53 / 94.22 / 112.87 / 86.71 | 81.07 / 130.07 / 110.79 / 90.66 |
+| 3 | 79.64 / 92.59 / 120.45 / 88.02 | 74.57 / 81.57 / 112.33 / 87.19 |
+| 4 | 76.33 / 86.30 / 112.87 / 89.06 | 63.49 / 102.33 / 118.58 / 84.90 |
+
+These are not routed figures. On seeds 2 and 3 the routed dec, sys, rx and emmc figures differ from the estimates by -1.19 to +15.92 MHz.
+
+### What the v5 paths show
+
+The changed paths left the worst-path lists of seeds 2 and 3. Neither has a sys path through the frame FIFO's fetch, an rx path into `last_ack`, an emmc path from the reset synchronizer or a dec path in the parser. The parser path was the worst of seed 1, which did not route, so its fix is shown only by seed 1's placer estimate for dec (59.34 to 79.57 MHz). The emmc reset copies fixed the seed 2 margin (51.16 to 91.52 MHz). Otherwise the round moved the limit to the next path without raising it. Seed 3 lost on dec, sys and rx, so the spread from one placement to the next is as large as what these changes gained.
+
+- sys, seed 2 (130.29 MHz): inside the transmitter, from `sent_frame` through the `frame_behind` compare (`sent_frame <= high_frame` with the chunk distance) into the enables of `high_frame`, 10 logic steps in 7.68 ns. A registered compare would fix it.
+- sys, seed 3 (97.49 MHz): from the link control's state through `link_running` and `drop_cause` into `rx_reset`, with the control's logic spread over three places (2.04, 2.74 and 1.87 ns nets between (19,59), (24,33), (4,57) and (16,38)). `drop_cause` is a wide combinational term and wants a register.
+- rx (122.62 to 123.46 MHz): from the input registers through `complete` and the training compare into `center_moves` and the delay move of the alignment search, 6.7 ns of routing. The alignment logic needs the same treatment as the entries, a register between the pins' word and the decisions.
+- dec (79.88 and 82.24 MHz): the scheduler's match, from `pending_number` through the entry match into the enables of `entry_number` and `entry_last`, 10.3 and 9.9 ns of routing over nine LUT levels. This path was not changed in v5.
+- emmc (91.38 to 91.52 MHz): inside host 3 and the calibrator's member select, 9 ns of routing, with 41 MHz of margin.
+
+```
+Info:    routing  0.85  7.68 Net link_unit.transmitter.frame_behind_LUT4_D_Z (12,40) -> (11,40)
+Info:      setup  0.00  7.68 Source link_unit.transmitter.high_frame_TRELLIS_FF_Q_5.CE
+Info:    routing  2.74  7.93 Net link_unit.control.drop_cause (24,33) -> (4,57)
+Info:    routing  1.52 12.52 Net scheduler.entry_valid_TRELLIS_FF_Q_3_CE_LUT4_D_Z (83,32) -> (77,30)
+Info:      setup  0.00 12.52 Source scheduler.entry_number_TRELLIS_FF_Q_6.CE
+```
+
+### v5 checks
+
+On the v5 sources the link quick check (`bash tb/link/run.sh`, all 18 lines pass), `python3 tools/unit_checks.py link scheduler storage lane` (4 pass, the lane check before the decoder merge) and `make lint` pass, as do the eleven FIFO tests (`python3 tb/run_tests.py 'fifo_*'`) with `SPARE` off and, from a copy of the FIFO bench with `SPARE` set, on. With a spare that loads the output register instead of the RAM word, that copy fails fifo_random (10,712 errors) and fifo_write_fast (3,077 errors). top_pins and top_chunks pass. top_pins and top_chunks pass (on the worktree with the decoder merge), and top_emmc_reset_read and top_release_at_chunk_end pass on an export of 789d72d. top_dec_reset and top_domain_resets fail on 789d72d, each on the bench's reset check at the start of a dec reset (`frame write: transfer at 9562159356 while the logic behind it is in reset`, and the same at 9282959244 ps). top_dec_reset also reports a `frame read` transfer at the start of a sys reset (10017218043 ps). The bench compares against `dec_rst` and `sys_rst`, while the link's dispatcher and frame FIFO take the link's reset copies a cycle or two later (since 62bc735), and v5 did not change the frame FIFO's write side or the dispatcher. Both tests fail the same way on 7f9ead6, the branch before the v5 changes (top_dec_reset with the same two errors at the same times, top_domain_resets at 9282937020 ps), so the failures come before v5. They are not in the known misses of this branch.
+
+### v5 not checked
+
+The FIFO bench copy with `SPARE` set is not part of the test list. top_dec_reset and top_domain_resets fail before and after v5, so they do not show that v5 keeps the behaviour in those scenarios. The route of 789d72d with the decoder loop rework was not run. The SDF hold check, the rate benches and the full test group were not run.
 
 ## Checks
 
