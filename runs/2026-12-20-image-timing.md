@@ -170,7 +170,7 @@ Info:      setup  0.00 12.52 Source scheduler.entry_number_TRELLIS_FF_Q_6.CE
 
 ### v5 checks
 
-On the v5 sources the link quick check (`bash tb/link/run.sh`, all 18 lines pass), `python3 tools/unit_checks.py link scheduler storage lane` (4 pass, the lane check before the decoder merge) and `make lint` pass, as do the eleven FIFO tests (`python3 tb/run_tests.py 'fifo_*'`) with `SPARE` off and, from a copy of the FIFO bench with `SPARE` set, on. With a spare that loads the output register instead of the RAM word, that copy fails fifo_random (10,712 errors) and fifo_write_fast (3,077 errors). top_pins and top_chunks pass. top_pins and top_chunks pass (on the worktree with the decoder merge), and top_emmc_reset_read and top_release_at_chunk_end pass on an export of 789d72d. top_dec_reset and top_domain_resets fail on 789d72d, each on the bench's reset check at the start of a dec reset (`frame write: transfer at 9562159356 while the logic behind it is in reset`, and the same at 9282959244 ps). top_dec_reset also reports a `frame read` transfer at the start of a sys reset (10017218043 ps). The bench compares against `dec_rst` and `sys_rst`, while the link's dispatcher and frame FIFO take the link's reset copies a cycle or two later (since 62bc735), and v5 did not change the frame FIFO's write side or the dispatcher. Both tests fail the same way on 7f9ead6, the branch before the v5 changes (top_dec_reset with the same two errors at the same times, top_domain_resets at 9282937020 ps), so the failures come before v5. They are not in the known misses of this branch.
+On the v5 sources the link quick check (`bash tb/link/run.sh`, all 18 lines pass), `python3 tools/unit_checks.py link scheduler storage lane` (4 pass, the lane check before the decoder merge) and `make lint` pass, as do the eleven FIFO tests (`python3 tb/run_tests.py 'fifo_*'`) with `SPARE` off and, from a copy of the FIFO bench with `SPARE` set, on. With a spare that loads the output register instead of the RAM word, that copy fails fifo_random (10,712 errors) and fifo_write_fast (3,077 errors). top_pins and top_chunks pass. top_pins and top_chunks pass (on the worktree with the decoder merge), and top_emmc_reset_read and top_release_at_chunk_end pass on an export of 789d72d. top_dec_reset and top_domain_resets fail on 789d72d, each on the bench's reset check at the start of a dec reset (`frame write: transfer at 9562159356 while the logic behind it is in reset`, and the same at 9282959244 ps). top_dec_reset also reports a `frame read` transfer at the start of a sys reset (10017218043 ps). The bench compares against `dec_rst` and `sys_rst`, while the link's dispatcher and frame FIFO take the link's reset copies a cycle or two later (since 62bc735), and v5 did not change the frame FIFO's write side or the dispatcher. Both tests fail the same way on 7f9ead6, the branch before the v5 changes (top_dec_reset with the same two errors at the same times, top_domain_resets at 9282937020 ps), so the failures come before v5. The bench change b0ced98, committed on the branch after these runs, checks each port against the reset copy of the unit behind it. We did not run the two tests after it.
 
 ### v5 not checked
 
