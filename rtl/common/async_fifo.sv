@@ -10,7 +10,8 @@
 // same cycle as read_valid (first-word fall-through).
 module async_fifo #(
     parameter int WIDTH = 32,
-    parameter int DEPTH = 16
+    parameter int DEPTH = 16,
+    parameter bit SPARE = 1'b0
 ) (
     input  logic             write_clk,
     input  logic             write_rst,
@@ -90,7 +91,7 @@ module async_fifo #(
     // The pointer synchronizers are cleared synchronously while their side is
     // in reset, and load nothing from the other side meanwhile.
     (* async_reg = "true" *) logic [AW:0] read_gray_meta, read_gray_in_write;
-    logic [AW:0] read_binary_in_write;
+    logic [AW:0] read_binary_next, read_binary_in_write;
     logic        write_fire;
 
     always_ff @(posedge write_clk) begin
@@ -104,13 +105,33 @@ module async_fifo #(
     end
 
     always_comb begin
-        read_binary_in_write[AW] = read_gray_in_write[AW];
+        read_binary_next[AW] = read_gray_in_write[AW];
         for (int i = AW - 1; i >= 0; i--)
-            read_binary_in_write[i] = read_binary_in_write[i + 1] ^ read_gray_in_write[i];
+            read_binary_next[i] = read_binary_next[i + 1] ^ read_gray_in_write[i];
+    end
+
+    // The full flag is worked out one cycle ahead for both outcomes of the
+    // write, so a write only selects it. The decoded read pointer is a
+    // register, one cycle later than the synchronizer, which only makes the
+    // level look higher.
+    logic        write_full, full_after_write, full_after_none;
+    logic [AW:0] write_binary_step;
+    assign write_binary_step = write_binary + 1'b1;
+    assign full_after_write  = (write_binary_step ^ read_binary_next) == {1'b1, AW'(0)};
+    assign full_after_none   = (write_binary ^ read_binary_next) == {1'b1, AW'(0)};
+
+    always_ff @(posedge write_clk) begin
+        if (write_side_reset) begin
+            read_binary_in_write <= '0;
+            write_full           <= 1'b0;
+        end else begin
+            read_binary_in_write <= read_binary_next;
+            write_full           <= write_fire ? full_after_write : full_after_none;
+        end
     end
 
     assign write_level = write_side_reset ? '0 : write_binary - read_binary_in_write;
-    assign write_ready = !write_side_reset && (write_level != (AW + 1)'(DEPTH));
+    assign write_ready = !write_side_reset && !write_full;
     assign write_fire  = write_valid && write_ready;
 
     // The pointers take no reset of their own. They change only in a flush,
@@ -154,7 +175,15 @@ module async_fifo #(
         end
     end
 
-    assign advance = ram_full && (!output_full || read_ready);
+    // With SPARE set, a word that arrives while the output register is held
+    // waits in a spare register, so the block RAM side advances on registers
+    // only and the consumer's ready reaches just the output register.
+    logic             spare_full;
+    logic [WIDTH-1:0] spare_word;
+    logic             take;
+
+    assign take    = output_full && read_ready;
+    assign advance = SPARE ? ram_full && !spare_full : ram_full && (!output_full || read_ready);
     assign fetch   = !read_side_reset && (fetch_binary ^ (fetch_binary >> 1)) != write_gray_in_read
                      && (!ram_full || advance);
 
@@ -162,18 +191,31 @@ module async_fifo #(
         if (read_rst) begin
             ram_full    <= 1'b0;
             output_full <= 1'b0;
+            spare_full  <= 1'b0;
         end else if (read_side_reset) begin
             ram_full    <= 1'b0;
             output_full <= 1'b0;
+            spare_full  <= 1'b0;
         end else begin
             if (fetch)
                 ram_full <= 1'b1;
             else if (advance)
                 ram_full <= 1'b0;
-            if (advance)
-                output_full <= 1'b1;
-            else if (read_ready)
-                output_full <= 1'b0;
+            if (!SPARE) begin
+                if (advance)
+                    output_full <= 1'b1;
+                else if (read_ready)
+                    output_full <= 1'b0;
+            end else begin
+                if (advance || spare_full)
+                    output_full <= 1'b1;
+                else if (take)
+                    output_full <= 1'b0;
+                if (take)
+                    spare_full <= 1'b0;
+                else if (advance && output_full)
+                    spare_full <= 1'b1;
+            end
         end
     end
 
@@ -198,8 +240,17 @@ module async_fifo #(
     always_ff @(posedge read_clk) begin
         if (fetch)
             ram_word <= memory[fetch_binary[AW-1:0]];
-        if (advance)
-            read_data <= ram_word;
+        if (!SPARE) begin
+            if (advance)
+                read_data <= ram_word;
+        end else begin
+            if (spare_full && take)
+                read_data <= spare_word;
+            else if (advance && (!output_full || take))
+                read_data <= ram_word;
+            if (advance && output_full && !take)
+                spare_word <= ram_word;
+        end
     end
 
     assign read_valid = output_full && !read_side_reset;

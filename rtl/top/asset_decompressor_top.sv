@@ -47,13 +47,14 @@ module asset_decompressor_top (
 
     // clocks and resets
     logic dec_clk, emmc_clk, ctrl_clk, capture_clk, sys_clk, eclk;
-    logic dec_hard_rst, emmc_rst, storage_reset, ctrl_rst, sys_rst, rx_rst;
+    logic dec_hard_rst, emmc_rst, storage_reset, ctrl_rst, rx_rst;
 
-    // The lanes and the scheduler use dec_rst as a synchronous reset and the
-    // control unit as an asynchronous one. Both are safe because every
-    // domain reset is released synchronously to its clock.
+    // The lanes, the scheduler and the link take dec_rst and sys_rst through
+    // registers as synchronous resets, and the control unit uses them as
+    // asynchronous ones. Both are safe because every domain reset is
+    // released synchronously to its clock.
     /* verilator lint_off SYNCASYNCNET */
-    logic dec_rst;
+    logic dec_rst, sys_rst;
     /* verilator lint_on SYNCASYNCNET */
     logic core_locked, link_locked;
     logic soft_reset_dec, soft_reset_emmc, soft_reset_sys, soft_reset_rx;
@@ -71,6 +72,18 @@ module asset_decompressor_top (
         .sys_rst(sys_rst), .rx_rst(rx_rst),
         .core_locked(core_locked), .link_locked(link_locked)
     );
+
+    // reset copies
+    // The scheduler, the storage's dec side, the link and each lane take the
+    // dec and sys resets one cycle late from registers of their own, which
+    // are placed among the flip-flops they reset. The synchronizers' nets
+    // crossed the die and missed 90 and 150 MHz. Keep stops synthesis from
+    // merging the copies.
+    logic scheduler_rst, storage_dec_rst, link_dec_rst, link_sys_rst;
+    (* keep *) always_ff @(posedge dec_clk) scheduler_rst   <= dec_rst;
+    (* keep *) always_ff @(posedge dec_clk) storage_dec_rst <= dec_rst;
+    (* keep *) always_ff @(posedge dec_clk) link_dec_rst    <= dec_rst;
+    (* keep *) always_ff @(posedge sys_clk) link_sys_rst    <= sys_rst;
 
     // Link transmit pins, UI 0 of a sys cycle first. The geared outputs are
     // reset with the divider, from the PLL lock, because a sys reset routed
@@ -127,7 +140,7 @@ module asset_decompressor_top (
     logic              entry_dropped;
 
     request_scheduler scheduler (
-        .clk(dec_clk), .rst(dec_rst), .hard_rst(dec_hard_rst), .storage_reset(storage_reset),
+        .clk(dec_clk), .rst(scheduler_rst), .hard_rst(dec_hard_rst), .storage_reset(storage_reset),
         .request_valid(request_valid), .request_ready(request_ready),
         .request_sequence(request_sequence), .request_device(request_device),
         .request_start_block(request_start_block), .request_length(request_length),
@@ -162,7 +175,7 @@ module asset_decompressor_top (
     logic              emmc_calibrate;
 
     storage storage_side (
-        .dec_clk(dec_clk), .dec_rst(dec_rst), .emmc_clk(emmc_clk), .emmc_rst(emmc_rst),
+        .dec_clk(dec_clk), .dec_rst(storage_dec_rst), .emmc_clk(emmc_clk), .emmc_rst(emmc_rst),
         .capture_clk(capture_clk), .phase_rst(!core_locked),
         .load_valid(load_valid), .load_ready(load_ready), .load_number(load_number),
         .load_block(load_block), .load_count(load_count),
@@ -203,8 +216,11 @@ module asset_decompressor_top (
     logic [23:0]       budget_cycles;
 
     for (genvar lane = 0; lane < 3; lane++) begin : lanes
+        logic lane_rst;
+        (* keep *) always_ff @(posedge dec_clk) lane_rst <= dec_rst;
+
         decode_lane decoder (
-            .clk(dec_clk), .rst(dec_rst),
+            .clk(dec_clk), .rst(lane_rst),
             .slot_write_valid(slot_write_valid[lane]), .slot_write_slot(slot_write_slot[lane]),
             .slot_write_address(slot_write_address[lane]), .slot_write_data(slot_write_data[lane]),
             .chunk_valid(chunk_valid[lane]), .chunk_ready(chunk_ready[lane]),
@@ -232,7 +248,7 @@ module asset_decompressor_top (
     logic [23:0] loss_interval;
 
     link link_unit (
-        .dec_clk(dec_clk), .dec_rst(dec_rst), .sys_clk(sys_clk), .sys_rst(sys_rst),
+        .dec_clk(dec_clk), .dec_rst(link_dec_rst), .sys_clk(sys_clk), .sys_rst(link_sys_rst),
         .rx_clk(rx_clock_p), .rx_rst_in(rx_rst), .loss_interval(loss_interval),
         .done_valid(done_valid), .done_ready(done_ready), .done_half(done_half),
         .done_sequence(done_sequence), .done_size(done_size), .done_status(done_status),
