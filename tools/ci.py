@@ -12,7 +12,8 @@ import time
 SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed", re.MULTILINE)
 
 # Two lanes of steps run side by side: synthesis is single-threaded and
-# takes about half of the run, so the simulations go beside it.
+# takes about a third of the run, so the simulations go beside it. The
+# planted faults follow packing, since each one works in a copy of its own.
 LANES = [
     [
         ("docs", "make docs"),
@@ -22,11 +23,11 @@ LANES = [
         ("pins", "make pins"),
         ("synth", "make synth"),
         ("pack", "make pack"),
+        ("mutants", "make mutants"),
     ],
     [
         ("unit-checks", "make unit-checks"),
         ("testbench-short", "make tb-short"),
-        ("mutants", "make mutants"),
     ],
 ]
 
