@@ -335,8 +335,13 @@ revision was read against the requirements before the work started.
        at least a third, the rest of the lane is reworked, and every step
        is aimed at a per-module breakdown and measured before the next. The
        budget takes its rows outside the lanes from the latest placed runs.
-     - Per-module breakdown, the lane out of context and the packed image
-       at 80% of the logic cells or less. Not yet run on the revised lane.
+     - Per-module breakdown (record *Per-module breakdown of the image*).
+       The lane out of context went from 24,934 to 10,805 cells (record
+       *Decode lane with five streams out of context*) and 11,093 after the
+       loop rework. The packed image takes 48,059 cells (57%) with 3,651
+       CCU2C at 02f73a2 and 49,932 (59.7%) at 91dd41b (records *Whole
+       image with five-stream lanes: packing and first routes* and *Whole
+       image on four seeds with router1*).
    * - DR-25
      - A chunk of 1,000 tokens and 60 length bytes whose token 200 is an
        unassigned codeword. The token stream stops with ``BAD_CODE`` while
@@ -351,7 +356,12 @@ revision was read against the requirements before the work started.
        other stream's output is then taken and discarded, so each runs to
        its own end or first error. The length stream is the last of the
        streams in the fixed order of checks.
-     - Both cases in the lane's corrupt set, run with stalls. Not yet run.
+     - Both cases are in the corrupt set (``token-bad-code-length-live``
+       and ``length-bad-code-copier-waits``), which ``lane_corrupt`` and
+       ``lane_corrupt_stalls`` must find and report, and both end with the
+       model's status. A lane whose copier a stream error does not stop
+       fails them with ``TIMEOUT``. The decoder bench runs both cases on
+       the shared decoder.
    * - DR-26
      - With the token and length tables in one block RAM whose other port
        the loop reads every cycle, both builders write through one port and
@@ -364,5 +374,8 @@ revision was read against the requirements before the work started.
      - Token and length tables in their own RAMs, five table RAMs a lane
        (154 of 208 in all). The specification derives the smallest chunk
        size at which 400 MB/s holds as a limit of the block-aligned format.
-     - Table-build time in the decoder testbench and the rate run of the
-       1,000-byte chunk stream. Not yet run.
+     - The decoder testbench builds each table in 427 cycles and a
+       chunk's tables in 523. The lane takes 574 to 584 cycles for a header
+       with four tables. ``make rate-1k`` ran the lanes at 510.6 MB/s and
+       the whole core at 354.9 MB/s, which the storage side limits
+       (specification, section Smallest chunk for 400 MB/s).
