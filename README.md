@@ -38,9 +38,11 @@ that the committed test sets regenerate byte for byte, lints the whole image
 with Verilator, checks the pins against the package database, runs the
 short testbench group, synthesizes the image with Yosys, packs it with
 nextpnr for the LFE5U-85F, CABGA381, speed 8, and runs the planted-fault
-table. It ends with one `N passed, N failed` line. At 23f8ee3, `bash .ci/run` in a
-clean clone with an empty HOME printed `73 passed, 0 failed` in 23 min 50 s,
-of which synthesis took about 9 minutes and the short testbench group 9. The tools it uses are
+table. It ends with one `N passed, N failed` line. Synthesis and packing,
+then the planted faults, run beside the unit checks and the short testbench
+group. At 59a6c31, `bash .ci/run` in a clean clone with an empty HOME
+printed `90 passed, 0 failed` in 17 min 32 s, while a place and route ran
+on the same machine. The tools it uses are
 Yosys 0.69 (with `read_slang`), nextpnr-ecp5 0.11.1, Verilator 5.046, Icarus
 Verilog 13, g++ 12 and Python 3 with docutils.
 
@@ -50,98 +52,129 @@ Other targets, outside CI:
 |---|---|
 | `make model` | runs both Murphi models of the link protocol (installs rumur from Debian if missing) |
 | `make tb-full` | every testbench, long runs included |
+| `make coverage` | every Verilator test with line coverage, reported per unit, failing under 90% |
 | `make route SEED=n`, `make route-seeds` | full place and route, one seed or four side by side |
 | `make bitstream` | packs the routed image with ecppack |
-| `make rate-16k`, `make rate-2k4k`, `make rate-packages` | full-length Verilator rate runs |
+| `make breakdown` | per-module table of cells from synthesis with the hierarchy kept |
+| `make gate-smoke`, `make gate-chunks` | top-level tests on the synthesized netlist |
+| `make rate-16k`, `make rate-2k4k`, `make rate-1k`, `make rate-packages` | full-length Verilator rate runs |
 | `make cases` | regenerates the committed test sets |
 
 Results go to `build/`, which may be a link to a cache folder. Each flow
 stage reruns when the content of its inputs changes.
 
+The gate-level test simulates the flattened netlist that `synth_ecp5`
+writes, with every LUT, carry, flip-flop, LUT RAM and block RAM, in
+Verilator. The PLLs, the edge clock and its divider, the DDR registers, the
+input delays and USRMCLK stay black boxes and run as their RTL models,
+because Yosys has no simulation model of those primitives, so their
+settings are not checked by it. Nor are timing, pins or I/O cells. The
+block RAMs run on the project's DP16KD model in `tb/gate/`, which `make
+gate-ram-check` compares with the RTL of the image's RAM shapes. The nets
+that the top-level bench reads inside the image are kept in synthesis,
+which adds about 1% LUTs. Synthesis takes about 7 minutes and the
+Verilator build about 25, then `top_pins` runs in 11 s. A scenario of the
+bench that forces a net inside the image stops on the netlist, because the
+force would not reach it.
+
 ## Status
 
 Figures name the run record in `runs/` that made them and the commit it
-ran on. The commit of this README's figures is given with each row.
+ran on.
 
 | Item | State | Figure and record |
 |---|---|---|
-| Chunk format, statuses and check order | specified | specification, section Chunk format |
-| Bit-exact model, encoder, corruptor, packer, generator | built, 16 unit tests pass | ratios: text 2.28, tables 2.56, runs 13.7, match-heavy 2.61, all-literal 1.505, incompressible 0.986 (*Model: compression ratios of the generated sets and unit tests*, e23f99c and 7368b0a) |
-| Link protocol models (Murphi) | both run to completion | messages 3,397,204 states in 61 s, dispatcher 1,014,672 states in 13 s, no error, 15 planted bugs (*Link protocol models in Murphi*) |
-| Array decoder at 120 MHz out of context | met | two-loop 121.3 to 123.2 MHz, 2,697 LUT4; one-loop 133.7 to 136.9 MHz, 2,535 LUT4 (*Array decoder out of context*, 496a34d) |
-| Decode lane at 120 MHz out of context | not met | 114.6, 115.3 and 119.2 MHz with the real decoders, 24,934 cells (*Decode lane timing with the real decoders*, 0f7d6b6) |
-| Top-level testbench at the pins | short group passes | chunks of the smoke and corrupt sets end to end at 600 Mb/s with credit holds, NAKs, drops, clock stops, and the review cases (spoiled inbound messages, console reset, dec reset) (*Chunks end to end through the whole image*) |
-| Full testbench group (`make tb-full`) | run once | at 7558655, 64 tests: all pass except `storage_smoke_icarus` (known miss), `top_rx_reset` (fixed at 5c0e41a and passing since) and `top_chunks_icarus`, which had not finished after 40 minutes of Icarus time and has no result |
-| Four-state run (Icarus) | passes | `top_reset_icarus`: whole image, no unknown control output after reset |
-| Other units out of context | met | scheduler 130.6 to 137.1 MHz at 120; storage emmc 98.7 to 104.8 MHz at 67; control all five clocks; link dispatcher 123 to 131 MHz at 120, transmitter 212 to 221 at 200, receiver 197.6 to 206.7 at 200 (misses 200 on two seeds, meets its 150 MHz) |
-| Lanes' own rate (rate runs, lanes alone) | met | 16 KB chunks 466.8 MB/s, 2 to 4 KB 522.0 MB/s, mixed packages 469.3 MB/s against 400 (*Rate of 16 KB chunks at 1.5:1*, *Rate of 2 to 4 KB chunks at 1.5:1*, *Rates of mixed packages and of a slow chunk*, ebb51b1) |
-| Storage, scheduler and lanes together | met | with streaming reads: 16 KB chunks 482.0 MB/s on the storage side (434.9 MB/s over the whole set, first loads included), 2 to 4 KB 467.7 MB/s, mixed packages 434.6 MB/s against 400; slow chunk among fast ones never stops the output (*Storage side rates with back-to-back loads and streaming reads*, 125fa8e and c547ebf; the earlier misses are in *Rate of 16 KB chunks at 1.5:1* and its companions, ebb51b1) |
-| Whole image placed and routed | routed once, timing not met | run D at 300b154: 69,429 cells (83%), 154 DP16KD; dec 61.66 MHz, sys 72.28, rx 94.40 against 90, 150, 150 (*Top level: synthesis, pins, packing and first routes*). At c5e956d the image fills 96% and does not route (*Whole image, place and route at commit c5e956d*) |
+| Chunk format, statuses and check order | specified | five streams a chunk: two for literals, one each for tokens, offsets and lengths (specification, section Chunk format) |
+| Bit-exact model, encoder, corruptor, packer, generator | built, 17 unit tests and 22 planted faults pass | committed sets regenerated in the five-stream format; corrupt set of 115 requests with both cases of DR-25 (*Model: compression ratios of the generated sets and unit tests* holds the ratios of the earlier format) |
+| Link protocol models (Murphi) | both run to completion | messages 3,397,204 states in 85 s, dispatcher 1,014,672 states in 23 s on one thread, no error; 15 of 16 planted bugs caught within the limit (*Two faults found at the top level*, affe3a7) |
+| Decoder forms at 120 MHz out of context | met on every seed | literal 131.23 / 122.93 / 129.25 MHz, offset 138.70 / 138.87 / 132.73, token and length 125.87 / 135.35 / 130.14 (*Decoder loops in the lane out of context*, d7cc519); tables built in 427 cycles, a chunk's in 523 against 700 |
+| Decode lane at 120 MHz out of context | met with the image's placer, not with the stock flow | 11,093 cells against a plan of 15,500; 123.84 / 124.55 / 119.77 MHz with `--placer static` and router1, 117.44 / 115.30 / 112.98 with the stock settings (*Decoder loops in the lane out of context*, d7cc519) |
+| Packed image | met | 48,059 of 83,640 logic cells (57%), 3,651 CCU2C, 154 of 208 DP16KD at 02f73a2, against 80% and 6,074 CCU2C (*Whole image with five-stream lanes: packing and first routes*); per-module table in *Per-module breakdown of the image* |
+| Whole image placed and routed | dec, emmc, ctrl and capture met; sys and rx not met | four seeds at 91dd41b with router1: dec 94.06 / 84.13 / 95.76 / 88.59 MHz (met on the committed seed 1 and on seed 3), sys 128.97 / 129.92 / 148.70 / 128.40, rx 134.52 / 149.10 / 136.78 / 146.52, emmc, ctrl and capture met on all four; 49,932 cells (59.7%); no hold violation printed; the routed configuration of seed 1 packs with ecppack (*Whole image on four seeds with router1*) |
+| Rates (full-length Verilator) | met except the 1,000-byte stream with storage | lanes alone 466.7 (16 KB), 522.3 (2 to 4 KB), 510.6 (1,000 bytes), 470.1 (packages) MB/s; with storage 513.0, 466.2, 354.9 and 415.0 MB/s against 400 (*Decode lane with five streams out of context*, d6264e1; 16 KB again at d7cc519). At 91dd41b, after the image timing work, `make rate-2k4k` gave 522.0 MB/s for the lanes and 472.4 MB/s with storage. The 1,000-byte stream is below the format's storage limit (specification, section Smallest chunk for 400 MB/s) |
+| Top-level testbench at the pins | short group passes | chunks end to end, every malformed kind, counters, status and the error log over quad-SPI, each domain reset with first-cycle accesses, storage faults, flash update with power loss at each step (*Domain resets and storage faults at the top level*, *Counters and receiver status wired*) |
+| Four-state run (Icarus) | passes | `top_reset_icarus` and `clock_reset_icarus`: no unknown control output after reset |
+| Line coverage | 94.1%, before the lane rework | 3,604 of 3,828 lines at 83dadf1, eMMC side 88.1% (*Line coverage of the test group*); not repeated on the five-stream image |
+| Gate-level smoke test | passes | `make gate-smoke` (top_pins) and `make gate-chunks` (10 chunks, 20,048 bytes) pass on the synthesized netlist of b0863c9, with the five-stream lanes, and of 83dadf1; the clock and I/O wrappers run as RTL and the block RAMs on the project's DP16KD model (*Gate-level smoke test of the synthesized image*) |
 | Pins against the package | checked in CI | 82 pins, bank and pair rules, clock frequencies (`syn/check_pins.py`) |
 | eMMC capture window over PVT | closes on paper | worst case 0.23 to 0.72 ns to spare with per-device input delays (specification, section Storage side; *Storage out of context with the input-delay trim*) |
-
 
 ## Known issues
 
 Each entry is a miss, a failing test, a part not built or a weakness found
 by a review or a probe, with its reason.
 
-1. **Timing of the whole image is not met.** The only routed run (run D,
-   300b154) reached dec 61.66 MHz, sys 72.28 MHz and rx 94.40 MHz against
-   90, 150 and 150 MHz. Its worst dec and sys paths ran from a dual-clock
-   FIFO's RAM output back into its own read enable; the FIFO now presents
-   its data from a fabric register, which has not been routed yet. The lane
-   with its real decoders reaches 114.6 to 119.2 MHz out of context against
-   120 (*Decode lane timing with the real decoders*, 0f7d6b6), with 6 to
-   7.5 ns of each 8.3 ns worst path in routing. Three different attempts at
-   the lane's worst paths (register slices and precomputed compares,
-   a granule queue between the word side and the loop, narrower checks and
-   a prefix mask) each gained a few MHz and none reached 120 MHz on two
-   seeds.
-2. **The image is too large to route.** After packing at 32223e8 it fills
-   97% of the logic cells (81,527 of 83,640 TRELLIS_COMB, 51,075 LUT4 and
-   9,111 CCU2C from Yosys). At c5e956d, at 96%, router2 diverged on two
-   seeds (*Whole image, place and route at commit c5e956d*). The three lanes
-   take about 25,000 cells each out of context against a plan of about
-   11,200 LUTs, mostly in the 24 stream bit buffers with their 128-bit word
-   staging and the realignment multiplexers. The plan's LUT figures are
-   estimates; the device is the external limit. Narrowing the stream port
-   to 16-bit granules is the next step.
-3. **The storage rates rest on the eMMC device model.** They hold with
-   streaming reads, which pay the assumed 33.9 us access time once per
-   device and stream, and with a clock stop between blocks placed 9 cycles
-   after the last word. That delay relies on the model's assumed gap of 8
-   clocks between blocks; a stop that lands inside a block costs a re-read,
-   not data. A read can run past the last block of a device, so the packer
-   never uses a device's last block. The streaming change has not had an
-   independent review yet.
-6. **Hold timing is not analysed**, because nextpnr-ecp5 0.11 reports no
-   hold figures. The routed delays of the clock crossings and the skew of
-   the eight transmit pairs are not reported yet, and the SoC receiver
-   window they are budgeted against is an assumed figure.
-7. **`top_chunks_icarus` has no result.** The whole image under Icarus had
-   not finished after 40 minutes at 7558655. `storage_smoke_icarus`, listed
-   here before, failed because Icarus 13 ignores a `break` out of a loop
-   whose body declares a variable, and the eMMC device model's read loop
-   declared one, so a single-block read never stopped. The declaration moved
-   out of the loop and the test passes (129 s).
-8. **Not run yet:** line coverage of the whole image, the gate-level smoke
-   test of the synthesized netlist, routed runs on four seeds and a
-   bitstream of the whole image.
-9. **A calibration probe that never gets its data costs 100 ms a probe.**
+1. **sys and rx miss 150 MHz on the whole image.** On four seeds at
+   91dd41b the best figures are sys 148.70 MHz and rx 149.10 MHz, and the
+   committed seed gives 128.97 and 134.52 MHz (*Whole image on four seeds
+   with router1*). The worst sys paths are the link control's drop into the
+   receiver reset, the frame FIFO's read handshake and the transmitter's
+   frame compare, and the rx paths run from the receiver's input registers
+   into its own resets and alignment logic. Three rounds of fixes (registered
+   window reads and FIFO flags, per-unit reset registers, head registers in
+   the transmitter and receiver, a spare output register on the frame FIFO,
+   records *Whole image timing, five-stream lanes* and *Router choice for
+   the whole image*) took sys from 77.7 and rx from 104.7 MHz to these
+   figures. Because nextpnr stops with an error on a failed clock,
+   `make bitstream` has no routed netlist to pack. dec meets 90 MHz on seeds
+   1 and 3 and misses on seeds 2 and 4 (84.13 and 88.59 MHz) on paths that
+   are mostly routing.
+2. **The decode lane misses 120 MHz out of context with the stock flow.**
+   It meets it on two seeds of three with the image's static placer and
+   router1. The remaining paths are each loop's queue control and the
+   token-and-length window, about 8 LUT levels (*Decoder loops in the lane
+   out of context*).
+3. **The storage rates rest on the eMMC device model.** Streaming reads pay
+   the assumed 33.9 us access time once per device and stream, and the
+   clock stop between blocks relies on the model's assumed gap of 8 clocks.
+   With the assumed 70% efficiency, whole 512-byte blocks hold 400 MB/s only
+   for chunks compressed 1.5:1 of 15,361 bytes or more (specification,
+   section Smallest chunk for 400 MB/s), which is stricter than the plain
+   1.5:1 of the requirements. The stream of 1,000-byte chunks gives
+   354.9 MB/s with storage.
+4. **Hold timing has no trustworthy figure.** nextpnr printed no hold
+   violation on any routed run, but a planted case shows that nextpnr-ecp5
+   0.11.1 reports a false hold violation for a launch clock delayed through
+   logic and misses a real one for a delayed capture clock (*Hold check*).
+   No check of the image's routed SDF with OpenSTA was built. The routed
+   delays of the clock crossings and the skew of the eight transmit pairs
+   are not reported, and the SoC receiver window they are budgeted against
+   is an assumed figure.
+5. **`top_chunks_icarus` has no result.** The whole image runs too slowly
+   under Icarus for the chunk run and times out after 3,600 s.
+6. **A calibration probe that never gets its data costs 100 ms a probe.**
    A probe that ends by the data timeout is not followed by `CMD12`, so the
    device stays in the data state and ignores the next `CMD17`, and every
    later probe of that device waits the full data limit while the sweep
    holds all four hosts. It was seen once, with a stalled read planted
    during the bring-up sweep (run record *Domain resets and storage faults
    at the top level*), and not traced cycle by cycle.
-10. **The storage read port relies on two synchronizers agreeing.** The
-    entry FIFO's flush and `storage_reset` carry the same emmc reset into dec
-    through separate two-flop synchronizers. In simulation they resolve on
-    the same edge, but on the board one may be a cycle late, and the
-    scheduler, whose `read_ready` ignores `storage_reset`, can then take an
-    entry of a dropped load while `storage_reset` is asserted. The entry is
-    discarded by its load number. Before 76378a4, which moved
-    `storage_reset` onto dec edges, `top_emmc_reset_read` failed on exactly
-    this.
-
+7. **Weaknesses found by reading, not fixed.**
+   - The scheduler samples `dec_rst` as an ordinary input, so a reset edge
+     inside its setup window could give a mixed load number. The entry FIFO
+     flush removes the old entries, so we judge it harmless.
+   - In the dispatcher, a release's `write_index` assignment also overrides
+     the reset of `write_index` that ends a link drop's epoch change. A
+     release ends within seven dec cycles and the epoch acknowledge takes
+     longer, but that rests on timing, and no test or model covers it.
+   - No bench notices if the transmitter stops taking a frame's last low
+     word early. The effect would be a delayed discard.
+   - An rx reset drops the link about 24 ns into the reset, because the
+     receiver's event toggles return to zero and sys can read that as a
+     training message. The link retrains as it must, only sooner.
+   - The rate bench builds its own copy of `storage_reset` in the earlier
+     way, so it differs from the clock and reset block.
+   - The frame FIFO's spare output register (`SPARE`) has no test of its
+     own in the test list; it was checked with a copy of the FIFO bench.
+   - The Murphi planted bug `no-session-echo` is caught only near the
+     five-minute limit (272 s on two threads).
+   - The dispatcher's `flush` input is tied low at the top level, so its
+     branch runs only in the link quick check.
+   - The top bench's polling loops have no bound of their own, so a broken
+     design hangs until the runner's time limit instead of failing at once.
+   - Line coverage reached the eMMC side at 88.1% only, below 90%, and
+     Verilator counts no continuous assignment, so the 94.1% of the image is
+     an upper bound.
+8. **Not run on the final image:** the full test group, line coverage, the
+   rate runs other than 16 KB and the Murphi models after the image timing
+   work (the dispatcher model was last run at d54d8f7).
