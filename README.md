@@ -91,7 +91,7 @@ ran on.
 | Decode lane at 120 MHz out of context | met with the image's placer, not with the stock flow | 11,093 cells against a plan of 15,500; 123.84 / 124.55 / 119.77 MHz with `--placer static` and router1, 117.44 / 115.30 / 112.98 with the stock settings (*Decoder loops in the lane out of context*, d7cc519) |
 | Packed image | met | 48,059 of 83,640 logic cells (57%), 3,651 CCU2C, 154 of 208 DP16KD at 02f73a2, against 80% and 6,074 CCU2C (*Whole image with five-stream lanes: packing and first routes*); per-module table in *Per-module breakdown of the image* |
 | Whole image placed and routed | dec, emmc, ctrl and capture met; sys and rx not met | four seeds at 91dd41b with router1: dec 94.06 / 84.13 / 95.76 / 88.59 MHz (met on the committed seed 1 and on seed 3), sys 128.97 / 129.92 / 148.70 / 128.40, rx 134.52 / 149.10 / 136.78 / 146.52, emmc, ctrl and capture met on all four; 49,932 cells (59.7%); no hold violation printed; the routed configuration of seed 1 packs with ecppack (*Whole image on four seeds with router1*) |
-| Rates (full-length Verilator) | met except the 1,000-byte stream with storage | lanes alone 466.7 (16 KB), 522.3 (2 to 4 KB), 510.6 (1,000 bytes), 470.1 (packages) MB/s; with storage 513.0, 466.2, 354.9 and 415.0 MB/s against 400 (*Decode lane with five streams out of context*, d6264e1; 16 KB again at d7cc519). At 91dd41b, after the image timing work, `make rate-2k4k` gave 522.0 MB/s for the lanes and 472.4 MB/s with storage. The 1,000-byte stream is below the format's storage limit (specification, section Smallest chunk for 400 MB/s) |
+| Rates (full-length Verilator) | met except the 1,000-byte stream with storage | lanes alone 466.7 (16 KB), 522.3 (2 to 4 KB), 510.6 (1,000 bytes), 470.1 (packages) MB/s; with storage 513.0, 466.2, 354.9 and 415.0 MB/s against 400 (*Decode lane with five streams out of context*, d6264e1; 16 KB again at d7cc519). At 91dd41b, after the image timing work: 466.7 / 513.0 (16 KB), 522.0 / 472.4 (2 to 4 KB) and 469.9 / 415.0 MB/s (packages) for the lanes alone and with storage (*Rates and long top-level tests after the image timing work*). The 1,000-byte stream is below the format's storage limit (specification, section Smallest chunk for 400 MB/s) |
 | Top-level testbench at the pins | short group passes | chunks end to end, every malformed kind, counters, status and the error log over quad-SPI, each domain reset with first-cycle accesses, storage faults, flash update with power loss at each step (*Domain resets and storage faults at the top level*, *Counters and receiver status wired*) |
 | Four-state run (Icarus) | passes | `top_reset_icarus` and `clock_reset_icarus`: no unknown control output after reset |
 | Line coverage | 94.1%, before the lane rework | 3,604 of 3,828 lines at 83dadf1, eMMC side 88.1% (*Line coverage of the test group*); not repeated on the five-stream image |
@@ -175,6 +175,7 @@ by a review or a probe, with its reason.
    - Line coverage reached the eMMC side at 88.1% only, below 90%, and
      Verilator counts no continuous assignment, so the 94.1% of the image is
      an upper bound.
-8. **Not run on the final image:** the full test group, line coverage, the
-   rate runs other than 16 KB and the Murphi models after the image timing
-   work (the dispatcher model was last run at d54d8f7).
+8. **Not run on the final image:** the full test group (eight of its long
+   top-level tests pass at 91dd41b), line coverage, `make rate-1k` and the
+   Murphi models after the image timing work (the dispatcher model was last
+   run at d54d8f7).
