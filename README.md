@@ -94,7 +94,7 @@ ran on.
 | Rates (full-length Verilator) | met except the 1,000-byte stream with storage | lanes alone 466.7 (16 KB), 522.3 (2 to 4 KB), 510.6 (1,000 bytes), 470.1 (packages) MB/s; with storage 513.0, 466.2, 354.9 and 415.0 MB/s against 400 (*Decode lane with five streams out of context*, d6264e1; 16 KB again at d7cc519). At 91dd41b, after the image timing work: 466.7 / 513.0 (16 KB), 522.0 / 472.4 (2 to 4 KB) and 469.9 / 415.0 MB/s (packages) for the lanes alone and with storage (*Rates and long top-level tests after the image timing work*). The 1,000-byte stream is below the format's storage limit (specification, section Smallest chunk for 400 MB/s) |
 | Top-level testbench at the pins | short group passes | chunks end to end, every malformed kind, counters, status and the error log over quad-SPI, each domain reset with first-cycle accesses, storage faults, flash update with power loss at each step (*Domain resets and storage faults at the top level*, *Counters and receiver status wired*) |
 | Four-state run (Icarus) | passes | `top_reset_icarus` and `clock_reset_icarus`: no unknown control output after reset |
-| Line coverage | 94.1%, before the lane rework | 3,604 of 3,828 lines at 83dadf1, eMMC side 88.1% (*Line coverage of the test group*); not repeated on the five-stream image |
+| Line coverage | 94.4%, eMMC side below 90% | 3,881 of 4,112 lines at 91dd41b from the 42 Verilator tests of the short group; lane 98.3%, eMMC 88.3%, link 93.4% (*Rates and long top-level tests after the image timing work*; causes of the misses in *Line coverage of the test group*) |
 | Gate-level smoke test | passes | `make gate-smoke` (top_pins) and `make gate-chunks` (10 chunks, 20,048 bytes) pass on the synthesized netlist of b0863c9, with the five-stream lanes, and of 83dadf1; the clock and I/O wrappers run as RTL and the block RAMs on the project's DP16KD model (*Gate-level smoke test of the synthesized image*) |
 | Pins against the package | checked in CI | 82 pins, bank and pair rules, clock frequencies (`syn/check_pins.py`) |
 | eMMC capture window over PVT | closes on paper | worst case 0.23 to 0.72 ns to spare with per-device input delays (specification, section Storage side; *Storage out of context with the input-delay trim*) |
@@ -172,10 +172,11 @@ by a review or a probe, with its reason.
      branch runs only in the link quick check.
    - The top bench's polling loops have no bound of their own, so a broken
      design hangs until the runner's time limit instead of failing at once.
-   - Line coverage reached the eMMC side at 88.1% only, below 90%, and
-     Verilator counts no continuous assignment, so the 94.1% of the image is
+   - Line coverage reaches the eMMC side at 88.3% only, below 90%, and
+     Verilator counts no continuous assignment, so the 94.4% of the image is
      an upper bound.
 8. **Not run on the final image:** the full test group (eight of its long
-   top-level tests pass at 91dd41b), line coverage, `make rate-1k` and the
+   top-level tests pass at 91dd41b, and line coverage was taken from the
+   short group), `make rate-1k` and the
    Murphi models after the image timing work (the dispatcher model was last
    run at d54d8f7).

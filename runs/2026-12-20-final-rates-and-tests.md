@@ -32,3 +32,25 @@ was still running when this record was written.
 top_storage_faults top_loss_interval top_release_at_chunk_end
 top_emmc_reset_read top_board_reset top_emmc_reset --jobs 4`: 8 passed,
 0 failed. The rest of the full group was not run on this commit.
+
+## Line coverage
+
+`python3 tb/run_tests.py --short --simulator verilator --coverage --jobs 12`
+and `python3 tools/coverage_report.py --require 90` on the same export: the
+42 Verilator tests of the short group passed and cover 94.4% of the image's
+lines (the full group added no line at 83dadf1, record *Line coverage of
+the test group*, and was not run here).
+
+| Unit | Lines | Covered | Coverage |
+|---|---|---|---|
+| top | 44 | 44 | 100.0% |
+| lane | 1,133 | 1,114 | 98.3% |
+| emmc | 1,141 | 1,007 | 88.3% |
+| sched | 220 | 219 | 99.5% |
+| link | 853 | 797 | 93.4% |
+| ctrl | 516 | 503 | 97.5% |
+| common | 205 | 197 | 96.1% |
+| total | 4,112 | 3,881 | 94.4% |
+
+The eMMC side stays below 90%, with its misses in bring-up, calibration and
+recovery failures, as in the earlier record.
