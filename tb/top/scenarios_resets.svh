@@ -19,7 +19,8 @@ function automatic void transfer_in_reset(string port);
 endfunction
 
 // Each port is checked against the reset of the unit behind it. The units
-// take dec_rst and sys_rst through a register of their own, a cycle late.
+// take dec_rst and sys_rst through registers of their own, one or two
+// cycles late.
 always @(posedge dut.dec_clk) begin
     if (dut.scheduler_rst && dut.request_valid && dut.request_ready)
         transfer_in_reset("scheduler request");
