@@ -1,7 +1,9 @@
 // Dual-clock FIFO under random traffic and resets of either side
 `timescale 1ps / 1ps
 
-module tb_async_fifo;
+module tb_async_fifo #(
+    parameter bit SPARE = 1'b0
+);
     import tb_util::*;
 
     localparam int WIDTH = 48;
@@ -24,7 +26,7 @@ module tb_async_fifo;
     logic read_ready = 0;
     logic [WIDTH-1:0] read_data;
 
-    async_fifo #(.WIDTH(WIDTH), .DEPTH(DEPTH)) dut (.*);
+    async_fifo #(.WIDTH(WIDTH), .DEPTH(DEPTH), .SPARE(SPARE)) dut (.*);
 
     // Clocks
     // Write edges fall on multiples of 4 ps and read edges on odd picoseconds.
