@@ -56,12 +56,20 @@ module link_receiver
         nak_toggle     = 1'b0;
     end
 
+    // The pins' word passes a plain register before any logic, because the
+    // input cells sit at the die's edge and their routing to this logic took
+    // up to 2 ns. Every decision sees the whole word one cycle later, so the
+    // alignment and bit-phase choices are unchanged.
+    logic [3:0] sample;
+    always_ff @(posedge clk)
+        sample <= rx_data;
+
     // sample history, one slot deep
     logic [31:0][3:0] history;
     logic [3:0] previous;
     always_ff @(posedge clk) begin
-        history  <= {history[30:0], rx_data};
-        previous <= rx_data;
+        history  <= {history[30:0], sample};
+        previous <= sample;
     end
 
     // bit phase: the previous falling sample becomes the rising one
@@ -69,7 +77,7 @@ module link_receiver
     logic [3:0] nibble;
     always_comb
         for (int p = 0; p < 2; p++)
-            nibble[2*p +: 2] = phase_shift[p] ? {rx_data[2*p], previous[2*p + 1]} : rx_data[2*p +: 2];
+            nibble[2*p +: 2] = phase_shift[p] ? {sample[2*p], previous[2*p + 1]} : sample[2*p +: 2];
 
     typedef enum logic [2:0] {TRAIN_SWEEP, TRAIN_CENTER, TRAIN_PHASE, TRAIN_MARKER, TRAIN_CONFIRM, RUN} train_state_t;
     train_state_t state;
@@ -87,8 +95,9 @@ module link_receiver
     logic [127:0] message;
     logic [15:0]  crc;
     logic [15:0]  last_ack, slot_ack;
-    logic         ack_take;
     logic         ack_written;
+    logic [3:0]   slot_type;
+    logic         verdict_due, slot_pattern, slot_crc_good, slot_ack_new, slot_agreed;
 
     logic [127:0] complete;
     assign complete = {nibble, message[127:4]};
@@ -140,7 +149,12 @@ module link_receiver
             crc                 <= 16'hFFFF;
             last_ack            <= '0;
             slot_ack            <= '0;
-            ack_take            <= 1'b0;
+            slot_type           <= '0;
+            verdict_due         <= 1'b0;
+            slot_pattern        <= 1'b0;
+            slot_crc_good       <= 1'b0;
+            slot_ack_new        <= 1'b0;
+            slot_agreed         <= 1'b0;
             ack_written         <= 1'b0;
             delay_load          <= 2'b11;
             delay_move          <= '0;
@@ -157,7 +171,6 @@ module link_receiver
             delay_load          <= '0;
             delay_move          <= '0;
             request_write_valid <= 1'b0;
-            ack_take            <= 1'b0;
 
             slot_end <= state == RUN && slot == 5'd30;
             if (slot_end || state != RUN) begin
@@ -185,7 +198,7 @@ module link_receiver
                     check_count <= check_count + 1'b1;
                     if (at_least(32'(check_count), SETTLE_CYCLES))
                         for (int p = 0; p < 2; p++)
-                            if (history[31][2*p +: 2] != rx_data[2*p +: 2])
+                            if (history[31][2*p +: 2] != sample[2*p +: 2])
                                 stable[p] <= 1'b0;
                     if (check_count == CHECK_BITS'(SETTLE_CYCLES + CHECK_CYCLES)) begin
                         check_count <= '0;
@@ -242,8 +255,8 @@ module link_receiver
                 TRAIN_PHASE: begin
                     check_count <= check_count + 1'b1;
                     if (at_least(32'(check_count), SETTLE_CYCLES)) begin
-                        phase_count0 <= phase_count0 + 6'(rx_data[0]);
-                        phase_count1 <= phase_count1 + 6'(rx_data[2]);
+                        phase_count0 <= phase_count0 + 6'(sample[0]);
+                        phase_count1 <= phase_count1 + 6'(sample[2]);
                     end
                     if (check_count == CHECK_BITS'(SETTLE_CYCLES + 32)) begin
                         phase_shift <= {!at_least(32'(phase_count1), 16), !at_least(32'(phase_count0), 16)};
@@ -288,15 +301,18 @@ module link_receiver
             endcase
 
             // a whole message
-            // The entries and the slot's ack load at every slot end and only
-            // their write enables wait for the CRC, so the last nibble's
-            // compare stays off the enables of these registers. last_ack
-            // takes the ack a cycle later, long before the next slot end.
-            if (ack_take)
-                last_ack <= slot_ack;
-
+            // The entries load at every slot end and the compares of the last
+            // nibble land in single flags. The verdict and every write enable
+            // follow a cycle later from those flags alone, so no compare
+            // reaches the enables. The entries hold for the whole next slot.
+            verdict_due <= slot_end;
             if (slot_end) begin
                 slot_ack           <= message_ack;
+                slot_type          <= message_type;
+                slot_pattern       <= pattern_seen;
+                slot_crc_good      <= crc_good;
+                slot_ack_new       <= !ack_written || message_ack != last_ack;
+                slot_agreed        <= complete[5] && complete[59:56] == session;
                 credit_write_data  <= {session, message_limit};
                 request_write_data <= {session, complete[105:90], complete[89:58],
                                        complete[57:56], complete[55:40]};
@@ -307,28 +323,29 @@ module link_receiver
                 if (message_type == MESSAGE_TRAIN)
                     notice_write_data <= {session, complete[59:56], complete[5:4], NOTICE_TRAIN,
                                           22'd0, message_ack};
+            end
 
-                if (pattern_seen) begin
+            if (verdict_due) begin
+                if (slot_pattern) begin
                     pattern_toggle <= !pattern_toggle;
-                end else if (!crc_good || message_type > MESSAGE_TRAIN) begin
+                end else if (!slot_crc_good || slot_type > MESSAGE_TRAIN) begin
                     error_toggle <= !error_toggle;
                 end else begin
                     message_toggle     <= !message_toggle;
-                    if (message_type == MESSAGE_NAK)
+                    if (slot_type == MESSAGE_NAK)
                         nak_toggle <= !nak_toggle;
                     credit_write_valid <= 1'b1;
 
-                    if (message_type == MESSAGE_REQUEST)
+                    if (slot_type == MESSAGE_REQUEST)
                         request_write_valid <= 1'b1;
 
-                    if (message_type == MESSAGE_NAK || message_type == MESSAGE_TRAIN
-                        || !ack_written || message_ack != last_ack) begin
+                    if (slot_type == MESSAGE_NAK || slot_type == MESSAGE_TRAIN || slot_ack_new) begin
                         notice_write_valid <= 1'b1;
                         ack_written        <= 1'b1;
-                        ack_take           <= 1'b1;
+                        last_ack           <= slot_ack;
                     end
 
-                    if (message_type == MESSAGE_TRAIN && complete[5] && complete[59:56] == session)
+                    if (slot_type == MESSAGE_TRAIN && slot_agreed)
                         peer_agreed <= 1'b1;
                 end
             end
