@@ -92,7 +92,11 @@ module link_control #(
     typedef enum logic [1:0] {LINK_DOWN, LINK_TRAINING, LINK_UP} link_state_t;
     link_state_t state;
 
-    logic drop_cause;
+    // The drop is taken from a registered decision, because the cause logic
+    // and the forty registers it resets are spread between the pins and the
+    // rest of the link. The state only leaves LINK_DOWN a cycle later, so a
+    // cause still present while the drop is applied is ignored.
+    logic drop_cause, drop_now;
     assign drop_cause = state != LINK_DOWN
                         && (clock_stopped || error_toggle_sync != error_toggle_seen
                             || drop_request_sync != drop_request_seen || dec_reset_sync
@@ -124,8 +128,10 @@ module link_control #(
             rx_reset            <= 1'b1;
             frame_limit         <= '0;
             drop_count          <= '0;
+            drop_now            <= 1'b0;
         end else begin
-            drop <= 1'b0;
+            drop     <= 1'b0;
+            drop_now <= drop_cause && !drop_now;
 
             // forwarded clock activity
             clock_toggle_seen <= clock_toggle_sync;
@@ -185,7 +191,7 @@ module link_control #(
             endcase
 
             // drop: the session changes with the toggle, before dec samples it
-            if (drop_cause) begin
+            if (drop_now) begin
                 state       <= LINK_DOWN;
                 rx_reset    <= 1'b1;
                 session     <= session + 1'b1;
@@ -216,8 +222,8 @@ module link_control #(
                        settled && nak_toggle_sync != nak_toggle_seen,
                        settled && error_toggle_sync != error_toggle_seen,
                        settled && message_toggle_sync != message_toggle_seen,
-                       state == LINK_TRAINING && peer_agreed_sync && train_agreed && !drop_cause,
-                       drop_cause};
+                       state == LINK_TRAINING && peer_agreed_sync && train_agreed && !drop_now,
+                       drop_now};
         end
     end
 
