@@ -158,7 +158,7 @@ module async_fifo #(
     // two-entry pipeline, so the consumer's logic starts from a fabric flop
     // and never from the slow clock-to-output of the RAM.
     (* async_reg = "true" *) logic [AW:0] write_gray_meta, write_gray_in_read;
-    logic [AW:0]      fetch_binary;
+    logic [AW:0]      fetch_binary, fetch_gray;
     logic             ram_full;
     logic             output_full;
     logic             fetch;
@@ -184,8 +184,7 @@ module async_fifo #(
 
     assign take    = output_full && read_ready;
     assign advance = SPARE ? ram_full && !spare_full : ram_full && (!output_full || read_ready);
-    assign fetch   = !read_side_reset && (fetch_binary ^ (fetch_binary >> 1)) != write_gray_in_read
-                     && (!ram_full || advance);
+    assign fetch   = !read_side_reset && fetch_gray != write_gray_in_read && (!ram_full || advance);
 
     always_ff @(posedge read_clk or posedge read_rst) begin
         if (read_rst) begin
@@ -223,13 +222,17 @@ module async_fifo #(
     always_ff @(posedge read_clk) begin
         if (read_clear) begin
             fetch_binary <= '0;
+            fetch_gray   <= '0;
             read_binary  <= '0;
             read_gray    <= '0;
         end else if (read_side_reset) begin
             fetch_binary <= read_binary;
+            fetch_gray   <= read_gray;
         end else begin
-            if (fetch)
+            if (fetch) begin
                 fetch_binary <= fetch_binary + 1'b1;
+                fetch_gray   <= (fetch_binary + 1'b1) ^ ((fetch_binary + 1'b1) >> 1);
+            end
             if (read_valid && read_ready) begin
                 read_binary <= read_binary + 1'b1;
                 read_gray   <= (read_binary + 1'b1) ^ ((read_binary + 1'b1) >> 1);
@@ -253,6 +256,10 @@ module async_fifo #(
         end
     end
 
-    assign read_valid = output_full && !read_side_reset;
+    // While the output register is full, the read side cannot be in reset
+    // except for a flush seen this very cycle. Gating with that flag alone is
+    // the same as gating with read_side_reset, and keeps the handshake's OR
+    // off the consumer's read path.
+    assign read_valid = output_full && !write_flush_seen;
 
 endmodule
