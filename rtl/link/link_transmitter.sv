@@ -92,8 +92,9 @@ module link_transmitter
     // The head's type and epoch are decoded into a register. It is cleared
     // in the cycle after any read, when the head may have changed, and a
     // frame starts only at the end of one that is at least four words long.
-    logic head_frame_registered, head_is_frame;
-    assign head_is_frame = head_frame_registered && fifo_valid && !await_epoch && !purging;
+    logic head_frame_registered, head_frame_ready, head_is_frame;
+    assign head_frame_ready = head_frame_registered && !await_epoch && !purging;
+    assign head_is_frame    = head_frame_ready && fifo_valid;
 
     // The FIFO read takes its view of the head from registers of the same
     // kind, so the decode of the FIFO's output register stays off the read
@@ -137,7 +138,7 @@ module link_transmitter
     end
 
     // side entries are taken between frames, and discarded entries at any time
-    logic take_side;
+    logic take_side, side_ready;
     // Payload outside a DATA frame is the rest of a frame that the
     // dispatcher dropped and this transmitter already aborted, and is
     // discarded.
@@ -153,17 +154,25 @@ module link_transmitter
     logic train_on_line;
     assign train_on_line = last_word || (!payload_from_fifo && send_state != SEND_BLOCK && send_state != SEND_CRC);
 
-    assign take_side = fifo_valid && head_known && (send_state != SEND_PAYLOAD || !payload_from_fifo)
-                    && (await_epoch || purging || head_stale || head_limit || head_train
-                        || (head_payload && (train_payload_due ? !train_on_line : !in_data_frame)));
+    assign side_ready = head_known && (send_state != SEND_PAYLOAD || !payload_from_fifo)
+                     && (await_epoch || purging || head_stale || head_limit || head_train
+                         || (head_payload && (train_payload_due ? !train_on_line : !in_data_frame)));
+    assign take_side  = fifo_valid && side_ready;
 
-    logic take_payload;
-    assign take_payload = send_state == SEND_PAYLOAD && payload_from_fifo && !aborting && fifo_valid
-                       && !await_epoch && !purging
-                       && (head_known ? !head_stale && head_payload && (high_half || words_left == 6'd0)
-                                      : !high_half && words_left == 6'd0);
+    logic take_payload, payload_ready;
+    assign payload_ready = send_state == SEND_PAYLOAD && payload_from_fifo && !aborting
+                        && !await_epoch && !purging
+                        && (head_known ? !head_stale && head_payload && (high_half || words_left == 6'd0)
+                                       : !high_half && words_left == 6'd0);
+    assign take_payload  = fifo_valid && payload_ready;
 
-    assign fifo_ready = take_side || take_payload || start_data;
+    // The FIFO's ready leaves out its valid, so the valid's flush gating
+    // stays off the FIFO's output register enables. A ready without valid
+    // takes nothing. Every transfer here is still taken with fifo_valid.
+    logic data_ready, fifo_take;
+    assign data_ready = last_word && link_running && head_frame_ready && credit_ok;
+    assign fifo_ready = side_ready || payload_ready || data_ready;
+    assign fifo_take  = fifo_valid && fifo_ready;
 
     // headers
     logic [79:0] next_header;
@@ -258,9 +267,9 @@ module link_transmitter
             last_word <= !last_word && ((send_state == SEND_BLOCK && word_count == 6'd14)
                                         || (send_state == SEND_PAYLOAD && words_left == 6'd0)
                                         || (send_state == SEND_HEADER2 && payload_words == 7'd0));
-            head_frame_registered <= entry_current && !fifo_ready && entry_kind == ENTRY_DESCRIPTOR
+            head_frame_registered <= entry_current && !fifo_take && entry_kind == ENTRY_DESCRIPTOR
                                      && (entry_type == FRAME_DATA || entry_type == FRAME_STATUS);
-            head_known   <= fifo_valid && !fifo_ready;
+            head_known   <= fifo_valid && !fifo_take;
             head_payload <= entry_kind == ENTRY_PAYLOAD;
             head_limit   <= entry_kind == ENTRY_LIMIT;
             head_train   <= entry_kind == ENTRY_DESCRIPTOR && entry_type == FRAME_TRAIN;
@@ -406,13 +415,17 @@ module link_transmitter
     // sent again when its chunk and frame are not past the last frame sent
     // whole since the last drop, which is what a NAK rewind produces. After a
     // drop the high mark is forgotten, so the resumed chunk does not count.
+    // The compare runs two cycles ahead of the CRC word, in two register
+    // stages. Its inputs hold from the frame start through the three header
+    // words, and only a drop can clear high_valid in between, which the
+    // second stage follows.
     logic        high_valid;
     logic [15:0] high_chunk;
     logic [5:0]  high_frame;
     logic [15:0] chunk_behind;
+    logic        chunk_same, chunk_before, frame_not_after;
     logic        frame_behind;
     assign chunk_behind = high_chunk - sent_chunk;
-    assign frame_behind = high_valid && (chunk_behind == 16'd0 ? sent_frame <= high_frame : !chunk_behind[15]);
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -421,9 +434,19 @@ module link_transmitter
             high_valid       <= 1'b0;
             high_chunk       <= '0;
             high_frame       <= '0;
+            chunk_same       <= 1'b0;
+            chunk_before     <= 1'b0;
+            frame_not_after  <= 1'b0;
+            frame_behind     <= 1'b0;
         end else begin
             frame_sent       <= 1'b0;
             frame_sent_again <= 1'b0;
+
+            chunk_same      <= chunk_behind == 16'd0;
+            chunk_before    <= !chunk_behind[15];
+            frame_not_after <= sent_frame <= high_frame;
+            frame_behind    <= high_valid && !drop && (chunk_same ? frame_not_after : chunk_before);
+
             if (send_state == SEND_CRC && payload_from_fifo && !aborting) begin
                 frame_sent <= 1'b1;
                 if (frame_behind) begin
