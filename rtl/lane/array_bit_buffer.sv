@@ -7,9 +7,10 @@
 // thermometer picks the following head from the window directly, so neither
 // a binary code length nor an adder sits between the compare and the head.
 // A code that runs past the current granule shifts the granules by one and
-// pops the queue. With two streams only the selected one shifts in a cycle,
-// so both share the window and the head select. Raw bytes of stream 0 can
-// bypass the granules and be taken from the queue directly.
+// pops the queue. With two streams each one works out its own window and
+// next head, and only the selected one loads them, so the stream select sits
+// in the load enables and not in front of the shift. Raw bytes of stream 0
+// can bypass the granules and be taken from the queue directly.
 module array_bit_buffer #(
     parameter int STREAMS = 1
 ) (
@@ -35,55 +36,6 @@ module array_bit_buffer #(
     input  logic                      front_take
 );
 
-    // Window of the selected stream. The offset is at most 15 and a code at
-    // most 11 bits, so the front granule is needed only from offset 5 on.
-    logic [1:0][36:0] granules_of;
-    logic [1:0][3:0]  offset_of;
-    logic             chosen;
-    logic [36:0]      granules;
-    logic [3:0]       offset;
-    logic [21:0]      ahead;
-
-    assign chosen = STREAMS > 1 && select;
-    assign granules = granules_of[chosen];
-    assign offset = offset_of[chosen];
-
-    // window select in two steps of four cases, the form that maps to the
-    // fewest LUTs
-    logic [24:0]      window_coarse;
-    logic [3:0][21:0] window_fine;
-
-    always_comb begin
-        case (offset[3:2])
-            2'd0: window_coarse = granules[36:12];
-            2'd1: window_coarse = granules[32:8];
-            2'd2: window_coarse = granules[28:4];
-            default: window_coarse = granules[24:0];
-        endcase
-        for (int step = 0; step < 4; step++)
-            window_fine[step] = window_coarse[24 - step -: 22];
-    end
-
-    assign ahead = window_fine[offset[1:0]];
-
-    // Next head, offset and granule shift. Each code length gives its own
-    // candidate from registers alone, and the thermometer picks one in two
-    // levels of 4:1 selects, so no binary length or adder follows the
-    // compare. consume only gates the last select, which leaves an idle
-    // stream or an unassigned code (an all-zero thermometer) in place. In
-    // the one-stream form the keep attributes hold the candidates and the
-    // first select level apart, because ABC otherwise folds the window and
-    // both levels into one cone up to twice as deep behind the compare. The
-    // two-stream form shifts from a registered thermometer, so there the
-    // window is the late input and ABC is left to merge it into the selects.
-    (* keep = STREAMS == 1 *) logic [11:0][15:0] after;
-    (* keep = STREAMS == 1 *) logic [15:0]       short_code;
-    (* keep = STREAMS == 1 *) logic [15:0]       middle_code;
-    (* keep = STREAMS == 1 *) logic [15:0]       long_code;
-    logic [15:1]                  taken;
-    (* keep *) logic              up_to_8;
-    (* keep *) logic              up_to_11;
-
     // Offset after each length and the shift. The sum is spelled out in
     // gates, because an adder maps to a short carry chain and a table indexed
     // by the offset is taken for a ROM, whose output register Yosys then
@@ -99,30 +51,6 @@ module array_bit_buffer #(
         end
         return {sum, carry};
     endfunction
-
-    always_comb
-        for (int length = 0; length < 12; length++)
-            after[length] = {ahead[21 - length -: 11], offset_step(offset, 4'(length))};
-
-    assign short_code = consume_below[2] ? (consume_below[1] ? after[1] : after[2])
-                                         : (consume_below[3] ? after[3] : after[4]);
-    assign middle_code = consume_below[6] ? (consume_below[5] ? after[5] : after[6])
-                                          : (consume_below[7] ? after[7] : after[8]);
-    assign long_code = consume_below[9] ? after[9] : consume_below[10] ? after[10] : after[11];
-    assign up_to_8 = consume && consume_below[8];
-    assign up_to_11 = consume && consume_below[11];
-    assign taken = up_to_8 ? (consume_below[4] ? short_code[15:1] : middle_code[15:1])
-                           : (up_to_11 ? long_code[15:1] : after[0][15:1]);
-
-    // The shift gets a kept net of its own, so the queue control behind it
-    // is not merged into the select.
-    logic [10:0]            next_head;
-    logic [3:0]             next_offset;
-    (* keep *) logic        crossing;
-
-    assign {next_head, next_offset} = taken;
-    assign crossing = up_to_8 ? (consume_below[4] ? short_code[0] : middle_code[0])
-                              : up_to_11 && long_code[0];
 
     // per-stream queue, granules and offset, only stream 0 with a raw port
     /* verilator lint_off UNUSEDSIGNAL */
@@ -156,7 +84,75 @@ module array_bit_buffer #(
             logic        head_valid;
             logic [10:0] head_bits;
 
-            assign selected = chosen == 1'(stream);
+            // Window from the position on. The offset is at most 15 and a
+            // code at most 11 bits, so the front granule is needed only from
+            // offset 5 on.
+            logic [36:0]      granules;
+            logic [24:0]      window_coarse;
+            logic [3:0][21:0] window_fine;
+            logic [21:0]      ahead;
+
+            assign granules = {current, following, front_granule[15:11]};
+
+            // two steps of four cases, the form that maps to the fewest LUTs
+            always_comb begin
+                case (position[3:2])
+                    2'd0: window_coarse = granules[36:12];
+                    2'd1: window_coarse = granules[32:8];
+                    2'd2: window_coarse = granules[28:4];
+                    default: window_coarse = granules[24:0];
+                endcase
+                for (int step = 0; step < 4; step++)
+                    window_fine[step] = window_coarse[24 - step -: 22];
+            end
+
+            assign ahead = window_fine[position[1:0]];
+
+            // Next head, offset and granule shift. Each code length gives its
+            // own candidate from registers alone, and the thermometer picks
+            // one in two levels of 4:1 selects, so no binary length or adder
+            // follows the compare. consume only gates the last select, which
+            // leaves an idle stream or an unassigned code (an all-zero
+            // thermometer) in place. In the one-stream form the keep
+            // attributes hold the candidates and the first select level
+            // apart, because ABC otherwise folds the window and both levels
+            // into one cone up to twice as deep behind the compare. The
+            // two-stream form shifts from a registered thermometer, so there
+            // the window is the late input and ABC is left to merge it into
+            // the selects.
+            (* keep = STREAMS == 1 *) logic [11:0][15:0] after;
+            (* keep = STREAMS == 1 *) logic [15:0]       short_code;
+            (* keep = STREAMS == 1 *) logic [15:0]       middle_code;
+            (* keep = STREAMS == 1 *) logic [15:0]       long_code;
+            logic [15:1]                  taken;
+            (* keep *) logic              up_to_8;
+            (* keep *) logic              up_to_11;
+
+            always_comb
+                for (int length = 0; length < 12; length++)
+                    after[length] = {ahead[21 - length -: 11], offset_step(position, 4'(length))};
+
+            assign short_code = consume_below[2] ? (consume_below[1] ? after[1] : after[2])
+                                                 : (consume_below[3] ? after[3] : after[4]);
+            assign middle_code = consume_below[6] ? (consume_below[5] ? after[5] : after[6])
+                                                  : (consume_below[7] ? after[7] : after[8]);
+            assign long_code = consume_below[9] ? after[9] : consume_below[10] ? after[10] : after[11];
+            assign up_to_8 = consume && consume_below[8];
+            assign up_to_11 = consume && consume_below[11];
+            assign taken = up_to_8 ? (consume_below[4] ? short_code[15:1] : middle_code[15:1])
+                                   : (up_to_11 ? long_code[15:1] : after[0][15:1]);
+
+            // The shift gets a kept net of its own, so the queue control
+            // behind it is not merged into the select.
+            logic [10:0]     next_head;
+            logic [3:0]      next_offset;
+            (* keep *) logic crossing;
+
+            assign {next_head, next_offset} = taken;
+            assign crossing = up_to_8 ? (consume_below[4] ? short_code[0] : middle_code[0])
+                                      : up_to_11 && long_code[0];
+
+            assign selected = STREAMS == 1 || select == 1'(stream);
             assign granule_ready[stream] = back_free && !rst;
             assign push = granule_valid[stream] && granule_ready[stream];
             assign pop = front_full && (shift || stop[stream] || (stream == 0 && front_take));
@@ -223,15 +219,11 @@ module array_bit_buffer #(
 
             assign front_of[stream] = front_granule;
             assign front_valid_of[stream] = front_full;
-            assign granules_of[stream] = {current, following, front_granule[15:11]};
-            assign offset_of[stream] = position;
             assign head[stream] = head_bits;
             // A code from offset 5 on can reach the front granule, so the flag for an
             // offset below 5 is registered with the offset to keep it off the loop.
             assign head_ready[stream] = head_valid && (near || front_full);
         end else begin : unused
-            assign granules_of[stream] = '0;
-            assign offset_of[stream] = '0;
             assign front_of[stream] = '0;
             assign front_valid_of[stream] = 1'b0;
         end
