@@ -87,22 +87,29 @@ module request_scheduler #(
     // request queue
     logic        queue_valid;
     logic        queue_take;
-    logic [65:0] queue_data;
+    logic [66:0] queue_data;
     logic [15:0] head_sequence;
     logic [1:0]  head_device;
     logic [31:0] head_block;
     logic [15:0] head_length;
     logic        head_bad;
 
-    sched_fifo #(.WIDTH(66), .DEPTH(QUEUE_DEPTH)) request_queue (
+    logic        request_bad;
+
+    // The length check is made on the way into the queue and kept as a bit
+    // of the entry, so the list and slot write enables of the head start
+    // from a flop.
+    assign request_bad = !at_least(32'(request_length), 32'(MIN_LENGTH))
+                         || at_least(32'(request_length), 32'(MAX_LENGTH) + 1);
+
+    sched_fifo #(.WIDTH(67), .DEPTH(QUEUE_DEPTH)) request_queue (
         .clk(clk), .rst(rst),
         .write_valid(request_valid), .write_ready(request_ready),
-        .write_data({request_sequence, request_device, request_start_block, request_length}),
+        .write_data({request_bad, request_sequence, request_device, request_start_block, request_length}),
         .read_valid(queue_valid), .read_ready(queue_take), .read_data(queue_data)
     );
 
-    assign {head_sequence, head_device, head_block, head_length} = queue_data;
-    assign head_bad = !at_least(32'(head_length), 32'(MIN_LENGTH)) || at_least(32'(head_length), 32'(MAX_LENGTH) + 1);
+    assign {head_bad, head_sequence, head_device, head_block, head_length} = queue_data;
 
     // slot table
     logic [1:0]  slot_state    [LANES][SLOTS];
@@ -257,6 +264,34 @@ module request_scheduler #(
                     <= spare_valid[d] ? spare[d] : {read_number[d], read_last[d], read_error[d], read_data[d]};
         end
 
+    // The number compare of each entry is a register, worked out for both
+    // outcomes of the entry load, because the load waits for the lane grant
+    // at the end of the match.
+    logic [3:0] number_match;
+    logic [3:0] pending_next    [DEVICES];
+    logic [3:0] incoming_number [DEVICES];
+    (* keep *) logic [3:0] match_if_load;
+    (* keep *) logic [3:0] match_if_hold;
+
+    always_comb
+        for (int d = 0; d < DEVICES; d++) begin
+            if (rst)
+                pending_next[d] = hard_rst ? '0 : next_number[d];
+            else if (storage_reset)
+                pending_next[d] = next_number[d];
+            else if (read_done[d])
+                pending_next[d] = pending_number[d] + 1'b1;
+            else
+                pending_next[d] = pending_number[d];
+            incoming_number[d] = spare_valid[d] ? spare[d][37:34] : read_number[d];
+            match_if_load[d]   = incoming_number[d] == pending_next[d];
+            match_if_hold[d]   = entry_number[d] == pending_next[d];
+        end
+
+    always_ff @(posedge clk)
+        for (int d = 0; d < DEVICES; d++)
+            number_match[d] <= !entry_valid[d] || entry_take[d] ? match_if_load[d] : match_if_hold[d];
+
     // entries of the oldest load in flight
     logic [3:0] read_match;
     logic [3:0] read_word;
@@ -269,7 +304,7 @@ module request_scheduler #(
     always_comb
         for (int d = 0; d < DEVICES; d++) begin
             read_match[d]    = entry_valid[d] && busy[d] && !head_settle[d] && !storage_reset
-                               && entry_number[d] == pending_number[d];
+                               && number_match[d];
             read_overflow[d] = word_address[d] >= 13'(SLOT_WORDS);
             read_done[d]     = read_match[d] && entry_last[d];
         end
