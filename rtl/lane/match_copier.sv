@@ -98,6 +98,7 @@ module match_copier (
     logic [14:0] tokens_left;
     logic [14:0] literals_left;
     logic [14:0] offsets_left;
+    logic        offsets_paired;    // offsets_left[14:1] != 0 as a flop, it gates the match issue
     logic [14:0] lengths_left;
     logic [14:0] output_left;
     logic [14:0] position;
@@ -198,7 +199,7 @@ module match_copier (
                 length_ready = lengths_left != 15'd0;
 
             MATCH:
-                if (offsets_left[14:1] != 14'd0 && issue_space) begin
+                if (offsets_paired && issue_space) begin
                     offset_ready = 1'b1;
                     if (offset_valid && token[3:0] != 4'd15 && !match_overrun) begin
                         issue            = 1'b1;
@@ -237,6 +238,7 @@ module match_copier (
             tokens_left   <= token_count;
             literals_left <= literal_count;
             offsets_left  <= offset_count;
+            offsets_paired <= offset_count[14:1] != 14'd0;
             lengths_left  <= length_count;
             output_left   <= decoded_size;
             position      <= '0;
@@ -293,11 +295,12 @@ module match_copier (
                     end
 
                 MATCH:
-                    if (offsets_left[14:1] == 14'd0) begin
+                    if (!offsets_paired) begin
                         status <= OFFSET_UNDERRUN;
                         state  <= IDLE;
                     end else if (offset_valid && issue_space) begin
                         offsets_left <= offsets_left - 15'd2;
+                        offsets_paired <= offsets_left[14:2] != 13'd0;
                         match_offset <= offset_data;
                         if (offset_bad) begin
                             status <= BAD_OFFSET;
@@ -355,7 +358,7 @@ module match_copier (
         end
     end
 
-    assign bad_offset_taken = state == MATCH && offsets_left[14:1] != 14'd0 && offset_valid && issue_space
+    assign bad_offset_taken = state == MATCH && offsets_paired && offset_valid && issue_space
                               && offset_bad;
 
     always_ff @(posedge clk)
