@@ -169,14 +169,28 @@ module request_scheduler #(
 
     assign request_count = 6'((head_length + 16'd511) >> 9);
 
+    // A taken request is written to its device list a cycle later, from
+    // registers. The list RAMs can be placed far from the queue head, and the
+    // take already decides the slot table and the sequence FIFO in its cycle.
+    logic [3:0]  list_write;
+    logic [37:0] list_write_load;
+    logic [3:0]  list_write_place;
+
+    always_ff @(posedge clk) begin
+        for (int d = 0; d < DEVICES; d++)
+            list_write[d] <= !rst && queue_take && !head_bad && head_device == 2'(d);
+        list_write_load  <= {head_block, request_count};
+        list_write_place <= {free_lane, free_slot};
+    end
+
     for (genvar d = 0; d < DEVICES; d++) begin : device_lists
         logic [37:0] list_load  [16];
         logic [3:0]  list_place [16];
 
         always_ff @(posedge clk)
-            if (queue_take && !head_bad && head_device == 2'(d)) begin
-                list_load[device_write[d]]  <= {head_block, request_count};
-                list_place[device_write[d]] <= {free_lane, free_slot};
+            if (list_write[d]) begin
+                list_load[device_write[d]]  <= list_write_load;
+                list_place[device_write[d]] <= list_write_place;
             end
 
         assign {issue_block[d], issue_count[d]} = list_load[device_issue[d]];
@@ -402,7 +416,7 @@ module request_scheduler #(
                         word_address[d]   <= '0;
                     end
                 end
-                if (queue_take && !head_bad && head_device == 2'(d))
+                if (list_write[d])
                     device_write[d] <= device_write[d] + 1'b1;
             end
         end
