@@ -65,6 +65,68 @@ module emmc_device #(
     // it and every single-block read goes out with a bad CRC.
     int fail_block = -1;
     bit dead = 0;
+
+    // Command faults: after fault_skip good commands of index fault_command,
+    // the next fault_count of them get a response damaged as fault_kind says.
+    localparam int FAULT_NONE = 0, FAULT_TIMEOUT = 1, FAULT_CRC = 2, FAULT_FRAME = 3, FAULT_END = 4,
+                   FAULT_STATUS = 5, FAULT_SWITCH = 6, FAULT_STATE = 7, FAULT_BUSY = 8;
+    int fault_command = -1;
+    int unsigned fault_skip = 0;
+    int unsigned fault_count = 0;
+    int fault_kind = FAULT_NONE;
+    int unsigned faults_injected = 0;
+    int active_fault = FAULT_NONE;
+    // A command fault from text "kind,command,skip,count", such as "frame,2,0,1"
+    function automatic void set_fault(string text);
+        int comma [3];
+        int found;
+        string kind;
+        string field;
+        found = 0;
+        for (int i = 0; i < text.len(); i++)
+            if (text[i] == "," && found < 3) begin
+                comma[found] = i;
+                found++;
+            end
+        if (found != 3) begin
+            fail($sformatf("emmc%0d: fault '%s' is not kind,command,skip,count", INDEX, text));
+            return;
+        end
+        kind = text.substr(0, comma[0] - 1);
+        if (kind == "timeout")
+            fault_kind = FAULT_TIMEOUT;
+        else if (kind == "crc")
+            fault_kind = FAULT_CRC;
+        else if (kind == "frame")
+            fault_kind = FAULT_FRAME;
+        else if (kind == "end")
+            fault_kind = FAULT_END;
+        else if (kind == "status")
+            fault_kind = FAULT_STATUS;
+        else if (kind == "switch")
+            fault_kind = FAULT_SWITCH;
+        else if (kind == "state")
+            fault_kind = FAULT_STATE;
+        else if (kind == "busy")
+            fault_kind = FAULT_BUSY;
+        else begin
+            fail($sformatf("emmc%0d: unknown fault kind '%s'", INDEX, kind));
+            return;
+        end
+        field = text.substr(comma[0] + 1, comma[1] - 1);
+        fault_command = field.atoi();
+        field = text.substr(comma[1] + 1, comma[2] - 1);
+        fault_skip = field.atoi();
+        field = text.substr(comma[2] + 1, text.len() - 1);
+        fault_count = field.atoi();
+    endfunction
+
+    // CMD1 answers: ready but byte addressed, or never ready
+    bit byte_addressing = 0;
+    bit never_ready = 0;
+    // extra output delay and a longer invalid stretch after each change, in ps
+    int unsigned late_ps = 0;
+    int unsigned spread_ps = 0;
     int unsigned blocks_sent = 0;
     int unsigned reads_started = 0;
     int unsigned stops = 0;
@@ -132,12 +194,12 @@ module emmc_device #(
         fork
             begin
                 if (value != dat_drive || enable != dat_enable) begin
-                    #(OUTPUT_DELAY_MIN);
+                    #(OUTPUT_DELAY_MIN + late_ps);
                     dat_drive = 8'(random32());
                     dat_enable = dat_enable | enable;
-                    #(OUTPUT_DELAY_MAX - OUTPUT_DELAY_MIN);
+                    #(OUTPUT_DELAY_MAX - OUTPUT_DELAY_MIN + spread_ps);
                 end else begin
-                    #(OUTPUT_DELAY_MAX);
+                    #(OUTPUT_DELAY_MAX + late_ps + spread_ps);
                 end
                 dat_drive = value;
                 dat_enable = enable;
@@ -149,12 +211,12 @@ module emmc_device #(
         fork
             begin
                 if (value != cmd_drive || enable != cmd_enable) begin
-                    #(OUTPUT_DELAY_MIN);
+                    #(OUTPUT_DELAY_MIN + late_ps);
                     cmd_drive = random32() & 1;
                     cmd_enable = cmd_enable | enable;
-                    #(OUTPUT_DELAY_MAX - OUTPUT_DELAY_MIN);
+                    #(OUTPUT_DELAY_MAX - OUTPUT_DELAY_MIN + spread_ps);
                 end else begin
-                    #(OUTPUT_DELAY_MAX);
+                    #(OUTPUT_DELAY_MAX + late_ps + spread_ps);
                 end
                 cmd_drive = value;
                 cmd_enable = enable;
@@ -241,6 +303,12 @@ module emmc_device #(
         status[12:9] = 4'(state_shown);
         status[8] = 1'b1;
         status[7] = switch_error;
+        case (active_fault)
+            FAULT_STATUS: status[19] = 1'b1;
+            FAULT_SWITCH: status[7] = 1'b1;
+            FAULT_STATE:  status[12:9] = 4'(STBY);
+            default: ;
+        endcase
         return status;
     endfunction
 
@@ -250,11 +318,11 @@ module emmc_device #(
         illegal_pending = 0;
         crc_pending = 0;
         switch_error = 0;
-        send_bits({88'd0, head, crc7(head, 40), 1'b1}, 48);
+        send_bits(damaged({88'd0, head, crc7(head, 40), 1'b1}, 48, 0), 48);
     endtask
 
     task automatic respond_r3(logic [31:0] ocr);
-        send_bits({88'd0, 2'b00, 6'b111111, ocr, 7'b1111111, 1'b1}, 48);
+        send_bits(damaged({88'd0, 2'b00, 6'b111111, ocr, 7'b1111111, 1'b1}, 48, 1), 48);
     endtask
 
     task automatic respond_r2(logic [119:0] content);
@@ -267,10 +335,24 @@ module emmc_device #(
             sum = {sum[5:3], sum[2] ^ feedback, sum[1:0], feedback};
         end
         crc = sum;
-        send_bits({2'b00, 6'b111111, content, crc, 1'b1}, 136);
+        send_bits(damaged({2'b00, 6'b111111, content, crc, 1'b1}, 136, 1), 136);
     endtask
 
+    // A response damaged as the active fault asks: the transmission bit (a
+    // bit of the 111111 field in R2 and R3), a CRC bit or the end bit.
+    function automatic logic [135:0] damaged(logic [135:0] bits, int unsigned count, bit header_field);
+        case (active_fault)
+            FAULT_CRC:   bits[1] = !bits[1];
+            FAULT_FRAME: bits[header_field ? count - 3 : count - 2] = !bits[header_field ? count - 3 : count - 2];
+            FAULT_END:   bits[0] = 1'b0;
+            default: ;
+        endcase
+        return bits;
+    endfunction
+
     task automatic busy(int unsigned clocks);
+        if (active_fault == FAULT_BUSY)
+            clocks = 1 << 20;
         repeat (2) @(posedge device_clock);
         launch_dat(8'hFE, 8'h01);
         repeat (clocks) @(posedge device_clock);
@@ -299,6 +381,7 @@ module emmc_device #(
         index = bits[45:40];
         argument = bits[39:8];
         commands_seen++;
+        active_fault = FAULT_NONE;
 
         if (bits[46] !== 1'b1 || bits[0] !== 1'b1) begin
             protocol_error($sformatf("command frame bits wrong: %012h", bits));
@@ -313,6 +396,17 @@ module emmc_device #(
             command_timeouts--;
             return;
         end
+        if (int'(index) == fault_command) begin
+            if (fault_skip > 0) begin
+                fault_skip--;
+            end else if (fault_count > 0) begin
+                fault_count--;
+                faults_injected++;
+                active_fault = fault_kind;
+            end
+        end
+        if (active_fault == FAULT_TIMEOUT)
+            return;
 
         if (!first_command_seen) begin
             first_command_seen = 1;
@@ -330,9 +424,9 @@ module emmc_device #(
             end
             6'd1: begin
                 if (state == IDLE || state == READY) begin
-                    if (ready_countdown > 0)
+                    if (ready_countdown > 0 && !never_ready)
                         ready_countdown--;
-                    respond_r3(ready_countdown == 0 ? 32'hC0FF_8080 : 32'h40FF_8080);
+                    respond_r3(ready_countdown != 0 ? 32'h40FF_8080 : byte_addressing ? 32'h80FF_8080 : 32'hC0FF_8080);
                     state = ready_countdown == 0 ? READY : IDLE;
                 end else
                     illegal_pending = 1;
