@@ -71,8 +71,9 @@ module tb_storage;
     logic [DEVICES-1:0]       event_load_failed;
 
     // Power-up is cut to 200 us, which still gives the 74 bus clocks before CMD0.
+    // The ready limit of 20 polls is well above the model's 3.
     storage #(
-        .RESET_CYCLES(50), .POWER_UP_CYCLES(10_000), .READY_LIMIT(2_000_000),
+        .RESET_CYCLES(50), .POWER_UP_CYCLES(10_000), .READY_LIMIT(40_000),
         .POLL_CYCLES(2000), .DATA_LIMIT(40_000), .BUSY_LIMIT(200_000)
     ) dut (
         .dec_clk(dec_clk), .dec_rst(dec_rst), .emmc_clk(emmc_clk), .emmc_rst(emmc_rst),
@@ -89,6 +90,9 @@ module tb_storage;
     end
 
     // Devices
+    bit          faulted [DEVICES];
+    int unsigned faults_left [DEVICES];
+    bit          reading [DEVICES];
     logic [DEVICES-1:0] cmd_device;
     logic [DEVICES-1:0] cmd_device_oe;
 
@@ -106,6 +110,32 @@ module tb_storage;
         always @(posedge emmc_clk)
             if (emmc_cmd_oe[d] && cmd_device_oe[d])
                 fail($sformatf("CMD contention on device %0d", d));
+
+        // faults of this device from the start
+        initial begin
+            string text;
+            int unsigned mask;
+            int unsigned late_device;
+            if ($value$plusargs($sformatf("fault%0d=%%s", d), text)) begin
+                model.set_fault(text);
+                faulted[d] = 1;
+            end
+            if ($value$plusargs("byte_addressing=%h", mask) && mask[d])
+                model.byte_addressing = 1;
+            if ($value$plusargs("never_ready=%h", mask) && mask[d])
+                model.never_ready = 1;
+            if ($value$plusargs("dead=%h", mask) && mask[d])
+                model.fail_block = 0;
+            if ($value$plusargs("late_device=%d", late_device) && late_device == d) begin
+                if ($value$plusargs("late_ps=%d", mask))
+                    model.late_ps = mask;
+                if ($value$plusargs("spread_ps=%d", mask))
+                    model.spread_ps = mask;
+            end
+        end
+
+        assign faults_left[d] = model.fault_count;
+        assign reading[d] = model.data_active;
     end
 
     // Loads from the test set
@@ -162,6 +192,8 @@ module tb_storage;
     int unsigned number_counter [DEVICES];
     int unsigned stale_entries = 0;
     int unsigned loads_failed = 0;
+    int unsigned device_loads_failed [DEVICES];
+    bit          expect_failed [DEVICES];
     int unsigned words_checked = 0;
     int unsigned load_start_cycle [DEVICES];
     int unsigned emmc_cycles = 0;
@@ -261,11 +293,18 @@ module tb_storage;
                         index = pending_index[d];
                         check(read_error[d] == load_expect_error[d][index],
                               $sformatf("device %0d load %0d: error %0b, expected %0b", d, index, read_error[d], load_expect_error[d][index]));
-                        if (!read_error[d])
+                        if (!read_error[d]) begin
                             check(words_received[d] == load_blocks[d][index] * 128,
                                   $sformatf("device %0d load %0d: %0d words, expected %0d", d, index, words_received[d], load_blocks[d][index] * 128));
-                        else
+                        end else begin
                             loads_failed++;
+                            device_loads_failed[d]++;
+                            // The tests fail a device at the first block of a load,
+                            // so none of its error statuses follows data.
+                            if (expect_failed[d])
+                                check(words_received[d] == 0,
+                                      $sformatf("device %0d load %0d: %0d words from a failed device", d, index, words_received[d]));
+                        end
                         if (load_blocks[d][index] >= 16 && !read_error[d]) begin
                             real rate;
                             rate = load_blocks[d][index] * 512.0 / ((emmc_cycles - load_start_cycle[d]) * 20.0e-3);
@@ -363,7 +402,20 @@ module tb_storage;
         int unsigned timeout_device = 0, command_timeouts = 0, data_timeouts = 0;
         int unsigned reset_words = 0;
         int drain_reset_device = -1;
+        int reset_device = -1;
+        int unsigned reset_state = 0;
+        int fail_device = -1;
+        int unsigned fail_load = 0;
+        int unsigned timeout_index = 18;
+        int unsigned failed_mask = 0;
+        int unsigned mask;
+        int error_from [DEVICES];
+        int expect_error [DEVICES];
+        bit strict = 0;
         int unsigned limit_cycles = 4_000_000;
+        int stall_for_device = -1;
+        int unsigned stall_after_words = 0, stall_cycles = 0, settle_cycles = 0;
+        bit stall_done = 0;
         int unsigned start_cycle;
 
         void'($value$plusargs("seed=%d", seed_value));
@@ -377,6 +429,30 @@ module tb_storage;
         void'($value$plusargs("reset_after_words=%d", reset_words));
         void'($value$plusargs("drain_reset_device=%d", drain_reset_device));
         void'($value$plusargs("limit=%d", limit_cycles));
+        void'($value$plusargs("timeout_index=%d", timeout_index));
+        void'($value$plusargs("stall_device=%d", stall_for_device));
+        void'($value$plusargs("stall_after_words=%d", stall_after_words));
+        void'($value$plusargs("stall_cycles=%d", stall_cycles));
+        void'($value$plusargs("settle=%d", settle_cycles));
+        void'($value$plusargs("reset_device=%d", reset_device));
+        void'($value$plusargs("reset_state=%h", reset_state));
+        void'($value$plusargs("fail_device=%d", fail_device));
+        void'($value$plusargs("fail_load=%d", fail_load));
+        if ($value$plusargs("retry_limit=%d", mask))
+            setting_retry_limit = 3'(mask);
+        void'($value$plusargs("expect_failed=%h", failed_mask));
+        for (int d = 0; d < DEVICES; d++) begin
+            expect_failed[d] = failed_mask[d];
+            device_loads_failed[d] = 0;
+            error_from[d] = expect_failed[d] ? 0 : -1;
+            if ($value$plusargs($sformatf("error_from%0d=%%d", d), mask))
+                error_from[d] = mask;
+            expect_error[d] = -1;
+            if ($value$plusargs($sformatf("expect_error%0d=%%h", d), mask)) begin
+                expect_error[d] = mask;
+                strict = 1;
+            end
+        end
         seed(seed_value);
         if (!$value$plusargs("set=%s", set_directory)) begin
             fail("no +set given");
@@ -386,6 +462,21 @@ module tb_storage;
         $display("storage: loads per device %0d %0d %0d %0d", load_total[0], load_total[1], load_total[2], load_total[3]);
 
         // faults
+        if (fail_device >= 0) begin
+            int block;
+            if (fail_device >= DEVICES || fail_load >= load_total[fail_device]) begin
+                fail("fail_load beyond the device's loads");
+                finish();
+            end
+            // from the first block of the load on, the device and its probes fail
+            block = load_first_block[fail_device][fail_load];
+            case (fail_device)
+                0: device[0].model.fail_block = block;
+                1: device[1].model.fail_block = block;
+                2: device[2].model.fail_block = block;
+                default: device[3].model.fail_block = block;
+            endcase
+        end
         if (crc_times > 0) begin
             if (crc_load >= load_total[crc_device]) begin
                 fail("crc_load beyond the device's loads");
@@ -400,6 +491,10 @@ module tb_storage;
             endcase
             load_expect_error[crc_device][crc_load] = crc_times > setting_retry_limit;
         end
+        for (int d = 0; d < DEVICES; d++)
+            if (error_from[d] >= 0)
+                for (int i = error_from[d]; i < int'(load_total[d]); i++)
+                    load_expect_error[d][i] = 1;
 
         repeat (10) @(posedge emmc_clk);
         emmc_rst <= 0;
@@ -416,10 +511,10 @@ module tb_storage;
 
         // faults that need a working device
         case (timeout_device)
-            0: begin device[0].model.command_timeouts = command_timeouts; device[0].model.timeout_index = 18; device[0].model.data_timeouts = data_timeouts; end
-            1: begin device[1].model.command_timeouts = command_timeouts; device[1].model.timeout_index = 18; device[1].model.data_timeouts = data_timeouts; end
-            2: begin device[2].model.command_timeouts = command_timeouts; device[2].model.timeout_index = 18; device[2].model.data_timeouts = data_timeouts; end
-            default: begin device[3].model.command_timeouts = command_timeouts; device[3].model.timeout_index = 18; device[3].model.data_timeouts = data_timeouts; end
+            0: begin device[0].model.command_timeouts = command_timeouts; device[0].model.timeout_index = timeout_index; device[0].model.data_timeouts = data_timeouts; end
+            1: begin device[1].model.command_timeouts = command_timeouts; device[1].model.timeout_index = timeout_index; device[1].model.data_timeouts = data_timeouts; end
+            2: begin device[2].model.command_timeouts = command_timeouts; device[2].model.timeout_index = timeout_index; device[2].model.data_timeouts = data_timeouts; end
+            default: begin device[3].model.command_timeouts = command_timeouts; device[3].model.timeout_index = timeout_index; device[3].model.data_timeouts = data_timeouts; end
         endcase
 
         traffic = 1;
@@ -431,17 +526,93 @@ module tb_storage;
                     dec_reset_mid_load();
                 end else if (drain_reset_device >= 0) begin
                     dec_reset_while_draining(drain_reset_device);
+                end else if (reset_device >= 0) begin
+                    wait (status_init_state[reset_device] == 4'(reset_state));
+                    $display("storage: device %0d in host state %0h", reset_device, reset_state);
+                    dec_reset_mid_load();
                 end
             end
         join_none
+        // dec stops reading one device in the middle of a load
+        if (stall_for_device >= 0)
+            fork
+                begin
+                    wait (pending[stall_for_device] && words_received[stall_for_device] >= stall_after_words);
+                    stall_device = stall_for_device;
+                    repeat (stall_cycles) @(posedge emmc_clk);
+                    stall_device = -1;
+                    stall_done = 1;
+                end
+            join_none
         while (!all_done() && emmc_cycles - start_cycle < limit_cycles)
             @(posedge dec_clk);
         check(all_done(), $sformatf("loads unfinished after %0d cycles: done %0d %0d %0d %0d", limit_cycles,
                                     loads_done[0], loads_done[1], loads_done[2], loads_done[3]));
 
+        if (stall_for_device >= 0)
+            check(stall_done, $sformatf("device %0d never reached word %0d of a load", stall_for_device, stall_after_words));
+
+        // Every read still open must end with CMD12 once its pause has run out.
+        if (settle_cycles > 0) begin
+            int unsigned open_mask = 0;
+            repeat (settle_cycles) @(posedge emmc_clk);
+            void'($value$plusargs("expect_open=%h", open_mask));
+            for (int d = 0; d < DEVICES; d++)
+                check(reading[d] == open_mask[d], $sformatf("device %0d: read open %0b after the pause, expected %0b",
+                                                            d, reading[d], open_mask[d]));
+        end
+
+        // a new calibration on request
+        if ($test$plusargs("calibrate_after")) begin
+            int unsigned calibrations_before;
+            calibrations_before = status_calibrations;
+            @(posedge emmc_clk);
+            setting_calibrate <= 1;
+            @(posedge emmc_clk);
+            setting_calibrate <= 0;
+            start_cycle = emmc_cycles;
+            wait (status_calibrations != 8'(calibrations_before) || emmc_cycles - start_cycle > limit_cycles);
+            check(status_calibrations == 8'(calibrations_before + 1), "no calibration after setting_calibrate");
+        end
+
+        // host states, errors and the calibration result
+        for (int d = 0; d < DEVICES; d++) begin
+            if (expect_failed[d])
+                check(status_init_state[d] == 4'hF, $sformatf("device %0d in host state %0h, expected failed", d, status_init_state[d]));
+            else
+                check(status_init_state[d] != 4'hF, $sformatf("device %0d host failed", d));
+            if (expect_error[d] >= 0)
+                check(status_last_error[d] == 4'(expect_error[d]),
+                      $sformatf("device %0d last error %0h, expected %0h", d, status_last_error[d], expect_error[d]));
+            if (faulted[d])
+                check(faults_left[d] == 0, $sformatf("device %0d: %0d command faults never reached", d, faults_left[d]));
+            if (error_from[d] >= 0 || crc_times > 0) begin
+                int unsigned expected;
+                expected = 0;
+                for (int i = 0; i < int'(load_total[d]); i++)
+                    expected += load_expect_error[d][i];
+                check(device_loads_failed[d] == expected,
+                      $sformatf("device %0d: %0d loads ended with an error, expected %0d", d, device_loads_failed[d], expected));
+            end
+            // With any expected error given, every other device must be untouched.
+            if (strict && expect_error[d] < 0)
+                check((status_init_state[d] == 4'h6 || status_init_state[d] == 4'h7) && status_last_error[d] == 4'h0 && status_retry_count[d] == 0
+                      && status_crc_errors[d] == 0 && device_loads_failed[d] == 0,
+                      $sformatf("device %0d touched: state %0h, last error %0h, %0d retries, %0d CRC errors, %0d failed loads",
+                                d, status_init_state[d], status_last_error[d], status_retry_count[d], status_crc_errors[d],
+                                device_loads_failed[d]));
+        end
+        if ($value$plusargs("expect_devices=%h", mask))
+            check(status_phase_devices == 4'(mask), $sformatf("devices in the window %b, expected %b", status_phase_devices, 4'(mask)));
+        if ($value$plusargs("expect_phase_valid=%d", mask))
+            check(status_phase_valid == mask[0], $sformatf("phase valid %0b, expected %0b", status_phase_valid, mask[0]));
+        if ($value$plusargs("expect_calibrations=%d", mask))
+            check(status_calibrations == 8'(mask), $sformatf("%0d calibrations, expected %0d", status_calibrations, mask));
+        $display("storage: host states %h, last errors %h, phase valid %0b at %0d, window %0d, devices %b, %0d calibrations",
+                 status_init_state, status_last_error, status_phase_valid, status_phase, status_window,
+                 status_phase_devices, status_calibrations);
+
         // the devices saw no protocol fault
-        for (int d = 0; d < DEVICES; d++)
-            check(status_init_state[d] != 4'hF, $sformatf("device %0d host failed", d));
         check(device[0].model.protocol_errors + device[1].model.protocol_errors + device[2].model.protocol_errors
               + device[3].model.protocol_errors == 0, "device protocol errors");
         if (command_timeouts > 0 || data_timeouts > 0) begin
@@ -475,12 +646,15 @@ module tb_storage;
         else if (drain_reset_device >= 0) begin
             check(drain_reset_done, "the dec reset while draining never took place");
             $display("storage: %0d stale entries dropped after the dec reset", stale_entries);
+        end else if (reset_device >= 0) begin
+            check(reset_done, $sformatf("device %0d never reached host state %0h", reset_device, reset_state));
+            $display("storage: %0d stale entries dropped after the dec reset", stale_entries);
         end else
             check(stale_entries == 0, $sformatf("%0d entries with a load number not pending", stale_entries));
         for (int d = 0; d < DEVICES; d++) begin
             $display("storage: device %0d, %0d block and %0d failed-load pulses, %0d data words and %0d error statuses taken",
                      d, block_pulses[d], failed_pulses[d], data_taken[d], errors_taken[d]);
-            if (reset_words == 0 && drain_reset_device < 0)
+            if (reset_words == 0 && drain_reset_device < 0 && reset_device < 0)
                 check(block_pulses[d] * 128 == data_taken[d] && failed_pulses[d] == errors_taken[d],
                       $sformatf("device %0d: %0d block pulses for %0d words, %0d failed-load pulses for %0d error statuses",
                                 d, block_pulses[d], data_taken[d], failed_pulses[d], errors_taken[d]));
