@@ -159,12 +159,11 @@ module link_transmitter
                          || (head_payload && (train_payload_due ? !train_on_line : !in_data_frame)));
     assign take_side  = fifo_valid && side_ready;
 
-    logic take_payload, payload_ready;
+    logic payload_ready;
     assign payload_ready = send_state == SEND_PAYLOAD && payload_from_fifo && !aborting
                         && !await_epoch && !purging
                         && (head_known ? !head_stale && head_payload && (high_half || words_left == 6'd0)
                                        : !high_half && words_left == 6'd0);
-    assign take_payload  = fifo_valid && payload_ready;
 
     // The FIFO's ready leaves out its valid, so the valid's flush gating
     // stays off the FIFO's output register enables. A ready without valid
