@@ -714,7 +714,10 @@ become members and two sweeps follow. A sweep takes 72 steps and leaves the
 PLL where it began. Before each probe the calibrator waits 256 cycles, and
 every member then reads ``setting_probe_block`` once with ``CMD17``. A pass
 table keeps two results per device and position: data (the block was good)
-and CMD (the response passed its R1 checks).
+and CMD (the response passed its R1 checks). A probe whose block has not
+ended within the data limit fails and is followed by ``CMD12``, whose
+outcome is not used, because the device may still be in the data state and
+would ignore the next ``CMD17``.
 
 **First sweep.** Every input delay is loaded with zero and CMD is sampled on
 the falling edge. Members probe at every second step and each result is

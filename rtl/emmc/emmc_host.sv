@@ -106,6 +106,7 @@ module emmc_host #(
         H_IDLE,
         H_PROBE,
         H_PROBE_DATA,
+        H_PROBE_STOP,
         H_PROBE_GAP,
         H_LOAD_READ,
         H_RECEIVE,
@@ -232,6 +233,7 @@ module emmc_host #(
             H_SWITCH_WIDTH:  begin command_index = 6'd6;  command_argument = 32'h03B7_0600; command_kind = RESPONSE_R1B; end
             H_PROBE:         begin command_index = 6'd17; command_argument = probe_block; end
             H_LOAD_READ:     begin command_index = 6'd18; command_argument = block_address; end
+            H_PROBE_STOP,
             H_RECOVER_STOP,
             H_STOP:          begin command_index = 6'd12; command_argument = 32'd0;        command_kind = RESPONSE_R1B; end
             default: ;
@@ -286,7 +288,7 @@ module emmc_host #(
             H_CHECK_SWITCH, H_FAST:               init_state = INIT_SWITCH;
             H_CAL_WAIT, H_CAL_CHECK:              init_state = INIT_CALIBRATE;
             H_IDLE, H_PROBE, H_PROBE_DATA,
-            H_PROBE_GAP:                          init_state = probe_return == H_PARKED ? INIT_PARKED
+            H_PROBE_STOP, H_PROBE_GAP:            init_state = probe_return == H_PARKED ? INIT_PARKED
                                                              : probe_return == H_CAL_WAIT ? INIT_CALIBRATE
                                                              : INIT_READY;
             H_LOAD_READ, H_RECEIVE, H_PAUSE, H_STOP,
@@ -298,7 +300,8 @@ module emmc_host #(
     end
 
     assign cal_member = state == H_IDLE || state == H_CAL_WAIT || state == H_PARKED
-                        || state == H_PROBE || state == H_PROBE_DATA || state == H_PROBE_GAP;
+                        || state == H_PROBE || state == H_PROBE_DATA || state == H_PROBE_STOP
+                        || state == H_PROBE_GAP;
     assign cal_quiet  = cal_member || state == H_FAILED;
     assign cal_request = requesting;
     logic idle_now;
@@ -603,7 +606,20 @@ module emmc_host #(
                         probe_pass   <= block_end && block_good;
                         consume_stop <= 1'b1;
                         timer        <= '0;
-                        state        <= H_PROBE_GAP;
+                        state        <= state_t'(block_end ? H_PROBE_GAP : H_PROBE_STOP);
+                    end
+
+                // A device that never sent the probe block may still be in
+                // the data state, where it ignores the next CMD17, so the
+                // probe ends with CMD12 and its outcome is not used.
+                H_PROBE_STOP:
+                    if (!issued && !command_busy) begin
+                        command_start <= 1'b1;
+                        issued        <= 1'b1;
+                    end else if (issued && command_done) begin
+                        issued <= 1'b0;
+                        timer  <= '0;
+                        state  <= H_PROBE_GAP;
                     end
 
                 H_PROBE_GAP:

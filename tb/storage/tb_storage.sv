@@ -400,6 +400,7 @@ module tb_storage;
         int unsigned seed_value = 1;
         int unsigned crc_device = 0, crc_load = 0, crc_times = 0;
         int unsigned timeout_device = 0, command_timeouts = 0, data_timeouts = 0;
+        int unsigned probe_stalls = 0;
         int unsigned reset_words = 0;
         int drain_reset_device = -1;
         int reset_device = -1;
@@ -426,6 +427,7 @@ module tb_storage;
         void'($value$plusargs("timeout_device=%d", timeout_device));
         void'($value$plusargs("command_timeouts=%d", command_timeouts));
         void'($value$plusargs("data_timeouts=%d", data_timeouts));
+        void'($value$plusargs("probe_stalls=%d", probe_stalls));
         void'($value$plusargs("reset_after_words=%d", reset_words));
         void'($value$plusargs("drain_reset_device=%d", drain_reset_device));
         void'($value$plusargs("limit=%d", limit_cycles));
@@ -495,6 +497,17 @@ module tb_storage;
             if (error_from[d] >= 0)
                 for (int i = error_from[d]; i < int'(load_total[d]); i++)
                     load_expect_error[d][i] = 1;
+
+        // Data stalls armed before bring-up fall on the calibration probes:
+        // the device answers the probe's CMD17 and never sends the block.
+        if (probe_stalls > 0) begin
+            case (timeout_device)
+                0: device[0].model.data_timeouts = probe_stalls;
+                1: device[1].model.data_timeouts = probe_stalls;
+                2: device[2].model.data_timeouts = probe_stalls;
+                default: device[3].model.data_timeouts = probe_stalls;
+            endcase
+        end
 
         repeat (10) @(posedge emmc_clk);
         emmc_rst <= 0;
@@ -615,7 +628,7 @@ module tb_storage;
         // the devices saw no protocol fault
         check(device[0].model.protocol_errors + device[1].model.protocol_errors + device[2].model.protocol_errors
               + device[3].model.protocol_errors == 0, "device protocol errors");
-        if (command_timeouts > 0 || data_timeouts > 0) begin
+        if (command_timeouts > 0 || data_timeouts > 0 || probe_stalls > 0) begin
             int unsigned left;
             case (timeout_device)
                 0: left = device[0].model.command_timeouts + device[0].model.data_timeouts;
