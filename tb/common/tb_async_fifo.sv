@@ -157,6 +157,14 @@ module tb_async_fifo #(
         write_jump = 0;
     end
 
+    // The read valid is gated by the flush flag alone, because the output
+    // register is empty whenever the read side is in reset for any other
+    // reason. Checked at every read edge.
+    always @(negedge read_clk) begin
+        if (dut.output_full === 1'b1 && dut.read_side_reset === 1'b1)
+            check(dut.write_flush_seen === 1'b1, "output register full while the read side is in reset without a flush seen");
+    end
+
     always @(posedge write_clk) begin
         if (read_jump)
             check(dut.write_side_reset === 1'b1, "write side sampled a read pointer jumping in several bits");
