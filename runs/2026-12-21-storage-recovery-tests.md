@@ -173,3 +173,29 @@ build/t-emmc/wrong) failed every other new check:
 - The fourteen tests add about 3.5 CPU minutes to the short group.
 - The top-level benches use the same model and were not rerun. Its
   defaults give the same delays and answers as before.
+
+## A stalled calibration probe (commit 85827ed)
+
+A device that answers a probe's `CMD17` and never sends the block stayed in
+the data state, and ignored every later `CMD17` of the calibration. The host
+now follows a probe that ends by the data limit with `CMD12` and ignores its
+outcome (storage chapter, calibration). The bench takes `+probe_stalls=N`,
+which arms N data stalls on the timeout device before bring-up, so that they
+fall on the first probes.
+
+    python3 tb/run_tests.py storage_probe_stall --build build/tests
+    storage: hosts idle after 375340 emmc cycles, phase 9, window 14
+    storage: host states 7777, last errors 0000, phase valid 1 at 9, window 14, devices 1111, 1 calibrations
+    PASS storage_probe_stall
+
+The same test on the RTL of 4521a25, before the change
+(`--rtl-root` on an export of that commit):
+
+    storage: hosts idle after 3071328 emmc cycles, phase 10, window 16
+    ERROR ... device 1 load 0: error 1, expected 0
+    ERROR ... devices in the window 1101, expected 1111
+    storage: host states 77f7, last errors 00d0, ...
+    FAIL storage_probe_stall (errors=5 ...)
+
+Device 1 failed its calibration (`CALIBRATION`), and bring-up took eight
+times as long, every later probe of device 1 waiting out the data limit.
