@@ -176,6 +176,19 @@ module sched_tb;
         end
     end
 
+    // The number compare of each entry is a register worked out a cycle
+    // ahead; it must equal the compare of the entry's number with the
+    // pending number whenever the entry is valid.
+    int number_checks = 0;
+    always @(negedge clk)
+        for (int d = 0; d < 4; d++)
+            if (!rst && dut.entry_valid[d]) begin
+                number_checks++;
+                if (dut.number_match[d] !== (dut.entry_number[d] == dut.pending_number[d]))
+                    fail($sformatf("device %0d: number match %b for entry %0d and pending %0d",
+                                   d, dut.number_match[d], dut.entry_number[d], dut.pending_number[d]));
+            end
+
     // Entries wait in a 16-entry queue like the storage FIFO, and a device
     // takes its next load while the previous load's entries still drain.
     int loads_over_drain = 0;
@@ -466,6 +479,9 @@ module sched_tb;
                  drops_seen, drops_pulsed, marked_taken, marked_dropped, marked_cleared);
         if (drops_pulsed != drops_seen || marked_dropped + marked_cleared != marked_taken || marked_dropped == 0)
             fail("dropped entries and their pulses do not agree");
+        $display("%0d entry number compares checked", number_checks);
+        if (number_checks == 0)
+            fail("no entry number compare was checked");
 
         if (errors == 0)
             $display("1 passed, 0 failed");
