@@ -167,6 +167,28 @@ module tb_top #(
                 && !dut.link_unit.transmitter.credit_ok)
             credit_stalls++;
 
+    // The transmitter's sent-again compare runs in two register stages ahead
+    // of the CRC word, on inputs that hold from the frame start. A frame's
+    // sent-again flag must equal the compare of the values present at its
+    // CRC word, sampled on the falling edge before.
+    int unsigned sent_again_frames = 0, sent_frames = 0;
+    logic        sent_again_expected = 0;
+    always @(negedge dut.sys_clk) begin
+        if (dut.link_unit.transmitter.frame_sent === 1'b1) begin
+            sent_frames++;
+            if (dut.link_unit.transmitter.frame_sent_again === 1'b1)
+                sent_again_frames++;
+            check(dut.link_unit.transmitter.frame_sent_again === sent_again_expected,
+                  $sformatf("frame %0d of chunk %0d: sent-again flag %b, the compare at its CRC word gives %b",
+                            dut.link_unit.transmitter.sent_frame, dut.link_unit.transmitter.sent_chunk,
+                            dut.link_unit.transmitter.frame_sent_again, sent_again_expected));
+        end
+        sent_again_expected = dut.link_unit.transmitter.high_valid
+            && (dut.link_unit.transmitter.chunk_behind == 16'd0
+                ? dut.link_unit.transmitter.sent_frame <= dut.link_unit.transmitter.high_frame
+                : !dut.link_unit.transmitter.chunk_behind[15]);
+    end
+
     // Requests written by the receiver, with their session, for the dec
     // reset case
     int          late_request = -1;
@@ -833,6 +855,7 @@ module tb_top #(
         check(samples > 0, "no output samples taken");
         $display("top: %0d output samples, %0d with an unknown, outbound clock periods %0.0f to %0.0f ps, %0d zero-width pulses, drift now %0d ppm",
                  samples, unknown_samples, tx_clock_shortest, tx_clock_longest, tx_clock_glitches, soc.drift_ppm);
+        $display("top: %0d frames sent, %0d of them sent again", sent_frames, sent_again_frames);
         finish();
     end
 
