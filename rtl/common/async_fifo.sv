@@ -175,47 +175,112 @@ module async_fifo #(
         end
     end
 
-    // With SPARE set, a word that arrives while the output register is held
-    // waits in a spare register, so the block RAM side advances on registers
-    // only and the consumer's ready reaches just the output register.
-    logic             spare_full;
-    logic [WIDTH-1:0] spare_word;
-    logic             take;
+    // With SPARE set, the read side runs from registers only. Two output
+    // slots are filled and read in turn, so a slot's load enable comes from
+    // the slot flags and the block RAM stage, and the consumer's ready reaches
+    // only the slot flags, the head select and the read pointer. Whether the
+    // block RAM holds a word to fetch is a register, one cycle later than the
+    // synchronizer, which only makes the FIFO look emptier.
+    logic take;
+    logic words_ready;
 
-    assign take    = output_full && read_ready;
-    assign advance = SPARE ? ram_full && !spare_full : ram_full && (!output_full || read_ready);
-    assign fetch   = !read_side_reset && fetch_gray != write_gray_in_read && (!ram_full || advance);
+    assign fetch = !read_side_reset && words_ready && (!ram_full || advance);
+
+    if (!SPARE) begin : plain_read
+        assign words_ready = fetch_gray != write_gray_in_read;
+        assign take        = output_full && read_ready;
+        assign advance     = ram_full && (!output_full || read_ready);
+    end else begin : slot_read
+        logic [AW:0] fetch_binary_step, fetch_gray_step;
+        logic        words_ready_q;
+        assign fetch_binary_step = fetch_binary + 1'b1;
+        assign fetch_gray_step   = fetch_binary_step ^ (fetch_binary_step >> 1);
+
+        // Between resets the synchronized write pointer only moves on, and
+        // the fetch pointer stays behind its earlier value, so a difference
+        // seen a cycle late is still a word in the block RAM. The flag is
+        // cleared by any reset of the read side, during which the pointers
+        // are set again.
+        always_ff @(posedge read_clk)
+            if (read_side_reset)
+                words_ready_q <= 1'b0;
+            else
+                words_ready_q <= (fetch ? fetch_gray_step : fetch_gray) != write_gray_in_read;
+
+        assign words_ready = words_ready_q;
+    end
 
     always_ff @(posedge read_clk or posedge read_rst) begin
         if (read_rst) begin
-            ram_full    <= 1'b0;
-            output_full <= 1'b0;
-            spare_full  <= 1'b0;
+            ram_full <= 1'b0;
         end else if (read_side_reset) begin
-            ram_full    <= 1'b0;
-            output_full <= 1'b0;
-            spare_full  <= 1'b0;
+            ram_full <= 1'b0;
         end else begin
             if (fetch)
                 ram_full <= 1'b1;
             else if (advance)
                 ram_full <= 1'b0;
-            if (!SPARE) begin
-                if (advance)
-                    output_full <= 1'b1;
-                else if (read_ready)
-                    output_full <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge read_clk)
+        if (fetch)
+            ram_word <= memory[fetch_binary[AW-1:0]];
+
+    if (!SPARE) begin : plain_output
+        always_ff @(posedge read_clk or posedge read_rst) begin
+            if (read_rst)
+                output_full <= 1'b0;
+            else if (read_side_reset)
+                output_full <= 1'b0;
+            else if (advance)
+                output_full <= 1'b1;
+            else if (read_ready)
+                output_full <= 1'b0;
+        end
+
+        always_ff @(posedge read_clk)
+            if (advance)
+                read_data <= ram_word;
+    end else begin : slot_output
+        logic [1:0]       slot_full;
+        logic [WIDTH-1:0] slot_word [2];
+        logic             head_slot, tail_slot;
+
+        // The head slot is taken and the tail slot filled. Both in one cycle
+        // means two different slots, because a fill needs an empty tail and a
+        // take a full head.
+        assign advance     = ram_full && !slot_full[tail_slot];
+        assign output_full = slot_full[head_slot];
+        assign take        = output_full && read_ready;
+
+        always_ff @(posedge read_clk or posedge read_rst) begin
+            if (read_rst) begin
+                slot_full <= '0;
+                head_slot <= 1'b0;
+                tail_slot <= 1'b0;
+            end else if (read_side_reset) begin
+                slot_full <= '0;
+                head_slot <= 1'b0;
+                tail_slot <= 1'b0;
             end else begin
-                if (advance || spare_full)
-                    output_full <= 1'b1;
-                else if (take)
-                    output_full <= 1'b0;
-                if (take)
-                    spare_full <= 1'b0;
-                else if (advance && output_full)
-                    spare_full <= 1'b1;
+                if (advance) begin
+                    slot_full[tail_slot] <= 1'b1;
+                    tail_slot            <= !tail_slot;
+                end
+                if (take) begin
+                    slot_full[head_slot] <= 1'b0;
+                    head_slot            <= !head_slot;
+                end
             end
         end
+
+        always_ff @(posedge read_clk)
+            for (int i = 0; i < 2; i++)
+                if (advance && tail_slot == 1'(i))
+                    slot_word[i] <= ram_word;
+
+        assign read_data = slot_word[head_slot];
     end
 
     // words fetched but not taken are fetched again after a reset without a clear
@@ -233,26 +298,10 @@ module async_fifo #(
                 fetch_binary <= fetch_binary + 1'b1;
                 fetch_gray   <= (fetch_binary + 1'b1) ^ ((fetch_binary + 1'b1) >> 1);
             end
-            if (read_valid && read_ready) begin
+            if (take) begin
                 read_binary <= read_binary + 1'b1;
                 read_gray   <= (read_binary + 1'b1) ^ ((read_binary + 1'b1) >> 1);
             end
-        end
-    end
-
-    always_ff @(posedge read_clk) begin
-        if (fetch)
-            ram_word <= memory[fetch_binary[AW-1:0]];
-        if (!SPARE) begin
-            if (advance)
-                read_data <= ram_word;
-        end else begin
-            if (spare_full && take)
-                read_data <= spare_word;
-            else if (advance && (!output_full || take))
-                read_data <= ram_word;
-            if (advance && output_full && !take)
-                spare_word <= ram_word;
         end
     end
 

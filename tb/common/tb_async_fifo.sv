@@ -165,6 +165,13 @@ module tb_async_fifo #(
             check(dut.write_flush_seen === 1'b1, "output register full while the read side is in reset without a flush seen");
     end
 
+    // A word counted as present in the block RAM must be there: the fetch
+    // pointer differs from the synchronized write pointer.
+    always @(negedge read_clk) begin
+        if (dut.words_ready === 1'b1 && dut.read_side_reset !== 1'b1)
+            check(dut.fetch_gray !== dut.write_gray_in_read, "a word counted in the block RAM that the write pointer does not show");
+    end
+
     always @(posedge write_clk) begin
         if (read_jump)
             check(dut.write_side_reset === 1'b1, "write side sampled a read pointer jumping in several bits");
