@@ -86,6 +86,8 @@ module link_receiver
     logic [CHECK_BITS-1:0] check_count;
     logic [1:0]          stable;
     logic [1:0]          longer;
+    logic [1:0]          center_reached;
+    logic                best_empty;
     logic [1:0][TAP_BITS:0] run_start, run_length, best_start, best_length, center_moves, center_target;
     logic [5:0]          phase_count0, phase_count1;
     logic [4:0]          slot;
@@ -186,9 +188,11 @@ module link_receiver
             // run lengths change once per tap, so the compare and the centre
             // are registered
             for (int p = 0; p < 2; p++) begin
-                longer[p]        <= run_length[p] >= best_length[p];
-                center_target[p] <= best_start[p] + (best_length[p] >> 1);
+                longer[p]         <= run_length[p] >= best_length[p];
+                center_target[p]  <= best_start[p] + (best_length[p] >> 1);
+                center_reached[p] <= center_moves[p] == center_target[p];
             end
+            best_empty <= best_length[0] == 0 || best_length[1] == 0;
             notice_write_valid  <= 1'b0;
             credit_write_valid  <= 1'b0;
 
@@ -229,24 +233,31 @@ module link_receiver
 
                 // back to tap 0, then to the middle of the widest passing run
                 TRAIN_CENTER: begin
-                    // the first cycle lets the registered centre settle
-                    check_count <= CHECK_BITS'(1);
-                    if (check_count != 0 && (best_length[0] == 0 || best_length[1] == 0)) begin
-                        state       <= TRAIN_SWEEP;
-                        tap         <= '0;
-                        run_length  <= '0;
-                        best_length <= '0;
-                        delay_load  <= 2'b11;
-                    end else if (check_count != 0) begin
-                        for (int p = 0; p < 2; p++) begin
-                            if (center_moves[p] != center_target[p]) begin
-                                delay_move[p]   <= 1'b1;
-                                center_moves[p] <= center_moves[p] + 1'b1;
-                            end
-                        end
-                        if (center_moves == center_target) begin
-                            state       <= TRAIN_PHASE;
+                    // Steps 0 and 1 let the registered centre and the
+                    // registered compares settle. From then on the step
+                    // alternates between 2, where the compares of the last
+                    // move are registered, and 3, where the delays move on
+                    // those flags alone.
+                    check_count <= (check_count[1:0] == 2'd3) ? CHECK_BITS'(2) : check_count + 1'b1;
+                    if (check_count[1:0] == 2'd3) begin
+                        if (best_empty) begin
+                            state       <= TRAIN_SWEEP;
+                            tap         <= '0;
+                            run_length  <= '0;
+                            best_length <= '0;
+                            delay_load  <= 2'b11;
                             check_count <= '0;
+                        end else begin
+                            for (int p = 0; p < 2; p++) begin
+                                if (!center_reached[p]) begin
+                                    delay_move[p]   <= 1'b1;
+                                    center_moves[p] <= center_moves[p] + 1'b1;
+                                end
+                            end
+                            if (&center_reached) begin
+                                state       <= TRAIN_PHASE;
+                                check_count <= '0;
+                            end
                         end
                     end
                 end
