@@ -283,26 +283,6 @@ module async_fifo #(
         assign read_data = slot_word[head_slot];
     end
 
-    // A take is counted in the read pointer, in the same cycle without
-    // SPARE and a cycle later with it, so the consumer's ready does not
-    // reach the pointer's enables. A take still pending when a reset of the
-    // read side starts is counted then, which keeps the fetch pointer behind
-    // no taken word until the flush that every such reset ends with clears
-    // both pointers.
-    logic        count_take;
-    logic [AW:0] read_binary_step, read_gray_step;
-    assign read_binary_step = read_binary + 1'b1;
-    assign read_gray_step   = read_binary_step ^ (read_binary_step >> 1);
-
-    if (!SPARE) begin : take_now
-        assign count_take = take && !read_side_reset;
-    end else begin : take_late
-        logic take_q;
-        always_ff @(posedge read_clk)
-            take_q <= take && !read_side_reset;
-        assign count_take = take_q;
-    end
-
     // words fetched but not taken are fetched again after a reset without a clear
     always_ff @(posedge read_clk) begin
         if (read_clear) begin
@@ -310,17 +290,17 @@ module async_fifo #(
             fetch_gray   <= '0;
             read_binary  <= '0;
             read_gray    <= '0;
+        end else if (read_side_reset) begin
+            fetch_binary <= read_binary;
+            fetch_gray   <= read_gray;
         end else begin
-            if (count_take) begin
-                read_binary <= read_binary_step;
-                read_gray   <= read_gray_step;
-            end
-            if (read_side_reset) begin
-                fetch_binary <= count_take ? read_binary_step : read_binary;
-                fetch_gray   <= count_take ? read_gray_step : read_gray;
-            end else if (fetch) begin
+            if (fetch) begin
                 fetch_binary <= fetch_binary + 1'b1;
                 fetch_gray   <= (fetch_binary + 1'b1) ^ ((fetch_binary + 1'b1) >> 1);
+            end
+            if (take) begin
+                read_binary <= read_binary + 1'b1;
+                read_gray   <= (read_binary + 1'b1) ^ ((read_binary + 1'b1) >> 1);
             end
         end
     end
