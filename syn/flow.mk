@@ -2,7 +2,10 @@
 
 BUILD  ?= build
 PYTHON ?= python3
-SEED   ?= 1
+# The committed seed: seeds 3 and 4 met every clock at 4078ba8, seeds 1
+# and 2 missed sys (run record Whole image on four seeds with the frame
+# FIFO's slot output).
+SEED   ?= 3
 SEEDS  ?= 1 2 3 4
 
 SYN_TOP   := asset_decompressor_top
