@@ -50,10 +50,11 @@ Other targets, outside CI:
 
 | Target | What it does |
 |---|---|
+| `make full` | every result from committed files: the CI checks, every testbench, coverage, the rate runs, the gate-level tests, the Murphi models, four seeds and the committed seed's route and bitstream; every step runs, and the target fails if any step but the four-seed one failed |
 | `make model` | runs both Murphi models of the link protocol (installs rumur from Debian if missing) |
 | `make tb-full` | every testbench, long runs included |
 | `make coverage` | every Verilator test with line coverage, reported per unit, failing under 90% |
-| `make route SEED=n`, `make route-seeds` | full place and route, one seed or four side by side |
+| `make route SEED=n`, `make route-seeds` | full place and route, one seed (3 unless given) or four side by side |
 | `make bitstream` | packs the routed image with ecppack |
 | `make breakdown` | per-module table of cells from synthesis with the hierarchy kept |
 | `make gate-smoke`, `make gate-chunks` | top-level tests on the synthesized netlist |
@@ -142,14 +143,7 @@ by a review or a probe, with its reason.
    is an assumed figure.
 5. **`top_chunks_icarus` has no result.** The whole image runs too slowly
    under Icarus for the chunk run and times out after 3,600 s.
-6. **A calibration probe that never gets its data costs 100 ms a probe.**
-   A probe that ends by the data timeout is not followed by `CMD12`, so the
-   device stays in the data state and ignores the next `CMD17`, and every
-   later probe of that device waits the full data limit while the sweep
-   holds all four hosts. It was seen once, with a stalled read planted
-   during the bring-up sweep (run record *Domain resets and storage faults
-   at the top level*), and not traced cycle by cycle.
-7. **Weaknesses found by reading, not fixed.**
+6. **Weaknesses found by reading, not fixed.**
    - The scheduler samples `dec_rst` as an ordinary input, so a reset edge
      inside its setup window could give a mixed load number. The entry FIFO
      flush removes the old entries, so we judge it harmless.
@@ -164,18 +158,27 @@ by a review or a probe, with its reason.
      training message. The link retrains as it must, only sooner.
    - The rate bench builds its own copy of `storage_reset` in the earlier
      way, so it differs from the clock and reset block.
-   - The frame FIFO's spare output register (`SPARE`) has no test of its
-     own in the test list; it was checked with a copy of the FIFO bench.
    - The Murphi planted bug `no-session-echo` is caught only near the
      five-minute limit (272 s on two threads).
    - The dispatcher's `flush` input is tied low at the top level, so its
      branch runs only in the link quick check.
+   - A 50 MHz response with a bad transmission bit is dropped by the
+     capture side as one of the host's own commands and ends as
+     `RESPONSE_TIMEOUT`, where the specification's error table gives
+     `RESPONSE_FRAME`; only a bad end bit gives `RESPONSE_FRAME` at 50 MHz.
+     `storage_fast_faults` expects the timeout (record *Storage recovery
+     tests*).
+   - A bad R3 frame on `CMD1` counts as "not ready" and is polled again
+     with nothing in `status_last_error`; the bring-up table does not say
+     which is meant.
+   - A dec reset at the host's finish step is tested only with no read
+     open, and the ready limit only at 20 polls, not the image's 1,000.
    - The top bench's polling loops have no bound of their own, so a broken
      design hangs until the runner's time limit instead of failing at once.
    - Line coverage reaches the eMMC side at 88.3% only, below 90%, and
      Verilator counts no continuous assignment, so the 94.4% of the image is
      an upper bound.
-8. **Not run on the final image:** the full test group (eight of its long
+7. **Not run on the final image:** the full test group (eight of its long
    top-level tests pass at 91dd41b, and line coverage was taken from the
    short group), `make rate-1k` and the
    Murphi models after the image timing work (the dispatcher model was last
