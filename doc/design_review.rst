@@ -339,9 +339,10 @@ revision was read against the requirements before the work started.
        The lane out of context went from 24,934 to 10,805 cells (record
        *Decode lane with five streams out of context*) and 11,093 after the
        loop rework. The packed image takes 48,059 cells (57%) with 3,651
-       CCU2C at 02f73a2 and 49,932 (59.7%) at 91dd41b (records *Whole
-       image with five-stream lanes: packing and first routes* and *Whole
-       image on four seeds with router1*).
+       CCU2C at 02f73a2, 49,932 (59.7%) at 91dd41b and 49,885 (59.6%)
+       at 4078ba8 (records *Whole image with five-stream lanes: packing
+       and first routes*, *Whole image on four seeds with router1* and
+       *Whole image on four seeds with the frame FIFO's slot output*).
    * - DR-25
      - A chunk of 1,000 tokens and 60 length bytes whose token 200 is an
        unassigned codeword. The token stream stops with ``BAD_CODE`` while

@@ -90,8 +90,8 @@ ran on.
 | Link protocol models (Murphi) | both run to completion | messages 3,397,204 states in 85 s, dispatcher 1,014,672 states in 23 s on one thread, no error; 15 of 16 planted bugs caught within the limit (*Two faults found at the top level*, affe3a7) |
 | Decoder forms at 120 MHz out of context | met on every seed | literal 131.23 / 122.93 / 129.25 MHz, offset 138.70 / 138.87 / 132.73, token and length 125.87 / 135.35 / 130.14 (*Decoder loops in the lane out of context*, d7cc519); tables built in 427 cycles, a chunk's in 523 against 700 |
 | Decode lane at 120 MHz out of context | met with the image's placer, not with the stock flow | 11,093 cells against a plan of 15,500; 123.84 / 124.55 / 119.77 MHz with `--placer static` and router1, 117.44 / 115.30 / 112.98 with the stock settings (*Decoder loops in the lane out of context*, d7cc519) |
-| Packed image | met | 48,059 of 83,640 logic cells (57%), 3,651 CCU2C, 154 of 208 DP16KD at 02f73a2, against 80% and 6,074 CCU2C (*Whole image with five-stream lanes: packing and first routes*); per-module table in *Per-module breakdown of the image* |
-| Whole image placed and routed | dec, emmc, ctrl and capture met; sys and rx not met | four seeds at 91dd41b with router1: dec 94.06 / 84.13 / 95.76 / 88.59 MHz (met on the committed seed 1 and on seed 3), sys 128.97 / 129.92 / 148.70 / 128.40, rx 134.52 / 149.10 / 136.78 / 146.52, emmc, ctrl and capture met on all four; 49,932 cells (59.7%); no hold violation printed; the routed configuration of seed 1 packs with ecppack (*Whole image on four seeds with router1*) |
+| Packed image | met | 49,885 of 83,640 logic cells (59.6%) and 154 of 208 DP16KD at 4078ba8 (*Whole image on four seeds with the frame FIFO's slot output*); 48,059 (57%) with 3,651 CCU2C at 02f73a2, against 80% and 6,074 CCU2C (*Whole image with five-stream lanes: packing and first routes*); per-module table in *Per-module breakdown of the image* |
+| Whole image placed and routed | met on the committed seed 3 and on seed 4; sys missed on seeds 1 and 2 | four seeds at 4078ba8, whose RTL is that of the README's commit, with router1: dec 97.46 / 103.06 / 92.29 / 109.76 MHz, sys 147.08 / 141.12 / 163.16 / 150.78, rx 153.42 / 150.99 / 159.49 / 161.58, emmc, ctrl and capture met on all four; 49,885 cells (59.6%); no hold violation printed; `make bitstream` packed seed 3 into a 1,482,316-byte bitstream (*Whole image on four seeds with the frame FIFO's slot output*; the rounds before and after it in *Whole image on four seeds after the link and scheduler timing work* and *Whole image on four seeds with the take counted late*) |
 | Rates (full-length Verilator) | met except the 1,000-byte stream with storage | lanes alone 466.7 (16 KB), 522.3 (2 to 4 KB), 510.6 (1,000 bytes), 470.1 (packages) MB/s; with storage 513.0, 466.2, 354.9 and 415.0 MB/s against 400 (*Decode lane with five streams out of context*, d6264e1; 16 KB again at d7cc519). At 91dd41b, after the image timing work: 466.7 / 513.0 (16 KB), 522.0 / 472.4 (2 to 4 KB) and 469.9 / 415.0 MB/s (packages) for the lanes alone and with storage (*Rates and long top-level tests after the image timing work*). The 1,000-byte stream is below the format's storage limit (specification, section Smallest chunk for 400 MB/s) |
 | Top-level testbench at the pins | short group passes | chunks end to end, every malformed kind, counters, status and the error log over quad-SPI, each domain reset with first-cycle accesses, storage faults, flash update with power loss at each step (*Domain resets and storage faults at the top level*, *Counters and receiver status wired*) |
 | Four-state run (Icarus) | passes | `top_reset_icarus` and `clock_reset_icarus`: no unknown control output after reset |
@@ -105,21 +105,18 @@ ran on.
 Each entry is a miss, a failing test, a part not built or a weakness found
 by a review or a probe, with its reason.
 
-1. **sys and rx miss 150 MHz on the whole image.** On four seeds at
-   91dd41b the best figures are sys 148.70 MHz and rx 149.10 MHz, and the
-   committed seed gives 128.97 and 134.52 MHz (*Whole image on four seeds
-   with router1*). The worst sys paths are the link control's drop into the
-   receiver reset, the frame FIFO's read handshake and the transmitter's
-   frame compare, and the rx paths run from the receiver's input registers
-   into its own resets and alignment logic. Three rounds of fixes (registered
-   window reads and FIFO flags, per-unit reset registers, head registers in
-   the transmitter and receiver, a spare output register on the frame FIFO,
-   records *Whole image timing, five-stream lanes* and *Router choice for
-   the whole image*) took sys from 77.7 and rx from 104.7 MHz to these
-   figures. Because nextpnr stops with an error on a failed clock,
-   `make bitstream` has no routed netlist to pack. dec meets 90 MHz on seeds
-   1 and 3 and misses on seeds 2 and 4 (84.13 and 88.59 MHz) on paths that
-   are mostly routing.
+1. **sys misses 150 MHz on two of the four seeds.** At 4078ba8 every
+   clock is met on seeds 3 and 4, and seeds 1 and 2 reach sys 147.08 and
+   141.12 MHz (*Whole image on four seeds with the frame FIFO's slot
+   output*). Their worst paths run from the transmitter's state through its
+   head decode and the frame FIFO's take into the FIFO's read pointer, five
+   of eight levels inside the transmitter. Counting the take a cycle later
+   took those paths away, but the image then met every clock on seed 3
+   only, with the worst sys paths inside the transmitter and rx missing on
+   two seeds, so it was taken back (*Whole image on four seeds with the
+   take counted late*). The committed seed is 3. Earlier rounds are in
+   *Whole image on four seeds after the link and scheduler timing work* and
+   *Whole image on four seeds with router1*.
 2. **The decode lane misses 120 MHz out of context with the stock flow.**
    It meets it on two seeds of three with the image's static placer and
    router1. The remaining paths are each loop's queue control and the
