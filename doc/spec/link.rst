@@ -516,8 +516,9 @@ The loss interval comes from the ``LOSS_INTERVAL`` register through the
 control unit's setting crossing into sys. A value under 64 is taken as 64,
 because a good link sees a message only every 32 rx cycles. The link
 control counts the sys cycles since it last saw a message, and the link
-goes down 2 sys cycles after the count reaches the interval, so the drop
-comes ``LOSS_INTERVAL`` + 2 sys cycles after the sys edge on which the last
+goes down 3 sys cycles after the count reaches the interval (the loss flag
+and the drop decision are each registered), so the drop comes
+``LOSS_INTERVAL`` + 3 sys cycles after the sys edge on which the last
 message was seen. The count is compared with ``>=``, so an interval lowered
 while the count is above it drops the link at once. The test
 ``top_loss_interval`` writes 3,000, 200 and 10 over quad-SPI, waits for

@@ -5,10 +5,11 @@
     // message until it has trained again, so the link control drops the link
     // when the interval runs out. The gap is counted in sys edges from the
     // last message event that the link control sees to the first edge that
-    // finds link_up low. The flag and the state change take an edge each, and
-    // the drop is seen one edge after it, so the gap is the interval plus 3.
+    // finds link_up low. The loss flag, the registered drop decision and the
+    // state change take an edge each, and the drop is seen one edge after it,
+    // so the gap is the interval plus 4.
     localparam int unsigned LOSS_INTERVAL_RESET = 1024;
-    localparam int unsigned LOSS_GAP_EXTRA = 3;
+    localparam int unsigned LOSS_GAP_EXTRA = 4;
 
     int unsigned sys_edges = 0;
     int unsigned last_message_edge = 0;
