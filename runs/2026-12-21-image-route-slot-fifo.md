@@ -60,3 +60,11 @@ scheduler magenta, top level yellow-green.
 The read pointer now counts a take a cycle later (2fe0902), so the
 transmitter's ready reaches only the slot flags, the head select and one
 flag. That is the next run.
+
+## Again at e48acb2
+
+`make -j2 route-seeds SEEDS='3 4'` and `make route bitstream` (seed 3, the
+committed seed from e48acb2 on) in a clone of e48acb2, whose RTL is that of
+4078ba8: the synthesized netlist had the same md5 as that of 4078ba8, both
+seeds gave the figures above to the last digit, and the bitstream of seed 3
+is byte for byte the one above.
