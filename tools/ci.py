@@ -11,9 +11,12 @@ import time
 
 SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed", re.MULTILINE)
 
-# Two lanes of steps run side by side: synthesis is single-threaded and
+# Three lanes of steps run side by side: synthesis is single-threaded and
 # takes about a third of the run, so the simulations go beside it. The
-# planted faults follow packing, since each one works in a copy of its own.
+# planted faults need nothing that the other lanes build, since each one
+# works in a copy of its own, so they run in a lane of their own too; after
+# packing they made the first lane the longest (32.5 of 32.6 minutes at
+# e68671c).
 LANES = [
     [
         ("docs", "make docs"),
@@ -23,11 +26,13 @@ LANES = [
         ("pins", "make pins"),
         ("synth", "make synth"),
         ("pack", "make pack"),
-        ("mutants", "make mutants"),
     ],
     [
         ("unit-checks", "make unit-checks"),
         ("testbench-short", "make tb-short"),
+    ],
+    [
+        ("mutants", "make mutants"),
     ],
 ]
 
