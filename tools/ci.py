@@ -14,11 +14,13 @@ SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed", re.MULTILINE)
 # Three lanes of steps run side by side: synthesis is single-threaded and
 # takes about a third of the run, so the simulations go beside it. The
 # planted faults need nothing that the other lanes build, since each one
-# works in a copy of its own, so they run in a lane of their own too; after
-# packing they made the first lane the longest (32.5 of 32.6 minutes at
-# e68671c).
+# works in a copy of its own, so they run in a lane of their own. After
+# packing they had made the first lane the longest (32.5 of 32.6 minutes at
+# e68671c), and beside the short group the unit checks made the second the
+# longest (25.4 minutes at 5cdf632), so the unit checks open the first lane.
 LANES = [
     [
+        ("unit-checks", "make unit-checks"),
         ("docs", "make docs"),
         ("model-tests", "make model-test"),
         ("cases-reproducible", "make cases-check"),
@@ -28,7 +30,6 @@ LANES = [
         ("pack", "make pack"),
     ],
     [
-        ("unit-checks", "make unit-checks"),
         ("testbench-short", "make tb-short"),
     ],
     [

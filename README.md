@@ -87,16 +87,16 @@ ran on.
 |---|---|---|
 | Chunk format, statuses and check order | specified | five streams a chunk: two for literals, one each for tokens, offsets and lengths (specification, section Chunk format) |
 | Bit-exact model, encoder, corruptor, packer, generator | built, 17 unit tests and 22 planted faults pass | committed sets regenerated in the five-stream format; corrupt set of 115 requests with both cases of DR-25 (*Model: compression ratios of the generated sets and unit tests* holds the ratios of the earlier format) |
-| Link protocol models (Murphi) | both run to completion | messages 3,397,204 states in 85 s, dispatcher 1,014,672 states in 23 s on one thread, no error; 15 of 16 planted bugs caught within the limit (*Two faults found at the top level*, affe3a7) |
+| Link protocol models (Murphi) | both run to completion | messages 3,397,204 states in 72 s, dispatcher 1,014,672 states in 18 s, no error, at e48acb2 (*Full test group, rates, gate-level smoke test and protocol models on the final image*); 15 of 16 planted bugs caught within the limit (*Two faults found at the top level*, affe3a7) |
 | Decoder forms at 120 MHz out of context | met on every seed | literal 131.23 / 122.93 / 129.25 MHz, offset 138.70 / 138.87 / 132.73, token and length 125.87 / 135.35 / 130.14 (*Decoder loops in the lane out of context*, d7cc519); tables built in 427 cycles, a chunk's in 523 against 700 |
 | Decode lane at 120 MHz out of context | met with the image's placer, not with the stock flow | 11,093 cells against a plan of 15,500; 123.84 / 124.55 / 119.77 MHz with `--placer static` and router1, 117.44 / 115.30 / 112.98 with the stock settings (*Decoder loops in the lane out of context*, d7cc519) |
 | Packed image | met | 49,885 of 83,640 logic cells (59.6%) and 154 of 208 DP16KD at 4078ba8 (*Whole image on four seeds with the frame FIFO's slot output*); 48,059 (57%) with 3,651 CCU2C at 02f73a2, against 80% and 6,074 CCU2C (*Whole image with five-stream lanes: packing and first routes*); per-module table in *Per-module breakdown of the image* |
 | Whole image placed and routed | met on the committed seed 3 and on seed 4; sys missed on seeds 1 and 2 | four seeds at 4078ba8, whose RTL is that of the README's commit, with router1: dec 97.46 / 103.06 / 92.29 / 109.76 MHz, sys 147.08 / 141.12 / 163.16 / 150.78, rx 153.42 / 150.99 / 159.49 / 161.58, emmc, ctrl and capture met on all four; 49,885 cells (59.6%); no hold violation printed; `make bitstream` packed seed 3 into a 1,482,316-byte bitstream (*Whole image on four seeds with the frame FIFO's slot output*; the rounds before and after it in *Whole image on four seeds after the link and scheduler timing work* and *Whole image on four seeds with the take counted late*) |
-| Rates (full-length Verilator) | met except the 1,000-byte stream with storage | lanes alone 466.7 (16 KB), 522.3 (2 to 4 KB), 510.6 (1,000 bytes), 470.1 (packages) MB/s; with storage 513.0, 466.2, 354.9 and 415.0 MB/s against 400 (*Decode lane with five streams out of context*, d6264e1; 16 KB again at d7cc519). At 91dd41b, after the image timing work: 466.7 / 513.0 (16 KB), 522.0 / 472.4 (2 to 4 KB) and 469.9 / 415.0 MB/s (packages) for the lanes alone and with storage (*Rates and long top-level tests after the image timing work*). The 1,000-byte stream is below the format's storage limit (specification, section Smallest chunk for 400 MB/s) |
-| Top-level testbench at the pins | short group passes | chunks end to end, every malformed kind, counters, status and the error log over quad-SPI, each domain reset with first-cycle accesses, storage faults, flash update with power loss at each step (*Domain resets and storage faults at the top level*, *Counters and receiver status wired*) |
+| Rates (full-length Verilator) | met except the 1,000-byte stream with storage | at e48acb2, lanes alone and with storage: 466.7 / 513.0 MB/s (16 KB), 522.0 / 472.4 (2 to 4 KB), 469.9 / 415.0 (packages), 510.6 / 354.9 (1,000 bytes) against 400 (*Full test group, rates, gate-level smoke test and protocol models on the final image*). The 1,000-byte stream is below the format's storage limit (specification, section Smallest chunk for 400 MB/s) |
+| Testbenches | full group passes but for one known miss | 106 tests: at 4078ba8, 104 passed, `top_loss_interval` failed on an expectation one cycle short and passes since its correction, and `top_chunks_icarus` is the known miss (*Full test group, rates, gate-level smoke test and protocol models on the final image*). The top-level tests cover chunks end to end, every malformed kind, counters, status and the error log over quad-SPI, each domain reset with first-cycle accesses, storage faults and flash update with power loss at each step; the storage bench covers bring-up, calibration and recovery failures (*Storage recovery tests*) |
 | Four-state run (Icarus) | passes | `top_reset_icarus` and `clock_reset_icarus`: no unknown control output after reset |
 | Line coverage | 94.4%, eMMC side below 90% | 3,881 of 4,112 lines at 91dd41b from the 42 Verilator tests of the short group; lane 98.3%, eMMC 88.3%, link 93.4% (*Rates and long top-level tests after the image timing work*; causes of the misses in *Line coverage of the test group*) |
-| Gate-level smoke test | passes | `make gate-smoke` (top_pins) and `make gate-chunks` (10 chunks, 20,048 bytes) pass on the synthesized netlist of b0863c9, with the five-stream lanes, and of 83dadf1; the clock and I/O wrappers run as RTL and the block RAMs on the project's DP16KD model (*Gate-level smoke test of the synthesized image*) |
+| Gate-level smoke test | passes | `make gate-smoke` (top_pins) passes on the synthesized netlist of 4078ba8, the final RTL (*Full test group, rates, gate-level smoke test and protocol models on the final image*); `make gate-chunks` (10 chunks, 20,048 bytes) passed on the netlists of b0863c9 and 83dadf1 and was not run on the final one; the clock and I/O wrappers run as RTL and the block RAMs on the project's DP16KD model (*Gate-level smoke test of the synthesized image*) |
 | Pins against the package | checked in CI | 82 pins, bank and pair rules, clock frequencies (`syn/check_pins.py`) |
 | eMMC capture window over PVT | closes on paper | worst case 0.23 to 0.72 ns to spare with per-device input delays (specification, section Storage side; *Storage out of context with the input-delay trim*) |
 
@@ -170,6 +170,13 @@ by a review or a probe, with its reason.
      which is meant.
    - A dec reset at the host's finish step is tested only with no read
      open, and the ready limit only at 20 polls, not the image's 1,000.
+   - Since the link control's drop became a registered decision, a drop
+     cause that arrives in the cycle in which training completes no longer
+     blocks that completion: the link goes up for one sys cycle and then
+     drops. No test drives the two in the same cycle.
+   - The `storage` bench and the eMMC host repeat small blocks per device
+     and per command state (device-indexed `case` statements, the command
+     issue steps), found by the duplicate report and left as they are.
    - The top bench's polling loops have no bound of their own, so a broken
      design hangs until the runner's time limit instead of failing at once.
    - Line coverage reaches the eMMC side at 88.3% only, below 90%, and
