@@ -38,12 +38,14 @@ that the committed test sets regenerate byte for byte, lints the whole image
 with Verilator, checks the pins against the package database, runs the
 short testbench group, synthesizes the image with Yosys, packs it with
 nextpnr for the LFE5U-85F, CABGA381, speed 8, and runs the planted-fault
-table. It ends with one `N passed, N failed` line. Synthesis and packing,
-then the planted faults, run beside the unit checks and the short testbench
-group. At 59a6c31, `bash .ci/run` in a clean clone with an empty HOME
-printed `90 passed, 0 failed` in 17 min 32 s, while a place and route ran
-on the same machine. The tools it uses are
-Yosys 0.69 (with `read_slang`), nextpnr-ecp5 0.11.1, Verilator 5.046, Icarus
+table. It ends with one `N passed, N failed` line. Three lanes run side by
+side: the unit checks, documents, model, lint, pins, synthesis and packing;
+the short testbench group; and the planted faults. At cb66a10,
+`bash .ci/run` in a clean clone with an empty HOME printed `108 passed,
+0 failed` in 18 min 49 s, while a gate-level run took one core of the same
+machine. The longest step is the short testbench group (18.8 minutes);
+synthesis and packing take 9.9 and the planted faults 13.8. The tools it
+uses are Yosys 0.69 (with `read_slang`), nextpnr-ecp5 0.11.1, Verilator 5.046, Icarus
 Verilog 13, g++ 12 and Python 3 with docutils.
 
 Other targets, outside CI:
@@ -95,8 +97,8 @@ ran on.
 | Rates (full-length Verilator) | met except the 1,000-byte stream with storage | at e48acb2, lanes alone and with storage: 466.7 / 513.0 MB/s (16 KB), 522.0 / 472.4 (2 to 4 KB), 469.9 / 415.0 (packages), 510.6 / 354.9 (1,000 bytes) against 400 (*Full test group, rates, gate-level smoke test and protocol models on the final image*). The 1,000-byte stream is below the format's storage limit (specification, section Smallest chunk for 400 MB/s) |
 | Testbenches | full group passes but for one known miss | 106 tests: at 4078ba8, 104 passed, `top_loss_interval` failed on an expectation one cycle short and passes since its correction, and `top_chunks_icarus` is the known miss (*Full test group, rates, gate-level smoke test and protocol models on the final image*). The top-level tests cover chunks end to end, every malformed kind, counters, status and the error log over quad-SPI, each domain reset with first-cycle accesses, storage faults and flash update with power loss at each step; the storage bench covers bring-up, calibration and recovery failures (*Storage recovery tests*) |
 | Four-state run (Icarus) | passes | `top_reset_icarus` and `clock_reset_icarus`: no unknown control output after reset |
-| Line coverage | 94.4%, eMMC side below 90% | 3,881 of 4,112 lines at 91dd41b from the 42 Verilator tests of the short group; lane 98.3%, eMMC 88.3%, link 93.4% (*Rates and long top-level tests after the image timing work*; causes of the misses in *Line coverage of the test group*) |
-| Gate-level smoke test | passes | `make gate-smoke` (top_pins) passes on the synthesized netlist of 4078ba8, the final RTL (*Full test group, rates, gate-level smoke test and protocol models on the final image*); `make gate-chunks` (10 chunks, 20,048 bytes) passed on the netlists of b0863c9 and 83dadf1 and was not run on the final one; the clock and I/O wrappers run as RTL and the block RAMs on the project's DP16KD model (*Gate-level smoke test of the synthesized image*) |
+| Line coverage | met (90% needed) | 97.2% of 4,176 lines at e48acb2 from the 95 Verilator tests of the full group: top 100%, lane 98.3%, emmc 97.8%, sched 100%, link 93.6%, ctrl 98.6%, common 96.3%, with the misses grouped by cause (*Line coverage of the full group on the final image*) |
+| Gate-level smoke test | passes | `make gate-smoke` (top_pins) and `make gate-chunks` (10 chunks, 20,048 bytes) pass on the synthesized netlist of 4078ba8, the final RTL (*Full test group, rates, gate-level smoke test and protocol models on the final image*); the clock and I/O wrappers run as RTL and the block RAMs on the project's DP16KD model (*Gate-level smoke test of the synthesized image*) |
 | Pins against the package | checked in CI | 82 pins, bank and pair rules, clock frequencies (`syn/check_pins.py`) |
 | eMMC capture window over PVT | closes on paper | worst case 0.23 to 0.72 ns to spare with per-device input delays (specification, section Storage side; *Storage out of context with the input-delay trim*) |
 
@@ -179,11 +181,7 @@ by a review or a probe, with its reason.
      issue steps), found by the duplicate report and left as they are.
    - The top bench's polling loops have no bound of their own, so a broken
      design hangs until the runner's time limit instead of failing at once.
-   - Line coverage reaches the eMMC side at 88.3% only, below 90%, and
-     Verilator counts no continuous assignment, so the 94.4% of the image is
-     an upper bound.
-7. **Not run on the final image:** the full test group (eight of its long
-   top-level tests pass at 91dd41b, and line coverage was taken from the
-   short group), `make rate-1k` and the
-   Murphi models after the image timing work (the dispatcher model was last
-   run at d54d8f7).
+   - Verilator counts no continuous assignment, so the 97.2% line coverage
+     is an upper bound. The receiver's two training retries (a marker that
+     breaks during the confirmation, a pair with no passing tap) are reached
+     by no test, because the SoC link model never causes them.

@@ -59,7 +59,12 @@ netlist in 19.8 s:
     top: 1452 output samples, 0 with an unknown, outbound clock periods 6668 to 6668 ps, 0 zero-width pulses, drift now -160 ppm
     RESULT PASS checks=8
 
-`make gate-chunks` was not run on this netlist.
+`make gate-chunks BUILD=../gate` on the same netlist and build then ran the
+plain chunk scenario of `top_chunks` in 1,009.7 s:
+
+    top: plain: 10 chunks in 8905.0 us, 0 retrains, 0 NAKs, 0 drops in the image, 0 protocol errors, 0 damaged frames, 0 replayed, 0 orphans
+    top: 10 chunks, 20048 bytes compared, 0 NAKs, 1 retrains, 0 damaged frames, 0 orphans
+    RESULT PASS checks=20390
 
 ## Link protocol models
 

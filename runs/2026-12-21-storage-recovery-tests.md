@@ -67,24 +67,24 @@ quiet machine and 13 to 32 s on a loaded one.
 
 ## Coverage
 
-The storage tests were run with line coverage on the worktree of 03e3b3f,
+The storage tests were run with line coverage on the working tree of 03e3b3f,
 whose RTL is that of c783131:
 
-    python3 tb/run_tests.py --simulator verilator --coverage --build build/t-emmc/cov2 'storage_*' --jobs 2
+    python3 tb/run_tests.py --simulator verilator --coverage --build build/storage-tests/cov2 'storage_*' --jobs 2
     23 passed, 0 failed
     PASS coverage (96.3% of 1292 lines, 39 files of the image not compiled)
 
 The baseline is the same command on the nine storage tests of c783131
-(`--build build/t-emmc/base --jobs 3`, 9 passed). For the whole image we
+(`--build build/storage-tests/base --jobs 3`, 9 passed). For the whole image we
 copied the full-group data of an export of c783131 (build/cov-c783131) into
 one folder with the dependency lists of its builds, added our 23 files with
 their source paths moved to that export (the RTL of both trees is identical,
 `diff -r` of rtl/ is empty), and ran
 
-    python3 tools/coverage_report.py --build build/t-emmc/union --root build/cov-c783131/src --partial
+    python3 tools/coverage_report.py --build build/storage-tests/union --root build/cov-c783131/src --partial
     PASS coverage (97.1% of 4112 lines)
 
-and the same on the full-group data alone (`build/t-emmc/before`, 95.0%).
+and the same on the full-group data alone (`build/storage-tests/before`, 95.0%).
 That data held 60 of the 77 Verilator tests, because the full-group run was
 still going. The 17 missing are long top-level tests, among them
 `top_storage_data_timeout`.
@@ -119,7 +119,7 @@ takes two loads in flight on one device. The storage bench keeps one.
 
 ## Checks seen failing
 
-Planted faults in copies of rtl/ (`--rtl-root build/t-emmc/plant/pN`), run
+Planted faults in copies of rtl/ (`--rtl-root build/storage-tests/plant/pN`), run
 with the bench of the working copy just before 03e3b3f, which differed only
 in a check we then removed because no run could make it fail (that a
 requested calibration keeps its devices):
@@ -137,7 +137,7 @@ requested calibration keeps its devices):
 The first try at the second plant changed only the status in `H_FAILED`. It
 passed, because `H_FINISH` sets the error again for a dead host, so that
 plant is equivalent. Wrong expectations (a copy of the list under
-build/t-emmc/wrong) failed every other new check:
+build/storage-tests/wrong) failed every other new check:
 
     devices in the window 0111, expected 1111
     2 calibrations, expected 1
