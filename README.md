@@ -83,7 +83,9 @@ force would not reach it.
 ## Status
 
 Figures name the run record in `runs/` that made them and the commit it
-ran on.
+ran on. The image's RTL last changed at 4078ba8 (e48acb2 took back the one
+change after it), so figures taken at 4078ba8 or e48acb2 hold for the RTL
+of this commit.
 
 | Item | State | Figure and record |
 |---|---|---|
