@@ -215,7 +215,7 @@ with status ``0x00``.
      - ``PROBE_BLOCK``
      - RW
      - 0
-     - the block the capture-phase calibration reads
+     - bits 31 to 0, the block the capture-phase calibration reads
    * - 0x0015
      - ``CALIBRATE``
      - W, RO
@@ -511,8 +511,8 @@ reset.
        counted again.
    * - 1
      - frames sent again after a negative acknowledgement: DATA and STATUS
-       frames sent whole whose chunk and frame number are not past the last
-       frame sent whole since the last link drop. The frames resent from
+       frames sent whole whose chunk and frame number are not past the
+       furthest frame sent whole since the last link drop. The frames resent from
        the resume chunk after a drop are counted only in counter 0.
    * - 2
      - drops of a link that was training or up. A sys reset is not
@@ -654,6 +654,7 @@ next command.
    * - 2
      - ``MISALIGNED``
      - a program address is not the first byte of a page. Nothing was sent.
+       ``MISALIGNED`` is checked before ``PROTECTED``.
    * - 3
      - ``BAD_COMMAND``
      - the code is 0 or 7. Nothing was sent.
