@@ -105,16 +105,17 @@ The receiver trains in three steps, each pair on its own for the first two:
 3. Slot alignment. The slot starts at the cycle where the four marker
    nibbles begin. Both pairs must show the marker in the same four cycles,
    so the two pairs may differ by at most one UI after the delays are set.
+   The step fails when four slots (128 cycles) pass without the marker.
 
 A failed step restarts training from step 1, and the new attempt counts
 its samples from zero. The tests ``top_train_no_tap`` and
 ``top_train_marker`` cause each restart from the SoC model at power-up (one
 pair with random falling bits through the first sweep, and a second marker
 in cycles 16 to 19 through the first confirmation) and require the link to
-come up from the second attempt without a drop. The marker search itself has
-no failure exit. If the two pairs are left a whole cycle apart, for example
-because a disturbance cut the passing run of one pair during its sweep, the
-receiver waits for the marker until the SoC drops the link.
+come up from the second attempt without a drop. The marker search fails
+when the two pairs are left a whole cycle apart, for example because a
+disturbance cut the passing run of one pair during its sweep, and the next
+attempt sets both delays afresh.
 
 Once aligned, the receiver sets ``RX_READY`` and reads every following slot
 as a message, checking its CRC. The slot alignment is then kept until the
@@ -155,8 +156,8 @@ word.
      - ``last``, the last frame of the chunk
    * - H1
      - 7
-     - ``sent``, IDLE only: a DATA or STATUS frame has been sent in this
-       epoch, and ``chunk`` and ``frame`` name the latest one
+     - ``sent``, IDLE only: ``chunk`` and ``frame`` name the latest DATA or
+       STATUS frame started in this epoch, an aborted one included
    * - H1
      - 15:8
      - DATA: payload length in bytes minus one. STATUS: the chunk's status
@@ -258,10 +259,12 @@ TRAIN payload:
 Aborted frames
 ~~~~~~~~~~~~~~
 
-When the epoch changes while a frame is on the line, or the frame FIFO runs
-dry inside a frame, the transmitter stops reading it. It sends the rest of
-the declared length as zero words and then the inverted CRC-32, so the SoC
-sees a frame with a bad CRC. The frame number stays used. The FIFO runs dry
+When the epoch changes or the link drops while a DATA or STATUS frame is on
+the line, from the cycle in which it starts to its last payload word, or the
+frame FIFO runs dry inside a frame, the transmitter stops reading it. It
+sends the rest of the declared length as zero words and then the inverted
+CRC-32, so the SoC sees a frame with a bad CRC. A frame cut during its header
+words therefore carries zero words only. The frame number stays used. The FIFO runs dry
 inside a frame only when the dispatcher has dropped a frame it was writing,
 for an epoch change or a dec reset, and the transmitter then discards any
 payload entry that arrives outside a frame.
@@ -579,13 +582,16 @@ change, so the value is long stable by then. The receiver writes nothing of
 the new session before dec knows it, because sys releases ``rx_reset`` only
 after the acknowledge.
 
-After a sys reset, the link control waits for its synchronizers to settle
-and then sets ``drop_toggle`` to the inverse of the acknowledge it sees, so
-the dispatcher always handles the drop. The transmitter at the same point
-sets its epoch acknowledge equal to the request it sees. An epoch change in
-flight across the reset is thereby taken as done, which is safe because the
-reset has cleared the frame FIFO, and the dispatcher's change for the drop
-that follows is purged and acknowledged as usual. After a dec reset the dispatcher
+``drop_toggle`` and the transmitter's epoch acknowledge keep their values
+through a sys reset, because a reset value would reach dec as a drop or an
+acknowledge that sys never made. After a sys reset, the link control waits
+for its synchronizers to settle and then sets ``drop_toggle`` to the inverse
+of the acknowledge it sees, so the dispatcher always handles a drop. The
+transmitter starts waiting for an epoch, and once its synchronizer has
+settled it purges and acknowledges any epoch request that differs from its
+acknowledge, as for every epoch change. An epoch change in flight across the
+reset and the change for the drop that follows are both taken this way.
+After a dec reset the dispatcher
 starts with its acknowledge unequal to the toggle for the same reason, and
 sys holds the link down while the synchronized dec reset is asserted.
 
@@ -706,7 +712,9 @@ Domain resets
      - The link control and transmitter restart down, with session and
        frame numbers cleared. The frame FIFO and the credit FIFO are
        cleared on both sides, and the dispatcher sees ``link_up`` low and
-       rewinds as on any drop. No request or chunk is lost.
+       rewinds as on any drop. No request or chunk is lost. A frame on the
+       line is cut without its CRC, and the pairs carry zero words until the
+       first training block.
    * - rx
      - The receiver retrains. sys sees no valid message and drops the link.
    * - others
@@ -1017,8 +1025,8 @@ link control give the sys events:
      - a DATA or STATUS frame sent whole, in the cycle its CRC goes out. An
        aborted frame is not counted.
    * - 1
-     - such a frame whose chunk and frame number are not past the last frame
-       sent whole since the last drop, which is a frame sent again after a
+     - such a frame whose chunk and frame number are not past the furthest
+       frame sent whole since the last drop, which is a frame sent again after a
        NAK. The frames resumed after a drop are not counted here.
    * - 2
      - a drop of a link that was training or up

@@ -75,6 +75,11 @@ module link_control #(
     // gets a power-up value of its own.
     initial clock_active = '0;
 
+    // The drop toggle keeps its value through a sys reset. A reset value
+    // would itself be a toggle to dec whenever the count of drops is odd,
+    // and dec would take that drop while the transmitter is still in reset.
+    initial drop_toggle = 1'b0;
+
     // An interval under 64 cycles is taken as 64, because a good link has a
     // message only every 32 rx cycles and a shorter one would never come up.
     logic [23:0] loss_limit;
@@ -123,7 +128,6 @@ module link_control #(
             clock_active        <= '0;
             state               <= LINK_DOWN;
             session             <= '0;
-            drop_toggle         <= 1'b0;
             drop                <= 1'b1;
             rx_reset            <= 1'b1;
             frame_limit         <= '0;

@@ -39,7 +39,9 @@ module link_receiver
 
     localparam logic [127:0] TRAINING_MESSAGE = {{28{4'h5}}, {4{4'hF}}};
     localparam int TAP_BITS = $clog2(TAPS);
-    localparam int CHECK_BITS = $clog2(SETTLE_CYCLES + CHECK_CYCLES + 1);
+    // the marker search's limit is bit 7 of the same count
+    localparam int CHECK_BITS = $clog2(SETTLE_CYCLES + CHECK_CYCLES + 1) > 8
+                                ? $clog2(SETTLE_CYCLES + CHECK_CYCLES + 1) : 8;
 
     // free-running divide-by-two for the activity detector in sys; it must
     // keep running while the receiver is held in reset
@@ -291,15 +293,23 @@ module link_receiver
                         phase_shift <= {!at_least(32'(phase_count1), 16), !at_least(32'(phase_count0), 16)};
                         state       <= TRAIN_MARKER;
                         marker_run  <= '0;
+                        check_count <= '0;
                     end
                 end
 
-                // four marker nibbles in a row start the slot
+                // Four marker nibbles in a row start the slot. Pairs that
+                // were centred a cycle apart never show the marker together,
+                // so the search gives up after four slots and training starts
+                // again with the sweep.
                 TRAIN_MARKER: begin
-                    marker_run <= (nibble == 4'hF) ? marker_run + 1'b1 : 3'd0;
+                    marker_run  <= (nibble == 4'hF) ? marker_run + 1'b1 : 3'd0;
+                    check_count <= check_count + 1'b1;
                     if (nibble == 4'hF && marker_run == 3'd3) begin
                         state <= TRAIN_CONFIRM;
                         slot  <= 5'd4;
+                    end else if (check_count[7]) begin
+                        state         <= TRAIN_SWEEP;
+                        sweep_restart <= 1'b1;
                     end
                 end
 

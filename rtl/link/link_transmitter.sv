@@ -83,6 +83,10 @@ module link_transmitter
     assign entry_kind  = fifo_data[69:68];
     assign entry_type  = entry_data[35:32];
 
+    // The acknowledge keeps its value through a sys reset, so the dispatcher
+    // never sees a reset value as an acknowledge.
+    initial epoch_acknowledge = 1'b0;
+
     logic unused_bits;
     assign unused_bits = &{1'b0, fifo_data[71:70], train_payload[39:36], train_payload[34]};
 
@@ -136,6 +140,12 @@ module link_transmitter
                 start_block = 1'b1;
         end
     end
+
+    // A DATA or STATUS frame is on the line from its start to its last
+    // payload word. An epoch change or a drop anywhere in that span aborts
+    // it, so nothing read after the change goes out.
+    logic frame_on_line;
+    assign frame_on_line = start_data || (payload_from_fifo && send_state != SEND_BLOCK && send_state != SEND_CRC);
 
     // side entries are taken between frames, and discarded entries at any time
     logic take_side, side_ready;
@@ -242,7 +252,6 @@ module link_transmitter
             await_epoch       <= 1'b1;
             empty_cycles      <= '0;
             purging           <= 1'b0;
-            epoch_acknowledge <= 1'b0;
             start_wait        <= '0;
             frame_number      <= '0;
             request_limit     <= '0;
@@ -365,24 +374,20 @@ module link_transmitter
                 end
             end
 
-            // After a reset the acknowledge is set equal to the request once the
-            // synchronizer has settled. Any change in flight then was for a
-            // FIFO that the reset has cleared, and the dispatcher answers the
-            // drop that follows with a new change.
-            if (start_wait != 2'd3) begin
+            // the request's synchronizer settles after a reset
+            if (start_wait != 2'd3)
                 start_wait <= start_wait + 1'b1;
-                if (start_wait == 2'd2)
-                    epoch_acknowledge <= epoch_request;
-            end
 
             // Epoch change: abort, discard until the FIFO stays empty, then
             // acknowledge. IDLE frames carry the new epoch from here on, so
-            // they must stop reporting frames of the old one.
+            // they must stop reporting frames of the old one. A change in
+            // flight across a sys reset is taken the same way, since the
+            // acknowledge keeps its value through the reset.
             if (start_wait == 2'd3 && epoch_request != epoch_acknowledge && !purging) begin
                 purging    <= 1'b1;
                 epoch      <= dispatcher_epoch;
                 sent_valid <= 1'b0;
-                if (send_state == SEND_PAYLOAD && payload_from_fifo)
+                if (frame_on_line)
                     aborting <= 1'b1;
                 empty_cycles <= '0;
             end else if (purging) begin
@@ -403,7 +408,7 @@ module link_transmitter
                 frame_number      <= '0;
                 sent_valid        <= 1'b0;
                 block_due         <= 1'b1;
-                if (send_state == SEND_PAYLOAD && payload_from_fifo)
+                if (frame_on_line)
                     aborting <= 1'b1;
             end
         end
@@ -411,7 +416,7 @@ module link_transmitter
 
     // Frames sent whole
     // A DATA or STATUS frame counts when its CRC goes out unaborted. It is
-    // sent again when its chunk and frame are not past the last frame sent
+    // sent again when its chunk and frame are not past the furthest frame sent
     // whole since the last drop, which is what a NAK rewind produces. After a
     // drop the high mark is forgotten, so the resumed chunk does not count.
     // The compare runs two cycles ahead of the CRC word, in two register
