@@ -593,7 +593,11 @@ acknowledge, as for every epoch change. An epoch change in flight across the
 reset and the change for the drop that follows are both taken this way.
 After a dec reset the dispatcher
 starts with its acknowledge unequal to the toggle for the same reason, and
-sys holds the link down while the synchronized dec reset is asserted.
+sys holds the link down while the synchronized dec reset is asserted. The
+dispatcher's epoch and epoch request keep their values through a dec
+reset, and it moves the epoch on only once the transmitter has acknowledged
+the last request, so a change in flight across the reset ends before the
+next one begins.
 
 Every entry of the request and acknowledgement FIFOs and of the credit FIFO
 carries the session that wrote it. dec and sys drop every entry of another

@@ -127,6 +127,14 @@ module link_dispatcher
     logic [WRITE_DELAY-1:0]       entry_valid_delay;
     logic [WRITE_DELAY-1:0][71:0] entry_data_delay;
 
+    // The epoch and its request keep their values through a dec reset. A
+    // request returned to zero would be an epoch change that the
+    // transmitter might acknowledge only after the drop's own change.
+    initial begin
+        epoch         = '0;
+        epoch_request = 1'b0;
+    end
+
     // epoch change
     typedef enum logic [1:0] {EPOCH_IDLE, EPOCH_DRAIN, EPOCH_REQUEST, EPOCH_WAIT} epoch_state_t;
     epoch_state_t         epoch_state;
@@ -503,8 +511,6 @@ module link_dispatcher
             late_epoch          <= '0;
             late_tail           <= '0;
             epoch_state         <= EPOCH_IDLE;
-            epoch               <= '0;
-            epoch_request       <= 1'b0;
             rewind_pending      <= 1'b0;
             rewind_index        <= '0;
             rewind_frame        <= '0;
@@ -599,10 +605,12 @@ module link_dispatcher
                 limit_written <= request_limit;
 
             // epoch change
+            // A change still in flight from before a dec reset is
+            // acknowledged before the epoch moves on.
             case (epoch_state)
                 EPOCH_DRAIN:
                     if (!stage1_valid && !stage2_valid && !issue_read && write_state != WRITE_DESCRIPTOR
-                        && late_valid == '0 && entry_valid_delay == '0) begin
+                        && late_valid == '0 && entry_valid_delay == '0 && epoch_acknowledge == epoch_request) begin
                         epoch       <= epoch + 1'b1;
                         epoch_state <= EPOCH_REQUEST;
                     end
