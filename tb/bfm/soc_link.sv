@@ -50,14 +50,28 @@ module soc_link #(
     // cycles 16 to 19, which the receiver's confirmation rejects.
     // The two training faults run from the start until the testbench
     // clears them.
+    // +soc_noise_pair=P +soc_noise_from_us=A +soc_noise_until_us=B: the
+    // falling bits of pair P are random from A to B us after the SoC first
+    // starts its clock, on every slot, and clean otherwise.
     bit          mute = 0;
     int          no_tap_pair = -1;
     bit          double_marker = 0;
+    int          noise_pair = -1;
+    realtime     noise_from = 0, noise_until = 0;
 
     initial begin
         int unsigned mute_us;
+        int unsigned noise_from_us = 0, noise_until_us = 0;
         void'($value$plusargs("soc_no_tap_pair=%d", no_tap_pair));
         double_marker = $test$plusargs("soc_double_marker");
+        if ($value$plusargs("soc_noise_pair=%d", noise_pair)) begin
+            void'($value$plusargs("soc_noise_from_us=%d", noise_from_us));
+            void'($value$plusargs("soc_noise_until_us=%d", noise_until_us));
+            noise_from = noise_from_us * 1.0e6;
+            noise_until = noise_until_us * 1.0e6;
+            if (noise_pair < 0 || noise_pair > 1 || noise_until <= noise_from)
+                fail($sformatf("soc: noise on pair %0d from %0d to %0d us is no window", noise_pair, noise_from_us, noise_until_us));
+        end
         if ($value$plusargs("soc_mute_after_us=%d", mute_us)) begin
             #(64'(mute_us) * 1_000_000);
             mute = 1;
@@ -70,6 +84,24 @@ module soc_link #(
         nibble = (cycle < 4 || (double_marker && cycle >= 16 && cycle < 20)) ? 4'hF : 4'h5;
         if (no_tap_pair >= 0 && no_tap_pair < 2)
             nibble[2 * no_tap_pair + 1] = random32() & 1;
+        return nibble;
+    endfunction
+
+    // Line noise, timed from the first clock edge
+    realtime     clock_first_edge = -1;
+    int unsigned noisy_bits = 0;
+
+    always @(posedge rx_clock)
+        if (clock_first_edge < 0)
+            clock_first_edge = $realtime;
+
+    function automatic logic [3:0] line_noise(logic [3:0] nibble);
+        realtime since;
+        since = $realtime - clock_first_edge;
+        if (noise_pair >= 0 && clock_first_edge >= 0 && since >= noise_from && since < noise_until) begin
+            nibble[2 * noise_pair + 1] = random32() & 1;
+            noisy_bits++;
+        end
         return nibble;
     endfunction
 
@@ -319,7 +351,7 @@ module soc_link #(
 
     always @(posedge rx_clock) begin
         logic [3:0] nibble;
-        nibble = slot_is_pattern ? pattern_nibble(slot_cycle) : slot_message[4 * slot_cycle +: 4];
+        nibble = line_noise(slot_is_pattern ? pattern_nibble(slot_cycle) : slot_message[4 * slot_cycle +: 4]);
         #1666;
         rx_data = {nibble[3], nibble[1]};
         @(negedge rx_clock);

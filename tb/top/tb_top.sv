@@ -239,6 +239,23 @@ module tb_top #(
         rx_state_seen = dut.link_unit.rx_rst ? RX_SWEEP : dut.link_unit.rx_status[26:24];
     end
 
+    // Marker searches, with the status word at their start. Two pairs whose
+    // bit-phase shifts differ were left a whole cycle apart by their delays.
+    localparam logic [2:0] RX_MARKER = 3'd3;
+    logic [2:0]  rx_step_before = RX_SWEEP;
+    logic [31:0] first_marker_status = 0;
+    int unsigned marker_searches = 0;
+    realtime     marker_search_since = 0;
+    always @(negedge dut.link_unit.rx_clk) begin
+        if (!dut.link_unit.rx_rst && dut.link_unit.rx_status[26:24] == RX_MARKER && rx_step_before != RX_MARKER) begin
+            if (marker_searches == 0)
+                first_marker_status = dut.link_unit.rx_status;
+            marker_searches++;
+            marker_search_since = $realtime;
+        end
+        rx_step_before = dut.link_unit.rx_rst ? RX_SWEEP : dut.link_unit.rx_status[26:24];
+    end
+
     // Payload entries of each frame
     // A DATA frame sent whole must have taken its own payload entries, two
     // words each and the last low word included, before its CRC word. An
@@ -882,6 +899,7 @@ module tb_top #(
             string scenarios = "plain";
             string name, set_name;
             int unsigned first_limit = 20000;
+            int unsigned link_up_limit;
             int unsigned later_limit = 3000;
             int unsigned reset_lead_ns;
             int unsigned flip_byte;
@@ -893,6 +911,7 @@ module tb_top #(
             void'($value$plusargs("requests_ahead=%d", base_requests_ahead));
             void'($value$plusargs("first_sequence=%d", soc.first_sequence));
             void'($value$plusargs("scenarios=%s", scenarios));
+            link_up_limit = first_limit;
             void'($value$plusargs("expect_orphans=%d", expect_orphans));
             if ($value$plusargs("reset_lead_ns=%d", reset_lead_ns))
                 reset_lead_ps = reset_lead_ns * 1000.0;
@@ -904,14 +923,21 @@ module tb_top #(
                 soc.expect_bytes[flip_byte] = ~soc.expect_bytes[flip_byte];
                 $display("top: expect byte %0d inverted", flip_byte);
             end
+            void'($value$plusargs("link_up_us=%d", link_up_limit));
             fork
                 wait (soc.state == SOC_UP);
-                #(64'(first_limit) * 1000000);
+                #(64'(link_up_limit) * 1000000);
             join_any
             disable fork;
+            // A marker search that cannot succeed must send training back
+            // to step 1, since the SoC only repeats its training message.
+            if (soc.state != SOC_UP && dut.link_unit.rx_status[26:24] == RX_MARKER)
+                fail($sformatf("link not up after %0d us with the SoC sending only training messages: RX_STATUS %08h, in the marker search (step 3) since %0.1f us with taps %0d and %0d and phase shifts %02b; a failed alignment must restart training from step 1 (link specification, Training patterns)",
+                               link_up_limit, dut.link_unit.rx_status, marker_search_since / 1.0e6,
+                               dut.link_unit.rx_status[6:0], dut.link_unit.rx_status[14:8], dut.link_unit.rx_status[21:20]));
             if (soc.state != SOC_UP)
                 loop_stuck("link-up wait", $sformatf("link not up after %0d us, SoC state %0d, %0d TRAIN frames, %0d words",
-                                                     first_limit, soc.state, soc.train_frames, soc.words_received));
+                                                     link_up_limit, soc.state, soc.train_frames, soc.words_received));
             $display("top: link up at %0.1f us after %0d training retries for a pair with no tap and %0d for a broken marker",
                      $realtime / 1.0e6, no_tap_retries, marker_retries);
             // A retry must lead straight to the link, with no drop on the way.
@@ -928,9 +954,23 @@ module tb_top #(
                     check(marker_retries == expected, $sformatf("%0d training retries for a broken marker, expected %0d",
                                                                 marker_retries, expected));
                 end
+                // The noise case holds only if the first sweep left the
+                // pairs a cycle apart.
+                if ($test$plusargs("expect_pairs_apart")) begin
+                    retries_expected = 1;
+                    check(marker_searches > 0 && first_marker_status[21] != first_marker_status[20],
+                          $sformatf("first marker search with RX_STATUS %08h (%0d searches): the pairs were not a cycle apart, so the noise window missed the case",
+                                    first_marker_status, marker_searches));
+                    check(soc.noisy_bits > 0, "no noisy bit sent on the inbound pair");
+                    $display("top: first marker search with RX_STATUS %08h, %0d marker searches, %0d noisy bits",
+                             first_marker_status, marker_searches, soc.noisy_bits);
+                end
                 if (retries_expected)
                     check(image_drops() == 0, $sformatf("%0d link drops before the link came up", image_drops()));
             end
+            // no chunks after link-up for the training cases
+            if ($test$plusargs("link_up_only"))
+                scenarios = "";
             // Comma-separated names. A name @NAME loads the set given by the
             // plusarg +NAME= into the devices and the SoC model.
             name = "";
