@@ -40,6 +40,9 @@ module soc_link #(
     bit          stop_after_nak = 0;
     bit          stop_after_credit = 0;
     int unsigned stop_after_ps = 2_000_000;
+    // share of the expected DATA and STATUS frames taken as damaged, so that
+    // NAKs and epoch changes come often
+    int unsigned nak_percent = 0;
 
     // Faults from plusargs
     // +soc_mute_after_us=N: from N us on the SoC answers nothing and sends
@@ -263,6 +266,14 @@ module soc_link #(
     int unsigned credit_holds = 0;
     int unsigned train_frames = 0;
     int unsigned status_frames = 0;
+    int unsigned training_blocks = 0;
+    int unsigned naks_planted = 0;
+    int unsigned aborted_frames = 0;
+    int unsigned aborted_checked = 0;
+    int unsigned window_frames_checked = 0;
+    // frames that the testbench saw hit in their start cycle or header, by
+    // their first two header words
+    logic [63:0] window_frames [$];
     logic [15:0] agreed_resume = 0;
     logic [15:0] agreed_next = 0;
     logic [15:0] ack_at_agreement = 0;
@@ -604,6 +615,7 @@ module soc_link #(
 
     // A training block means the image has dropped the link, once the SoC is up
     function automatic void block_seen();
+        training_blocks++;
         await_block = 0;
         if (state == AGREEING && agreed_frame_seen)
             blocks_after_agreed++;
@@ -621,6 +633,7 @@ module soc_link #(
         logic [15:0] chunk, number;
         int unsigned frame, length;
         bit last, crc_good;
+        logic [63:0] window_front;
         h0 = frame_words[0];
         h1 = frame_words[1];
         h2 = frame_words[2];
@@ -636,6 +649,29 @@ module soc_link #(
             for (int b = 0; b < 4; b++)
                 crc = crc32_byte(crc, frame_words[w][8*b +: 8]);
         crc_good = ~crc == frame_words[frame_length - 1];
+        if ((kind == 4'd1 || kind == 4'd2) && crc == frame_words[frame_length - 1])
+            aborted_frame(kind, chunk, frame, length);
+        if (window_frames.size() != 0)
+            window_front = window_frames[0];
+        if (window_frames.size() != 0 && {h1, h0} == window_front) begin
+            void'(window_frames.pop_front());
+            window_frames_checked++;
+            check(crc == frame_words[frame_length - 1],
+                  $sformatf("soc: %s frame %0d of chunk %0d, number %0d, hit by an epoch change or drop in its start cycle or header, ends with CRC-32 word %08h and not the inverted %08h; a frame on the line when the epoch changes must be aborted (link specification, Aborted frames)",
+                            frame_kind_name(kind), frame, chunk, number, frame_words[frame_length - 1], crc));
+            for (int w = 3; w < frame_length - 1; w++)
+                if (frame_words[w] != 0) begin
+                    fail($sformatf("soc: DATA frame %0d of chunk %0d, hit by an epoch change or drop in its start cycle or header, carries %08h in payload word %0d; nothing read after the change may appear (link specification, Aborted frames)",
+                                   frame, chunk, frame_words[w], w - 3));
+                    break;
+                end
+        end
+        // planted damage
+        if (crc_good && state == UP && (kind == 4'd1 || kind == 4'd2) && nak_percent != 0 && !(nak_pending && epoch == nak_epoch)
+                && chunk == expected_chunk && frame == expected_frame && chance(nak_percent)) begin
+            crc_good = 0;
+            naks_planted++;
+        end
         // line damage on a chosen frame, once
         if (crc_good && state == UP && (kind == 4'd1 || kind == 4'd2) && damage_chunk >= 0
                 && chunk == 16'(damage_chunk) && chunk == expected_chunk
@@ -740,6 +776,45 @@ module soc_link #(
             state = AGREEING;
             agree_at = slots_sent + agree_delay_slots;
         end
+    endfunction
+
+    function automatic string frame_kind_name(logic [3:0] kind);
+        if (kind == 4'd2)
+            return "STATUS";
+        return "DATA";
+    endfunction
+
+    // An aborted DATA frame carries the chunk's own words up to the change
+    // and zero words after it. A word is checked against the chunk of its
+    // plan position, and a chunk of a former state is skipped.
+    function automatic void aborted_frame(logic [3:0] kind, logic [15:0] chunk, int unsigned frame, int unsigned length);
+        int unsigned place, words, first_wrong;
+        int entry, stray;
+        aborted_frames++;
+        if (kind != 4'd1 || (orphans_active && sequence_before(chunk, orphan_end)))
+            return;
+        place = position(chunk);
+        if (place >= plan_count || plan_entry[place] < 0)
+            return;
+        entry = plan_entry[place];
+        words = (length + 3) / 4;
+        first_wrong = words;
+        for (int w = 0; w < words && first_wrong == words; w++)
+            for (int b = 0; b < 4; b++) begin
+                int unsigned offset;
+                logic [7:0] expected;
+                offset = 256 * frame + 4 * w + b;
+                expected = (4 * w + b < length && offset < index_decoded[entry]) ? expect_bytes[index_offset[entry] + offset] : 8'h00;
+                if (frame_words[3 + w][8*b +: 8] != expected)
+                    first_wrong = w;
+            end
+        stray = -1;
+        for (int w = first_wrong; w < words && stray < 0; w++)
+            if (frame_words[3 + w] != 0)
+                stray = w;
+        check(stray < 0, $sformatf("soc: aborted DATA frame %0d of chunk %0d carries %08h in payload word %0d after %0d of the chunk's words; an aborted frame carries the words read before the change, then zero words, then the inverted CRC-32 (link specification, Aborted frames)",
+                                   frame, chunk, frame_words[3 + stray], stray, first_wrong));
+        aborted_checked++;
     endfunction
 
     function automatic void raise_nak(logic [3:0] epoch);

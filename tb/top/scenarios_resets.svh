@@ -567,6 +567,70 @@ function automatic string shared_reads();
     return text;
 endfunction
 
+// Sys resets with the dispatcher idle
+// A reset counts as a hit when it begins with the link control's drop
+// toggle high, so that the reset value of the toggle is itself a change for
+// dec. After each reset the SoC must see TRAIN frames behind the training
+// blocks and then the link up again, with no drop of its own.
+localparam int unsigned IDLE_RESET_TRAIN_US = 200;
+localparam int unsigned IDLE_RESET_LINK_US = 2000;
+int unsigned idle_resets = 0, idle_reset_hits = 0;
+string       idle_reset_toggles = "";
+
+function automatic bit dispatcher_idle();
+    return dut.link_unit.dispatcher.write_state == 3'd0 && dut.link_unit.dispatcher.epoch_state == 2'd0
+        && !dut.link_unit.dispatcher.stage1_valid && !dut.link_unit.dispatcher.stage2_valid
+        && dut.link_unit.dispatcher.late_valid == 0;
+endfunction
+
+task automatic sys_reset_idle(string scenario, int unsigned number);
+    int unsigned trains, blocks, agreements, waited;
+    bit idle, toggle;
+    realtime began;
+    string what;
+    what = $sformatf("%s: sys reset %0d", scenario, number);
+    while (!dispatcher_idle())
+        @(negedge dut.dec_clk);
+    trains = soc.train_frames;
+    agreements = soc.agreements;
+    fork
+        soft_reset(DOMAIN_SYS);
+        begin
+            @(posedge dut.sys_rst);
+            began = $realtime;
+            idle = dispatcher_idle();
+            toggle = dut.link_unit.control.drop_toggle;
+        end
+    join
+    blocks = soc.training_blocks;
+    idle_resets++;
+    idle_reset_toggles = {idle_reset_toggles, $sformatf("%0d", toggle)};
+    $display("top: %s began at %0.3f us with the dispatcher %s and the drop toggle at %0d", what, began / 1.0e6,
+             idle ? "idle" : "busy", toggle);
+    check(idle, {what, ": the dispatcher was writing a frame when the reset began, so the case was not met"});
+    if (idle && toggle)
+        idle_reset_hits++;
+
+    waited = 0;
+    while (soc.train_frames == trains && waited < IDLE_RESET_TRAIN_US) begin
+        #1000000;
+        waited++;
+    end
+    if (soc.train_frames == trains)
+        loop_stuck(what, $sformatf("%0d training blocks and no TRAIN frame in %0d us after the reset (drop toggle %0d when it began, RX_STATUS %08h, link state %0d); during training a TRAIN frame follows every training block (link specification, Training patterns), and after a sys reset the link retrains with no request or chunk lost (Domain resets)",
+                                   soc.training_blocks - blocks, IDLE_RESET_TRAIN_US, toggle, dut.link_unit.rx_status,
+                                   dut.link_unit.control.state));
+    waited = 0;
+    while (!(soc.agreements > agreements && soc.state == SOC_UP) && waited < IDLE_RESET_LINK_US) begin
+        #1000000;
+        waited++;
+    end
+    if (!(soc.agreements > agreements && soc.state == SOC_UP))
+        loop_stuck(what, $sformatf("link not up %0d us after the reset, SoC state %0d, %0d TRAIN frames, RX_STATUS %08h; after a sys reset the link retrains (link specification, Domain resets)",
+                                   IDLE_RESET_LINK_US, soc.state, soc.train_frames - trains, dut.link_unit.rx_status));
+    $display("top: %s: link up again at %0.3f us", what, $realtime / 1.0e6);
+endtask
+
 // Scenarios of this file, run from disturb()
 task automatic reset_disturb(string scenario);
     logic [31:0] word;
@@ -595,6 +659,33 @@ task automatic reset_disturb(string scenario);
             wait_agreement(1);
             read_good(16'h0120, word, {scenario, ": frames sent after the reset"});
             // a sys reset clears the frame FIFO under the dispatcher's writes
+            phase_refused_before = refused_writes;
+        end
+
+        "sys_reset_idle": begin
+            // Two resets in a row while the SoC holds its requests, then one
+            // after a drop by the SoC while the image holds chunks behind
+            // withheld frame credits. Every chunk must still arrive once.
+            int unsigned place;
+            idle_resets = 0;
+            idle_reset_hits = 0;
+            idle_reset_toggles = "";
+            place = phase_plan_before + 3;
+            soc.request_stop = place;
+            wait_chunks(3);
+            sys_reset_idle(scenario, 1);
+            sys_reset_idle(scenario, 2);
+            soc.drop_link(2_000_000);
+            wait_agreement(3);
+            soc.limit_hold_until = soc.slots_sent + 1_000_000;
+            soc.request_stop = -1;
+            while (!(dut.link_unit.frame_write_level > 200 && dispatcher_idle()))
+                @(negedge dut.dec_clk);
+            sys_reset_idle(scenario, 3);
+            check(idle_reset_hits > 0, $sformatf("%s: drop toggle %s at the three resets, none began with it high, so the case was not met",
+                                                 scenario, idle_reset_toggles));
+            $display("top: %s: drop toggle at the resets %s, %0d resets with it high", scenario, idle_reset_toggles, idle_reset_hits);
+            // the limit entries of the request credits may meet the FIFO clear
             phase_refused_before = refused_writes;
         end
 
@@ -768,6 +859,10 @@ task automatic reset_check(string scenario);
         "dec_reset_read", "board_reset_mid_traffic":
             check(agreements == 1 && flushed == 1 && errors == 0,
                   $sformatf("%s: %0d retrains, %0d with FLUSHED, %0d protocol errors", scenario, agreements, flushed, errors));
+        "sys_reset_idle":
+            check(agreements == 4 && seen == 3 && errors == 0 && idle_resets == 3,
+                  $sformatf("%s: %0d retrains for three sys resets and a drop by the SoC, %0d drops seen by the SoC, %0d protocol errors",
+                            scenario, agreements, seen, errors));
         "sys_reset_read", "rx_reset_read":
             check(agreements == 1 && seen == 1 && errors == 0,
                   $sformatf("%s: %0d retrains, %0d drops seen by the SoC, %0d protocol errors", scenario, agreements, seen, errors));

@@ -281,6 +281,48 @@ module tb_top #(
             frame_entries++;
     end
 
+    // Epoch changes and drops that reach the transmitter in the start cycle
+    // or a header word of a DATA or STATUS frame. The frame's first two
+    // header words go to the SoC model, which checks that it is aborted.
+    localparam logic [2:0] TX_HEADER0 = 3'd1, TX_HEADER2 = 3'd3;
+    int unsigned window_hits = 0, window_status_hits = 0;
+    bit          watch_window = 0;
+    always @(posedge dut.sys_clk)
+        if (watch_window && !dut.link_unit.transmitter_rst
+                && ((dut.link_unit.transmitter.start_wait == 2'd3 && !dut.link_unit.transmitter.purging
+                     && dut.link_unit.transmitter.epoch_request != dut.link_unit.transmitter.epoch_acknowledge)
+                    || dut.link_unit.transmitter.drop)) begin
+            logic [63:0] header;
+            bit hit;
+            string cause, place, kind;
+            hit = 0;
+            if (dut.link_unit.transmitter.start_data) begin
+                hit = 1;
+                header = dut.link_unit.transmitter.next_header[63:0];
+            end else if (dut.link_unit.transmitter.payload_from_fifo && dut.link_unit.transmitter.send_state >= TX_HEADER0
+                         && dut.link_unit.transmitter.send_state <= TX_HEADER2) begin
+                hit = 1;
+                header = {dut.link_unit.transmitter.header1, dut.link_unit.transmitter.header0};
+            end
+            if (hit) begin
+                window_hits++;
+                if (header[11:8] == 4'd2)
+                    window_status_hits++;
+                soc.window_frames.push_back(header);
+                cause = "epoch change";
+                if (dut.link_unit.transmitter.drop)
+                    cause = "drop";
+                place = "header";
+                if (dut.link_unit.transmitter.start_data)
+                    place = "start cycle";
+                kind = "DATA";
+                if (header[11:8] == 4'd2)
+                    kind = "STATUS";
+                $display("top: %0.3f us %s in the %s of the %s frame %0d of chunk %0d", $realtime / 1.0e6,
+                         cause, place, kind, header[37:32], header[31:16]);
+            end
+        end
+
     // Requests written by the receiver, with their session, for the dec
     // reset case
     int          late_request = -1;
@@ -358,6 +400,8 @@ module tb_top #(
     int unsigned phase_holds_before, phase_blocks_before, phase_replayed_before;
     int unsigned phase_orphans_before, phase_orphans_expected_before;
     int unsigned phase_refused_before, phase_damaged_before, phase_stalls_before;
+    int unsigned phase_window_hits_before, phase_status_hits_before, phase_window_checked_before;
+    int unsigned phase_planted_before, phase_aborted_before, phase_aborted_checked_before;
     bit          disturbance_done;
     realtime     reset_lead_ps = 3_800_000;
     int          expect_orphans = -1;
@@ -388,6 +432,7 @@ module tb_top #(
     int unsigned base_hold_percent = 0;
     int unsigned base_hold_slots = 150;
     int unsigned base_requests_ahead = 200;
+    int unsigned base_nak_percent = 4;
 
     function automatic void default_knobs();
         soc.hold_percent = base_hold_percent;
@@ -408,6 +453,8 @@ module tb_top #(
         soc.damage_hold_slots = 0;
         soc.stop_after_nak = 0;
         soc.stop_after_credit = 0;
+        soc.nak_percent = 0;
+        watch_window = 0;
     endfunction
 
     // found through the testbench include path, tb/common
@@ -444,6 +491,21 @@ module tb_top #(
                 soc.plan_add(-1, 37);
                 soc.plan_add(find_entry(1, 16384, long_entry));
             end
+            "nak_abort_window": begin
+                // the set's chunks of 8 to 16 KB six times over, with a bad
+                // length after every other one in the last three rounds
+                int unsigned found = 0;
+                for (int round = 0; round < 6; round++)
+                    for (int i = 0; i < soc.chunk_count; i++)
+                        if (soc.index_status[i] == 0 && soc.index_decoded[i] >= 8192 && soc.index_decoded[i] <= 16384) begin
+                            soc.plan_add(i);
+                            found++;
+                            if (round >= 3 && found % 2 == 0)
+                                soc.plan_add(-1, 37);
+                        end
+                if (found == 0)
+                    fail("nak_abort_window needs a set with chunks of 8 to 16 KB");
+            end
             "requests_over_queue":
                 // twice the queue depth, mostly answered by STATUS frames so
                 // that no eMMC time is spent
@@ -465,7 +527,12 @@ module tb_top #(
         case (scenario)
             "plain", "bad_request_length", "bad_request_limits": ;
 
-            "dec_reset_read", "sys_reset_read", "rx_reset_read", "emmc_reset_read",
+            "nak_abort_window": begin
+                soc.nak_percent = base_nak_percent;
+                watch_window = 1;
+            end
+
+            "dec_reset_read", "sys_reset_read", "sys_reset_idle", "rx_reset_read", "emmc_reset_read",
             "ctrl_reset_mid_traffic", "board_reset_mid_traffic", "storage_states", "storage_retries",
             "device_fails_mid_traffic", "storage_data_timeout", "shared_block_fails", "shared_block_fails_always":
                 reset_disturb(scenario);
@@ -675,7 +742,7 @@ module tb_top #(
     // checks of a scenario, on top of the compare of every chunk
     function automatic void check_scenario(string scenario);
         int unsigned agreements, naks, errors, spoiled, flushed, drops, own, seen, waits, holds, blocks;
-        int unsigned orphans, orphans_expected;
+        int unsigned orphans, orphans_expected, hits;
         agreements = soc.agreements - phase_agreements_before;
         naks = soc.naks_sent - phase_naks_before;
         errors = protocol_errors - phase_errors_before;
@@ -750,6 +817,19 @@ module tb_top #(
         if (scenario != "sys_reset_mid_frame")
             check(refused_writes == phase_refused_before, $sformatf("%s: %0d frame FIFO writes refused", scenario,
                                                                     refused_writes - phase_refused_before));
+        if (scenario == "nak_abort_window") begin
+            hits = window_hits - phase_window_hits_before;
+            $display("top: %s: %0d NAKs planted, %0d aborted frames, %0d of them DATA frames checked word by word, %0d hits in a start cycle or header (%0d STATUS), %0d of them checked on the line",
+                     scenario, soc.naks_planted - phase_planted_before, soc.aborted_frames - phase_aborted_before,
+                     soc.aborted_checked - phase_aborted_checked_before, hits, window_status_hits - phase_status_hits_before,
+                     soc.window_frames_checked - phase_window_checked_before);
+            check(naks > 0 && soc.aborted_checked > phase_aborted_checked_before,
+                  $sformatf("%s: %0d NAKs and %0d aborted DATA frames checked", scenario, naks, soc.aborted_checked - phase_aborted_checked_before));
+            check(hits > 0, $sformatf("%s: no epoch change or drop reached the transmitter in the start cycle or header of a frame, so the case was not hit", scenario));
+            check(soc.window_frames_checked - phase_window_checked_before == hits && soc.window_frames.size() == 0,
+                  $sformatf("%s: %0d frames hit in the start cycle or header, %0d of them found on the line", scenario, hits,
+                            soc.window_frames_checked - phase_window_checked_before));
+        end
         if (scenario == "blocks_after_agreement")
             check(blocks == 0, $sformatf("%0d training blocks after the first AGREED TRAIN frame", blocks));
         if (scenario == "requests_over_queue" || scenario == "nak_short_chunk_queued" || scenario == "bad_request_length"
@@ -782,6 +862,12 @@ module tb_top #(
         phase_damaged_before = soc.frames_damaged;
         phase_stalls_before = credit_stalls;
         phase_replayed_before = soc.frames_replayed;
+        phase_window_hits_before = window_hits;
+        phase_status_hits_before = window_status_hits;
+        phase_window_checked_before = soc.window_frames_checked;
+        phase_planted_before = soc.naks_planted;
+        phase_aborted_before = soc.aborted_frames;
+        phase_aborted_checked_before = soc.aborted_checked;
         plan_scenario(scenario);
         disturbance_done = 0;
         fork
@@ -909,6 +995,7 @@ module tb_top #(
             void'($value$plusargs("credit_hold=%d", base_hold_percent));
             void'($value$plusargs("credit_hold_slots=%d", base_hold_slots));
             void'($value$plusargs("requests_ahead=%d", base_requests_ahead));
+            void'($value$plusargs("nak_percent=%d", base_nak_percent));
             void'($value$plusargs("first_sequence=%d", soc.first_sequence));
             void'($value$plusargs("scenarios=%s", scenarios));
             link_up_limit = first_limit;
