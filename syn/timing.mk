@@ -41,7 +41,7 @@ crossings: $(foreach corner,$(STA_CORNERS),$(STA_DIR)/crossings_$(corner).log) s
 interfaces: $(SYN_DIR)/seed$(SEED)/routed.json syn/sta/interfaces.py syn/sta/interface_figures.tsv
 	mkdir -p $(STA_DIR)
 	$(PYTHON) syn/sta/interfaces.py $< $(<D)/$(SYN_TOP).sdf --figures syn/sta/interface_figures.tsv \
-		--rst $(STA_DIR)/interfaces.rst > $(STA_DIR)/interfaces.txt; \
+		--iodb $(SYN_IODB) --rst $(STA_DIR)/interfaces.rst > $(STA_DIR)/interfaces.txt; \
 		status=$$?; cat $(STA_DIR)/interfaces.txt; exit $$status
 
 # All three on one seed. Each runs even when one before it failed.

@@ -26,9 +26,14 @@ def unescape(name):
 class Design:
     """SDF delays of a routed design in ns, as (fast, slow) pairs."""
 
-    def __init__(self, routed, sdf):
+    def __init__(self, routed, sdf, iodb=None):
         with open(routed) as handle:
             design = json.load(handle)
+        self.iodb = None
+        if iodb:
+            with open(iodb) as handle:
+                metadata = json.load(handle)["pio_metadata"]
+            self.iodb = {(pio["col"], pio["row"], pio["pio"]): pio["bank"] for pio in metadata}
         self.cells = next(iter(design["modules"].values()))["cells"]
         self.arcs = collections.defaultdict(list)
         self.clock_to_output = {}
@@ -86,6 +91,21 @@ class Design:
                 most[sink] = max(most.get(sink, float("-inf")), most[pin] + high)
         self.cache[source] = (least, most)
         return least, most
+
+    def bank(self, cell):
+        """I/O bank of a placed pad cell, from its bel and the package database."""
+        if self.iodb is None:
+            raise KeyError("no package database to find banks in")
+        if cell not in self.cells:
+            raise KeyError(f"no cell {cell}")
+        bel = self.cells[cell].get("attributes", {}).get("NEXTPNR_BEL", "")
+        match = re.fullmatch(r"X(\d+)/Y(\d+)/PIO([A-D])", bel)
+        if not match:
+            raise KeyError(f"{cell}: bel '{bel}' is not a PIO")
+        site = (int(match.group(1)), int(match.group(2)), match.group(3))
+        if site not in self.iodb:
+            raise KeyError(f"{cell}: {bel} has no bank in the package database")
+        return self.iodb[site]
 
     def delay(self, source, sink):
         least, most = self.spread_from(source)
@@ -159,11 +179,11 @@ class Budget:
     def __init__(self, title, figures):
         self.title, self.figures, self.rows, self.margins = title, figures, [], []
 
-    def assumed(self, key):
+    def assumed(self, key, term=None):
         if key not in self.figures:
             raise KeyError(f"figure {key} missing from the figure table")
         value, source = self.figures[key]
-        self.rows.append((key.replace("_", " "), value, source))
+        self.rows.append((term or key.replace("_", " "), value, source))
         return value
 
     def routed(self, term, value, note="routed"):
@@ -181,7 +201,10 @@ class Budget:
 
 def link_transmit(design, figures, clocks):
     budget = Budget("Link transmit pairs", figures)
-    pairs = [f"tx_data_p[{index}]" for index in range(8)] + ["tx_clock_p"]
+    data_pairs = [f"tx_data_p[{index}]" for index in range(8)]
+    pairs = data_pairs + ["tx_clock_p"]
+    data_banks = sorted({design.bank(f"{pair}$tr_io") for pair in data_pairs})
+    clock_bank = design.bank("tx_clock_p$tr_io")
     skews = []
     sclk = []
     for corner in range(2):
@@ -197,10 +220,20 @@ def link_transmit(design, figures, clocks):
     skew = budget.routed("edge clock and output route skew across the nine pairs", max(skews))
     budget.routed("system clock skew across the nine ODDRX2F (not budgeted)", max(sclk), "routed, reported only")
     window = budget.assumed("ODDRX2F_data_invalid_window")
+
+    # The ODDRX2F window holds for pairs on one edge clock tree. A clock pair
+    # in another bank sees the edge clock through the bridge and that bank's
+    # own tree, which nextpnr gives no delay, so the placement decides the term.
+    banks = ", ".join(str(bank) for bank in data_banks)
+    if data_banks == [clock_bank]:
+        bridge = budget.routed(f"bank to bank skew (all pairs in bank {clock_bank})", 0.0, "placement")
+    else:
+        bridge = budget.assumed("ECLKBRIDGECS_bank_to_bank_skew",
+                                f"edge clock bridge skew, data in bank {banks}, clock in bank {clock_bank}")
     board = budget.assumed("link_board_skew")
     jitter = budget.assumed("transmit_clock_jitter")
     receiver = budget.assumed("SoC_receiver_setup_and_hold_window")
-    budget.margin("left", unit - skew - window - board - jitter - receiver)
+    budget.margin("left", unit - skew - window - bridge - board - jitter - receiver)
     return budget
 
 
@@ -300,12 +333,16 @@ def qspi_target(design, figures, clocks):
     out_late = max(path[1] for path in outputs)
     out_early = min(path[0] for path in outputs)
 
-    half = budget.derived("IO set up before the SCK rising edge, half a period", 100.0)
+    # IO is taken from the same synchronizer sample as the first SCK high,
+    # which lands up to one ctrl period after the edge.
+    setup = budget.assumed("qspi_IO_stable_before_SCK_rise")
+    hold = budget.assumed("qspi_IO_stable_after_SCK_rise")
     ctrl = budget.derived("one ctrl period of sampling", 20.0)
     skew = budget.routed("pad to synchronizer spread across SCK, CS_N and IO", spread)
     controller = budget.assumed("board_controller_output_skew")
     board = budget.assumed("control_board_skew")
-    budget.margin("input setup and hold left", half - ctrl - skew - controller - board)
+    budget.margin("input setup left", setup - skew - controller - board)
+    budget.margin("input hold left", hold - ctrl - skew - controller - board)
     change_late = budget.assumed("qspi_change_after_edge_latest")
     change_early = budget.assumed("qspi_change_after_edge_earliest")
     late = budget.routed("ctrl clock to IO pad, latest", out_late)
@@ -323,19 +360,27 @@ def configuration_flash(design, figures, clocks):
     mclk_pin = "control_unit.flash_clock_driver.mclk_primitive/PADDO"
     mclk = design.launch(clocks["ctrl"], mclk_pin)
     mosi = design.launch(clocks["ctrl"], "flash_mosi$tr_io/I")
+    select = design.launch(clocks["ctrl"], "flash_cs_n$tr_io/I")
     high = design.capture(clocks["ctrl"], "flash_miso$tr_io/O")[1]
 
-    budget.derived("MOSI launch to SCK rise", 40.0)
+    # The first bit of every byte leaves one ctrl cycle after the falling
+    # SCK (or after CS_N), so it has 20 ns where the other seven have 40 ns.
+    first = budget.derived("MOSI launch to SCK rise, first bit of a byte", 20.0)
+    after = budget.derived("SCK rise to the next MOSI change", 40.0)
+    ahead = budget.derived("CS_N fall to the first SCK rise", 40.0)
     clock = budget.routed("ctrl clock to USRMCLK input, latest", mclk[1])
     budget.routed("ctrl clock to USRMCLK input, earliest", mclk[0])
     data = budget.routed("ctrl clock to MOSI pad, latest", mosi[1])
     budget.routed("ctrl clock to MOSI pad, earliest", mosi[0])
+    budget.routed("ctrl clock to CS_N pad, latest", select[1])
     inside = budget.assumed("USRMCLK_to_pin")
     board = budget.assumed("flash_board_skew")
     flash_setup = budget.assumed("flash_input_setup")
     flash_hold = budget.assumed("flash_input_hold")
-    budget.margin("MOSI setup left", 40.0 + mclk[0] - mosi[1] - board - flash_setup)
-    budget.margin("MOSI hold left", 40.0 + mosi[0] - mclk[1] - inside - board - flash_hold)
+    select_setup = budget.assumed("flash_select_setup")
+    budget.margin("MOSI setup left", first + mclk[0] - mosi[1] - board - flash_setup)
+    budget.margin("MOSI hold left", after + mosi[0] - mclk[1] - inside - board - flash_hold)
+    budget.margin("CS_N setup left", ahead + mclk[0] - select[1] - board - select_setup)
     budget.derived("SCK falling edge launch to MISO sample", 60.0)
     miso = budget.routed("MISO pad to its register, less the clock", high)
     valid = budget.assumed("flash_clock_to_output")
@@ -349,6 +394,8 @@ def main():
     parser.add_argument("sdf", help="nextpnr --sdf")
     parser.add_argument("--figures", required=True, help="assumed and derived figures (tab separated)")
     parser.add_argument("--rst", help="write the budget tables as reStructuredText here")
+    parser.add_argument("--iodb", default="/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json",
+                        help="Trellis package database of the device, for the banks of the pads")
     arguments = parser.parse_args()
 
     clocks = {
@@ -361,7 +408,7 @@ def main():
     }
     try:
         figures = read_figures(arguments.figures)
-        design = Design(arguments.routed, arguments.sdf)
+        design = Design(arguments.routed, arguments.sdf, arguments.iodb)
     except (OSError, ValueError, KeyError) as error:
         print(f"ERROR {error}")
         return 1
