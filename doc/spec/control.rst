@@ -264,15 +264,19 @@ written at manufacture, because the engine can never rewrite it.
 SPI timing
 ~~~~~~~~~~
 
-The engine runs SPI mode 0 at a quarter of the ctrl clock, 12.5 MHz. MOSI
-and the falling SCK edge leave together, SCK rises two ctrl cycles later,
-and MISO is sampled one ctrl cycle after the rising edge, 60 ns after the
-falling edge that launched it. CS_N stays high for at least 16 ctrl cycles
-between commands. MCLK leaves through the ``USRMCLK`` primitive in the
-wrapper ``usrmclk_out``, so the sysCONFIG setting must release the master
-SPI port to user logic. The erase and program polls end after 4 s with
-``TIMEOUT``, twice the longest 64 KiB erase time in the W25Q128JV data sheet
-(section AC Electrical Characteristics).
+The engine runs SPI mode 0 at a quarter of the ctrl clock, 12.5 MHz. For
+bits 1 to 7 of a byte, MOSI and the falling SCK edge leave together and SCK
+rises two ctrl cycles later. The first bit of each byte leaves one ctrl
+cycle after CS_N falls or after the falling edge that ended the byte
+before, and SCK rises one cycle after it, so that bit has 20 ns of setup
+and CS_N falls 40 ns before the first SCK rise. MISO is sampled one ctrl
+cycle after the rising edge, 60 ns after the falling edge that launched it.
+CS_N stays high for at least 16 ctrl cycles between commands. MCLK leaves
+through the ``USRMCLK`` primitive in the wrapper ``usrmclk_out``, so the
+sysCONFIG setting must release the master SPI port to user logic. The erase
+and program polls end after 4 s with ``TIMEOUT``, twice the longest 64 KiB
+erase time in the W25Q128JV data sheet (section AC Electrical
+Characteristics).
 
 Resets
 ------

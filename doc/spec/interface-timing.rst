@@ -7,9 +7,9 @@ board, device and tool figures that the SDF cannot give. Figures marked (A)
 are assumed and must be replaced by data sheet or board figures. Figures
 carried from another chapter name it. ``make interfaces SEED=n`` recomputes
 every table from a routed seed and fails when a margin is negative or a
-figure is missing. The tables below are those of seed 3 at c3a1b86, whose
-RTL is that of 4078ba8 (run record *Clock crossings and interface budgets
-in the routed delays*). The assumed figures live in
+figure is missing. The tables below are those of seed 3 at 7a22019 (run
+record *Interface budgets on the edge-clock bridge, the quad-SPI table and
+the flash's first bit*). The assumed figures live in
 ``syn/sta/interface_figures.tsv``.
 
 nextpnr-ecp5 0.11.1 gives the dedicated connection from a pad to its input
@@ -25,12 +25,31 @@ Link transmit pairs
 -------------------
 
 The eight data pairs and the clock pair leave nine ODDRX2F cells that share
-one edge clock, bridged from bank 6 into bank 7, and one divided system
-clock. The forwarded clock changes with the data, so the SoC samples with
-its own phase shift, and the budget is what is left of one 600 Mb/s unit
-interval around the SoC's sampling point. For example, with the figures
-below 1.67 - 0.00 - 0.32 - 0.05 - 0.10 - 0.40 = 0.80 ns are left. The SoC
-receiver window is an assumed figure until the SoC team confirms it.
+one edge clock and one divided system clock. The data pairs are in bank 6
+and the clock pair is in bank 7, so the clock pair's ODDRX2F gets the edge
+clock through the bridge and through bank 7's own edge clock tree. The
+forwarded clock changes with the data, so the SoC samples with its own
+phase shift, and the budget is what is left of one 600 Mb/s unit interval
+around the SoC's sampling point.
+
+The ODDRX2F window of 0.32 ns is the aligned DDRX2 transmit figure, 0.16 ns
+on either side of the forwarded clock (the example in the ECP5 and ECP5-5G
+High-Speed I/O Interface technical note, section DDR Clock to Out
+Constraints for Transmit Interfaces), and we take it to hold for data and
+clock on one edge clock tree. We found no data sheet figure for data and
+clock in two banks behind the bridge, and nextpnr gives the bridge no
+delay. The budget therefore carries an assumed 0.40 ns of skew from bank 6
+to bank 7, two and a half times the one-bank figure on either side, because
+the bridge adds a buffer and a second tree of about half the left side that
+nothing matches to the first. The script reads the banks of the nine pads
+from the placement and adds this term whenever the clock pair is not in the
+bank of the data pairs.
+
+With the figures below 1.67 - 0.00 - 0.32 - 0.40 - 0.05 - 0.10 - 0.40 =
+0.40 ns are left, so the budget holds for any bridge skew under 0.80 ns.
+The bridge skew and the SoC receiver window are both assumed. The margin
+must be confirmed with a vendor figure for the bridge, or a measurement of
+the pin skew on a board, before the pinout is relied on.
 
 .. list-table::
    :header-rows: 1
@@ -51,6 +70,9 @@ receiver window is an assumed figure until the SoC team confirms it.
    * - ODDRX2F data invalid window
      - 0.32
      - (A) aligned DDRX2 outputs around the forwarded clock, one bank
+   * - edge clock bridge skew, data in bank 6, clock in bank 7
+     - 0.40
+     - (A) no data sheet figure, two and a half times the one-bank half window
    * - link board skew
      - 0.05
      - (A) pairs length-matched on the board
@@ -61,7 +83,7 @@ receiver window is an assumed figure until the SoC team confirms it.
      - 0.40
      - (A) until the SoC team confirms it
    * - left
-     - 0.80
+     - 0.40
      - margin
 
 Link receive pairs
@@ -199,10 +221,10 @@ the image.
      - 10.00
      - derived
    * - CMD setup at the pins, worst device
-     - 7.57
+     - 6.98
      - routed
    * - CMD hold at the pins, worst device
-     - 10.93
+     - 11.62
      - routed
    * - eMMC board skew
      - 0.30
@@ -217,22 +239,29 @@ the image.
      - 3.00
      - (A) HS device timing
    * - setup left
-     - 3.27
+     - 2.68
      - margin
    * - hold left
-     - 6.63
+     - 7.32
      - margin
 
 Quad-SPI target
 ---------------
 
-The target samples SCK, CS_N and IO0 to IO3 on the ctrl clock. The
-controller changes IO half an SCK period before the rising edge, and the
-target takes IO in the ctrl cycle in which it sees SCK high, so one ctrl
-period and the routed spread between the six pins come off that half
-period. The target drives IO 40 to 90 ns after the rising edge (control
-unit specification, section Register access), and the controller samples
-on the next rising edge 200 ns later.
+The target samples SCK, CS_N and IO0 to IO3 on the ctrl clock through one
+synchronizer, and takes IO from the same sample as the first SCK high.
+That sample falls between the rising edge and one ctrl period after it, so
+IO must be stable from the edge until one ctrl period later, and the
+routed spread between the six pins comes on top. The controller keeps IO
+stable from 20 ns before to 60 ns after each rising edge (interface
+document, section Quad-SPI target). That leaves 20 ns for setup and
+60 - 20 = 40 ns for hold, before the spread and the skews. The controller's
+output skew and the board skew are taken off as well, so the margins also
+hold when the controller keeps to the table only at its own pins.
+
+The target drives IO 40 to 90 ns after the rising edge (control unit
+specification, section Register access), and the controller samples on the
+next rising edge 200 ns later.
 
 .. list-table::
    :header-rows: 1
@@ -241,14 +270,17 @@ on the next rising edge 200 ns later.
    * - Term
      - ns
      - Source
-   * - IO set up before the SCK rising edge, half a period
-     - 100.00
-     - derived
+   * - qspi IO stable before SCK rise
+     - 20.00
+     - interface document, section Quad-SPI target
+   * - qspi IO stable after SCK rise
+     - 60.00
+     - interface document, section Quad-SPI target
    * - one ctrl period of sampling
      - 20.00
      - derived
    * - pad to synchronizer spread across SCK, CS_N and IO
-     - 0.81
+     - 0.70
      - routed
    * - board controller output skew
      - 5.00
@@ -256,8 +288,11 @@ on the next rising edge 200 ns later.
    * - control board skew
      - 1.00
      - (A)
-   * - input setup and hold left
-     - 73.19
+   * - input setup left
+     - 13.30
+     - margin
+   * - input hold left
+     - 33.30
      - margin
    * - qspi change after edge latest
      - 90.00
@@ -266,10 +301,10 @@ on the next rising edge 200 ns later.
      - 40.00
      - control unit specification, section Register access
    * - ctrl clock to IO pad, latest
-     - 3.97
+     - 4.16
      - routed
    * - ctrl clock to IO pad, earliest
-     - 2.84
+     - 3.18
      - routed
    * - LVCMOS33 output buffer
      - 5.00
@@ -281,20 +316,25 @@ on the next rising edge 200 ns later.
      - 5.00
      - (A)
    * - output setup left
-     - 90.03
+     - 89.84
      - margin
    * - output hold left
-     - 37.84
+     - 38.18
      - margin
 
 Configuration flash
 -------------------
 
-The update engine runs SPI mode 0 at 12.5 MHz. MOSI and the falling SCK
-leave together, SCK rises 40 ns later, and MISO is sampled 60 ns after the
-falling edge that launched it (control unit specification, section SPI
-timing). nextpnr has no timing model of USRMCLK, so its delay to the MCLK
-pin is assumed.
+The update engine runs SPI mode 0 at 12.5 MHz. Within a byte, MOSI and the
+falling SCK leave together and SCK rises 40 ns later. The first bit of each
+byte leaves one ctrl cycle later than that. CS_N falls, MOSI leaves 20 ns
+after it and SCK rises 20 ns after MOSI, so CS_N falls 40 ns before the
+first SCK rise. At every later byte MOSI changes 20 ns after the falling
+SCK and 20 ns before the rising one. The MOSI setup margin therefore starts
+from 20 ns, while MOSI never changes sooner than 40 ns after a rising edge.
+MISO is sampled 60 ns after the falling edge that launched it (control unit
+specification, section SPI timing). nextpnr has no timing model of USRMCLK,
+so its delay to the MCLK pin is assumed.
 
 .. list-table::
    :header-rows: 1
@@ -303,20 +343,29 @@ pin is assumed.
    * - Term
      - ns
      - Source
-   * - MOSI launch to SCK rise
+   * - MOSI launch to SCK rise, first bit of a byte
+     - 20.00
+     - derived
+   * - SCK rise to the next MOSI change
+     - 40.00
+     - derived
+   * - CS_N fall to the first SCK rise
      - 40.00
      - derived
    * - ctrl clock to USRMCLK input, latest
-     - 6.62
+     - 5.81
      - routed
    * - ctrl clock to USRMCLK input, earliest
-     - 5.86
+     - 5.07
      - routed
    * - ctrl clock to MOSI pad, latest
-     - 6.33
+     - 5.25
      - routed
    * - ctrl clock to MOSI pad, earliest
-     - 5.57
+     - 4.61
+     - routed
+   * - ctrl clock to CS_N pad, latest
+     - 4.91
      - routed
    * - USRMCLK to pin
      - 5.00
@@ -330,21 +379,27 @@ pin is assumed.
    * - flash input hold
      - 3.00
      - (A) flash data input hold
+   * - flash select setup
+     - 5.00
+     - (A) CS_N active setup before the first SCK rise
    * - MOSI setup left
-     - 36.54
+     - 16.82
      - margin
    * - MOSI hold left
-     - 29.95
+     - 29.79
+     - margin
+   * - CS_N setup left
+     - 34.16
      - margin
    * - SCK falling edge launch to MISO sample
      - 60.00
      - derived
    * - MISO pad to its register, less the clock
-     - 4.98
+     - 4.72
      - routed
    * - flash clock to output
      - 7.00
      - (A) flash clock low to output valid
    * - MISO setup left
-     - 35.40
+     - 36.46
      - margin

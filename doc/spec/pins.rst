@@ -234,9 +234,12 @@ termination (``DIFFRESISTOR=100``).
 
 The skew of the eight data pairs and the clock pair at the SoC is held
 against the SoC receiver window, which is an assumed figure until the SoC
-team confirms it. The budget is in the chapter Interface timing. nextpnr
-gives the bridge into bank 7, the edge clock branches and the output
-connections no routed skew, so that budget rests on assumed figures until
+team confirms it. The budget is in the chapter Interface timing. Because
+the clock pair is in bank 7, the budget carries an assumed skew from bank 6
+to bank 7 through the edge-clock bridge, for which we found no data sheet
+figure. It leaves 0.40 ns and holds for a bridge skew under 0.80 ns. nextpnr
+gives the bridge, the edge clock branches and the output connections no
+routed skew, so the budget rests on assumed figures until the bridge skew,
 the board trace lengths and the device's own output skew are known.
 
 Oscillator, control and board pins
