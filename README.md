@@ -116,7 +116,7 @@ ddada02 or b94c27d hold for the RTL of this commit.
 | Gate-level smoke test | not run on this RTL | passed on the synthesized netlist of 4078ba8 (*Full test group, rates, gate-level smoke test and protocol models on the final image*); not run again since |
 | Hold (OpenSTA on the routed SDF) | met on the committed seed 3, the only seed that met every clock | worst slack 0.317 ns fast and 0.393 ns slow (dec), 99,520 endpoints, no violation, at 669c3eb (*Whole image on four seeds with slot-word loads*); the method and its planted case in *Hold check of the routed image in OpenSTA* |
 | Clock crossings in the routed delays | within bound on seed 3 | 35 rows, every crossing path listed; largest bounded delay 6.10 ns against 20 ns, largest pointer skew 0.62 ns against 11.11 ns, at 669c3eb (clocks specification, section Clock-domain crossings; *Whole image on four seeds with slot-word loads*) |
-| Interface budgets | close, the link and eMMC inputs on assumed figures only | least margins of seed 3 at 669c3eb: link transmit 0.80 ns, receive 0.19 ns each side, eMMC inputs 0.23 ns each side, eMMC CMD setup 2.68 ns, quad-SPI and flash 36.46 ns or more (*Whole image on four seeds with slot-word loads*); the specification's tables are those of c3a1b86 (chapter Interface timing) |
+| Interface budgets | close, the link and eMMC inputs on assumed figures only | least margins of seed 3 at 7a22019: link transmit 0.40 ns with an assumed 0.40 ns bridge skew from bank 6 to bank 7, receive 0.19 ns each side, eMMC inputs 0.23 ns each side, eMMC CMD setup 2.68 ns, quad-SPI input setup 13.30 ns from the interface table's 20 ns, flash MOSI setup 16.82 ns from the first bit's 20 ns (*Interface budgets on the edge-clock bridge, the quad-SPI table and the flash's first bit*, also for the specification's tables) |
 | Pins against the package | checked in CI | 82 pins, bank and pair rules, clock frequencies (`syn/check_pins.py`) |
 | eMMC capture window over PVT | closes on paper | worst case 0.23 to 0.72 ns to spare with per-device input delays (specification, section Storage side; *Storage out of context with the input-delay trim*) |
 
@@ -164,7 +164,12 @@ by a review or a probe, with its reason.
    neither tool sees the skew of the clock networks, and the transmit,
    receive and eMMC input budgets rest on assumed figures only, the SoC
    receiver window among them (*Clock crossings and interface budgets in
-   the routed delays*). Hold was checked on seed 3 of the final image only,
+   the routed delays*). The transmit clock pair is in bank 7 and its data
+   pairs in bank 6, behind the edge-clock bridge, and no data sheet figure
+   was found for that skew. The budget assumes 0.40 ns, leaves 0.40 ns and
+   holds for a bridge skew under 0.80 ns, so the margin must be confirmed
+   before the pinout is relied on (*Interface budgets on the edge-clock
+   bridge, the quad-SPI table and the flash's first bit*). Hold was checked on seed 3 of the final image only,
    since no other seed met every clock.
 5. **`top_chunks_icarus` has no result.** The whole image runs too slowly
    under Icarus for the chunk run and times out after 3,600 s.
