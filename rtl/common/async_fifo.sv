@@ -252,11 +252,34 @@ module async_fifo #(
         logic [1:0]       slot_full;
         logic [WIDTH-1:0] slot_word [2];
         logic             head_slot, tail_slot;
+        logic             landing_full, landing_advance;
+        logic [WIDTH-1:0] landing_word;
+
+        // The block RAM's slow output goes to one landing register, which
+        // the placer can keep beside the RAM, and from there to the slots.
+        // The landing stage moves on the slot flags alone, so it adds a cycle
+        // of latency and no logic to the consumer's side.
+        assign landing_advance = landing_full && !slot_full[tail_slot];
+        assign advance         = ram_full && (!landing_full || landing_advance);
+
+        always_ff @(posedge read_clk or posedge read_rst) begin
+            if (read_rst)
+                landing_full <= 1'b0;
+            else if (read_side_reset)
+                landing_full <= 1'b0;
+            else if (advance)
+                landing_full <= 1'b1;
+            else if (landing_advance)
+                landing_full <= 1'b0;
+        end
+
+        always_ff @(posedge read_clk)
+            if (advance)
+                landing_word <= ram_word;
 
         // The head slot is taken and the tail slot filled. Both in one cycle
         // means two different slots, because a fill needs an empty tail and a
         // take a full head.
-        assign advance     = ram_full && !slot_full[tail_slot];
         assign output_full = slot_full[head_slot];
         assign take        = output_full && read_ready;
 
@@ -270,7 +293,7 @@ module async_fifo #(
                 head_slot <= 1'b0;
                 tail_slot <= 1'b0;
             end else begin
-                if (advance) begin
+                if (landing_advance) begin
                     slot_full[tail_slot] <= 1'b1;
                     tail_slot            <= !tail_slot;
                 end
@@ -283,8 +306,8 @@ module async_fifo #(
 
         always_ff @(posedge read_clk)
             for (int i = 0; i < 2; i++)
-                if (advance && tail_slot == 1'(i))
-                    slot_word[i] <= ram_word;
+                if (landing_advance && tail_slot == 1'(i))
+                    slot_word[i] <= landing_word;
 
         assign read_data = slot_word[head_slot];
     end

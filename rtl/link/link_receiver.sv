@@ -81,6 +81,20 @@ module link_receiver
         for (int p = 0; p < 2; p++)
             nibble[2*p +: 2] = phase_shift[p] ? {sample[2*p], previous[2*p + 1]} : sample[2*p +: 2];
 
+    // The marker compare of the next nibble runs a cycle ahead from the pins'
+    // word, so the marker search and the confirmation start from a flag and
+    // not from the long route out of the input register. The bit phase is
+    // set a cycle before the search starts, so the flag always matches the
+    // nibble it stands for.
+    logic [1:0] pair_marker;
+    logic       marker_nibble;
+    always_comb
+        for (int p = 0; p < 2; p++)
+            pair_marker[p] = phase_shift[p] ? rx_data[2*p] && sample[2*p + 1] : &rx_data[2*p +: 2];
+
+    always_ff @(posedge clk)
+        marker_nibble <= &pair_marker;
+
     typedef enum logic [2:0] {TRAIN_SWEEP, TRAIN_CENTER, TRAIN_PHASE, TRAIN_MARKER, TRAIN_CONFIRM, RUN} train_state_t;
     train_state_t state;
     logic         sweep_restart;
@@ -289,8 +303,9 @@ module link_receiver
                         phase_count0 <= phase_count0 + 6'(sample[0]);
                         phase_count1 <= phase_count1 + 6'(sample[2]);
                     end
-                    if (check_count == CHECK_BITS'(SETTLE_CYCLES + 32)) begin
+                    if (check_count == CHECK_BITS'(SETTLE_CYCLES + 32))
                         phase_shift <= {!at_least(32'(phase_count1), 16), !at_least(32'(phase_count0), 16)};
+                    if (check_count == CHECK_BITS'(SETTLE_CYCLES + 33)) begin
                         state       <= TRAIN_MARKER;
                         marker_run  <= '0;
                         check_count <= '0;
@@ -302,9 +317,9 @@ module link_receiver
                 // so the search gives up after four slots and training starts
                 // again with the sweep.
                 TRAIN_MARKER: begin
-                    marker_run  <= (nibble == 4'hF) ? marker_run + 1'b1 : 3'd0;
+                    marker_run  <= marker_nibble ? marker_run + 1'b1 : 3'd0;
                     check_count <= check_count + 1'b1;
-                    if (nibble == 4'hF && marker_run == 3'd3) begin
+                    if (marker_nibble && marker_run == 3'd3) begin
                         state <= TRAIN_CONFIRM;
                         slot  <= 5'd4;
                     end else if (check_count[7]) begin
@@ -315,7 +330,7 @@ module link_receiver
 
                 TRAIN_CONFIRM: begin
                     slot <= slot + 1'b1;
-                    if (!at_least(32'(slot), 4) != (nibble == 4'hF)) begin
+                    if (!at_least(32'(slot), 4) != marker_nibble) begin
                         state         <= TRAIN_SWEEP;
                         sweep_restart <= 1'b1;
                     end else if (slot == 5'd31) begin

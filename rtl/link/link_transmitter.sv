@@ -43,6 +43,7 @@ module link_transmitter
     logic [5:0]  word_count;
     logic [6:0]  payload_words;
     logic [5:0]  words_left;
+    logic        words_last;      // words_left == 0, kept as a register
     logic        payload_from_fifo;
     logic        high_half;
     logic        aborting;
@@ -172,8 +173,8 @@ module link_transmitter
     logic payload_ready;
     assign payload_ready = send_state == SEND_PAYLOAD && payload_from_fifo && !aborting
                         && !await_epoch && !purging
-                        && (head_known ? !head_stale && head_payload && (high_half || words_left == 6'd0)
-                                       : !high_half && words_left == 6'd0);
+                        && (head_known ? !head_stale && head_payload && (high_half || words_last)
+                                       : !high_half && words_last);
 
     // The FIFO's ready leaves out its valid, so the valid's flush gating
     // stays off the FIFO's output register enables. A ready without valid
@@ -232,6 +233,7 @@ module link_transmitter
             word_count        <= '0;
             payload_words     <= '0;
             words_left        <= '0;
+            words_last        <= 1'b1;
             payload_from_fifo <= 1'b0;
             high_half         <= 1'b0;
             aborting          <= 1'b0;
@@ -273,7 +275,7 @@ module link_transmitter
             // header CRC is ready two cycles before H2 goes out. Both keep
             // the XOR trees off the line-word mux.
             last_word <= !last_word && ((send_state == SEND_BLOCK && word_count == 6'd14)
-                                        || (send_state == SEND_PAYLOAD && words_left == 6'd0)
+                                        || (send_state == SEND_PAYLOAD && words_last)
                                         || (send_state == SEND_HEADER2 && payload_words == 7'd0));
             head_frame_registered <= entry_current && !fifo_take && entry_kind == ENTRY_DESCRIPTOR
                                      && (entry_type == FRAME_DATA || entry_type == FRAME_STATUS);
@@ -306,6 +308,7 @@ module link_transmitter
                 SEND_HEADER2: begin
                     word_count <= '0;
                     words_left <= 6'(payload_words - 7'd1);
+                    words_last <= payload_words == 7'd1;
                     high_half  <= 1'b0;
                     if (payload_words != 0)
                         send_state <= SEND_PAYLOAD;
@@ -321,7 +324,8 @@ module link_transmitter
                         underrun <= 1'b1;
                     end
                     words_left <= words_left - 1'b1;
-                    if (words_left == 6'd0)
+                    words_last <= words_left == 6'd1;
+                    if (words_last)
                         send_state <= SEND_CRC;
                 end
                 default: ;
@@ -413,6 +417,16 @@ module link_transmitter
             end
         end
     end
+
+`ifndef SYNTHESIS
+    bit reset_seen = 1'b0;
+    always @(posedge clk) begin
+        if (rst)
+            reset_seen <= 1'b1;
+        else if (reset_seen && words_last != (words_left == 6'd0))
+            $fatal(1, "%m: words_last out of step with words_left");
+    end
+`endif
 
     // Frames sent whole
     // A DATA or STATUS frame counts when its CRC goes out unaborted. It is
