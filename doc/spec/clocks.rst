@@ -317,7 +317,7 @@ FIFOs, both sides of the frame FIFO and the receiver's FIFO writes.
      - read ``STALE`` or good, one retrain that the SoC sees as one drop
      - ``top_sys_reset_mid_frame``, ``top_dec_reset``
        (``sys_reset_mid_frame``), ``top_domain_resets``
-       (``sys_reset_read``)
+       (``sys_reset_read``), ``top_sys_reset_idle`` (``sys_reset_idle``)
    * - rx
      - read of ``RX_STATUS``, the RX pins as the link's receiver leaves its
        reset

@@ -1261,3 +1261,23 @@ counterexample of the models or a case of the design review.
        The exchange runs with ``FLUSHED``, both agreed numbers are the
        SoC's ``ack``, no message from before the reset is acted on, and the
        SoC's requests sent again are answered once each.
+   * - ``sys_reset_idle``
+     - ``SOFT_RESET`` bit 2 twice in a row with the dispatcher writing no
+       frame, then once more after a drop by the SoC, so that resets begin
+       with the drop toggle low and high. After every reset a TRAIN frame
+       follows within 200 us, the link comes up within 2 ms, and every
+       chunk arrives (``top_sys_reset_idle``).
+   * - ``train_noise_split``
+     - Pair 1's falling-edge bits are random from 60 to 150 us after the
+       SoC starts its clock, inside the first delay sweep, and the SoC only
+       sends training messages. The first marker search finds the pairs a
+       cycle apart, training restarts from step 1, and the link comes up
+       with no drop (``top_train_noise_split``).
+   * - ``nak_abort_window``
+     - Chunks of 8 to 16 KB with 4% of frames taken as damaged, so that
+       epoch changes reach DATA frames in their headers. Every aborted
+       frame carries its chunk's words up to the change and zero words
+       after it, and one hit before its payload carries zero words only
+       (``top_nak_abort_window``). ``transmitter_abort_window`` drives the
+       epoch change and the drop into the start cycle and each header word
+       of DATA and STATUS frames.

@@ -419,7 +419,8 @@ module link_transmitter
     end
 
 `ifndef SYNTHESIS
-    bit reset_seen = 1'b0;
+    bit reset_seen;
+    initial reset_seen = 1'b0;
     always @(posedge clk) begin
         if (rst)
             reset_seen <= 1'b1;
