@@ -182,7 +182,6 @@ module async_fifo #(
     // block RAM holds a word to fetch is a register, one cycle later than the
     // synchronizer, which only makes the FIFO look emptier.
     logic take;
-    logic pointer_step;
     logic words_ready;
 
     assign fetch = !read_side_reset && words_ready && (!ram_full || advance);
@@ -255,40 +254,24 @@ module async_fifo #(
         logic             head_slot, tail_slot;
         logic             landing_full, landing_advance;
         logic [WIDTH-1:0] landing_word;
-        logic [1:0]       slots_used;
 
-        // The block RAM's slow output goes to one landing register beside the
-        // RAM, and from there to the slots beside the consumer. The fetch side
-        // counts the slots itself, from its own fills and the registered
-        // takes, so no flag of the consumer's side reaches the RAM's enables
-        // in the cycle it changes. The count is a take behind at most, which
-        // only makes the slots look fuller and leaves two words every three
-        // cycles.
-        assign landing_advance = landing_full && !slots_used[1];
+        // The block RAM's slow output goes to one landing register, which
+        // the placer can keep beside the RAM, and from there to the slots.
+        // The landing stage moves on the slot flags alone, so it adds a cycle
+        // of latency and no logic to the consumer's side.
+        assign landing_advance = landing_full && !slot_full[tail_slot];
         assign advance         = ram_full && (!landing_full || landing_advance);
 
         always_ff @(posedge read_clk or posedge read_rst) begin
-            if (read_rst) begin
+            if (read_rst)
                 landing_full <= 1'b0;
-                slots_used   <= '0;
-            end else if (read_side_reset) begin
+            else if (read_side_reset)
                 landing_full <= 1'b0;
-                slots_used   <= '0;
-            end else begin
-                if (advance)
-                    landing_full <= 1'b1;
-                else if (landing_advance)
-                    landing_full <= 1'b0;
-                slots_used <= slots_used + 2'(landing_advance) - 2'(pointer_step);
-            end
+            else if (advance)
+                landing_full <= 1'b1;
+            else if (landing_advance)
+                landing_full <= 1'b0;
         end
-
-`ifndef SYNTHESIS
-        always @(posedge read_clk)
-            if (!read_rst && !read_side_reset
-                && 32'(slots_used) != 32'(slot_full[0]) + 32'(slot_full[1]) + 32'(pointer_step))
-                $fatal(1, "%m: slot count %0d with slots %b and step %b", slots_used, slot_full, pointer_step);
-`endif
 
         always_ff @(posedge read_clk)
             if (advance)
@@ -335,6 +318,7 @@ module async_fifo #(
     // from the read pointer, and no step is pending then, because a take
     // needs a full slot and every way into such a reset clears the slots or
     // the step first (checked below in simulation).
+    logic        pointer_step;
     logic [AW:0] read_binary_step;
     assign read_binary_step = read_binary + 1'b1;
 
