@@ -2,10 +2,9 @@
 
 BUILD  ?= build
 PYTHON ?= python3
-# The committed seed: seeds 3 and 4 met every clock at 4078ba8, seeds 1
-# and 2 missed sys (run record Whole image on four seeds with the frame
-# FIFO's slot output).
-SEED   ?= 3
+# The committed seed: of seeds 1 to 8 at c969ad0, seeds 2 and 6 met every
+# clock (run record Whole image after the link mends).
+SEED   ?= 2
 SEEDS  ?= 1 2 3 4
 
 SYN_TOP   := asset_decompressor_top

@@ -440,9 +440,9 @@ a pad or PLL lock to a register, belongs to one row below. The last column
 gives the largest routed data delay of the row, from the launching clock pin
 to the capturing register, against the bound its mechanism needs, and for a
 gray-coded pointer also the skew between its bits at the capturing
-registers. The figures are those of the committed seed 3 at 669c3eb, in
-the slower of the two delay corners (run record *Whole image on four seeds
-with slot-word loads*). ``make
+registers. The figures are those of the committed seed 2 at c969ad0, in
+the slower of the two delay corners (run record *Whole image after the link
+mends*). ``make
 crossings SEED=n`` checks a routed seed against this table and fails on a
 path that no row takes, on a row without a path and on a bound that is
 exceeded.
@@ -473,91 +473,91 @@ The bounds are these:
    * - Crossing
      - Mechanism
      - Where
-     - Routed delay / bound, seed 3 at 669c3eb
+     - Routed delay / bound, seed 2 at c969ad0
    * - dec to emmc, load commands
      - four-phase handshake, fields held until acknowledged
      - ``storage``
-     - 5.98 / 20.00 ns
+     - 6.24 / 20.00 ns
    * - dec to emmc, load request and dec reset
      - two-flop synchronizer
      - ``storage``
-     - 2.77 / 20.00 ns
+     - 2.93 / 20.00 ns
    * - emmc to dec, data and load status
      - 16-entry dual-clock FIFO per host, entries carry the load number
      - ``storage``
-     - 1.57 / 20.00 ns, skew 0.62 / 11.11 ns
+     - 1.42 / 20.00 ns, skew 0.42 / 11.11 ns
    * - emmc to dec, acknowledge, host_idle and emmc reset
      - two-flop synchronizer
      - ``storage``
-     - 1.91 / 11.11 ns
+     - 1.80 / 11.11 ns
    * - capture to emmc, responses, data words and block ends
      - dual-clock FIFOs, see the storage side specification
      - ``storage``
-     - 1.46 / 20.00 ns, skew 0.47 / 20.00 ns
+     - 1.43 / 20.00 ns, skew 0.55 / 20.00 ns
    * - capture and emmc, levels and capture controls
      - two-flop synchronizers, see the storage side specification
      - ``storage``
-     - 1.89 / 20.00 ns
+     - 2.21 / 20.00 ns
    * - emmc to the input delays, LOADN and MOVE
      - registered in emmc, moved only during a calibration
      - ``storage``
-     - 3.80 ns, no bound
+     - 3.61 ns, no bound
    * - emmc to capture, reset
      - reset synchronizer
      - ``storage``
-     - 2.87 ns, no bound
+     - 2.08 ns, no bound
    * - emmc reset to dec, storage_reset
      - two-flop synchronizer
      - ``clock_reset``
-     - 2.34 / 11.11 ns
+     - 2.01 / 11.11 ns
    * - PLL lock and board reset to every domain
      - reset synchronizer per domain, and the ODDRX2F resets from the link PLL lock
      - ``clock_reset``
-     - 6.62 ns, no bound
+     - 7.75 ns, no bound
    * - ctrl to every domain, soft resets
      - level into the domain's reset synchronizer, held until seen
      - ``control``, ``clock_reset``
-     - 1.66 ns, no bound
+     - 1.81 ns, no bound
    * - ctrl to dec, emmc and sys, setting values
      - level with acknowledge, value settled a ctrl cycle before hold
      - ``control`` (``setting_crossing``)
-     - 1.22 / 26.67 ns
+     - 1.84 / 26.67 ns
    * - ctrl to dec, emmc and sys, setting hold and calibrate toggle
      - two-flop synchronizer
      - ``control`` (``setting_crossing``, ``pulse_crossing``)
-     - 1.12 / 6.67 ns
+     - 1.41 / 6.67 ns
    * - dec, emmc and sys to ctrl, setting acknowledges
      - two-flop synchronizer
      - ``control``
-     - 1.15 / 20.00 ns
+     - 1.19 / 20.00 ns
    * - dec, emmc, sys and rx to ctrl, counter and status snapshots
      - snapshot handshake, shadow held until the next request
      - ``control`` (``snapshot_crossing``, ``counter_bank``)
-     - 4.89 / 20.00 ns
+     - 4.96 / 20.00 ns
    * - ctrl to dec, emmc, sys and rx, snapshot requests
      - two-flop synchronizer
      - ``control``
-     - 1.38 / 11.11 ns
+     - 1.39 / 6.67 ns
    * - dec, emmc, sys and rx to ctrl, snapshot acknowledges
      - two-flop synchronizer
      - ``control``
-     - 1.14 / 20.00 ns
+     - 1.36 / 20.00 ns
    * - dec to ctrl, error records
      - 16-entry dual-clock FIFO
      - ``control`` (``error_log``)
-     - 1.21 / 11.11 ns, skew 0.44 / 11.11 ns
+     - 1.18 / 11.11 ns, skew 0.22 / 11.11 ns
    * - resets, PLL locks, link state to ctrl
      - two-flop synchronizer
      - ``control``
-     - 6.10 / 20.00 ns
+     - 6.46 / 20.00 ns
    * - quad-SPI pins to ctrl
      - two-flop synchronizer, SCK at most 5 MHz
      - ``control`` (``qspi_target``)
-     - 3.47 / 20.00 ns
+     - 3.34 / 20.00 ns
    * - configuration flash MISO to ctrl
      - sampled 60 ns after the SCK edge that launched it (see Interface timing)
      - ``control`` (``flash_engine``)
-     - 4.87 ns, no bound
+     - 4.86 ns, no bound
    * - sys to eclk, TX words
      - ODDRX2F gearing from one divider and one buffer, fabric side in sys
      - top level
@@ -565,55 +565,55 @@ The bounds are these:
    * - RX pins to rx
      - IDDRX1F behind DELAYF on the forwarded clock, fabric side in rx
      - top level
-     - 2.21 / 6.67 ns
+     - 3.14 / 6.67 ns
    * - dec to sys, frames
      - dual-clock FIFO, frames tagged with the epoch
      - ``link``
-     - 1.17 / 6.67 ns, skew 0.38 / 6.67 ns
+     - 1.36 / 11.11 ns, skew 0.39 / 6.67 ns
    * - dec to sys, epoch request
      - two-flop synchronizer
      - ``link``
-     - 1.40 / 6.67 ns
+     - 1.20 / 6.67 ns
    * - dec to sys, epoch value
      - held until acknowledged
      - ``link``
-     - 1.13 / 6.67 ns
+     - 1.32 / 6.67 ns
    * - sys to dec, link state and epoch acknowledge
      - two-flop synchronizer
      - ``link``
-     - 1.36 / 11.11 ns
+     - 1.76 / 11.11 ns
    * - sys to dec, session
      - changes with the drop toggle, sampled after the epoch handshake
      - ``link``
-     - 1.22 / 11.11 ns
+     - 1.70 / 11.11 ns
    * - rx to dec, requests
      - dual-clock FIFO, entries tagged with the session
      - ``link``
-     - 1.14 / 6.67 ns, skew 0.22 / 6.67 ns
+     - 2.12 / 6.67 ns, skew 1.20 / 6.67 ns
    * - rx to dec, acknowledgements
      - dual-clock FIFO, entries tagged with the session
      - ``link``
-     - 1.15 / 11.11 ns, skew 0.39 / 6.67 ns
+     - 1.38 / 11.11 ns, skew 0.43 / 6.67 ns
    * - rx to sys, credits
      - dual-clock FIFO
      - ``link``
-     - 1.17 / 6.67 ns, skew 0.20 / 6.67 ns
+     - 1.43 / 6.67 ns, skew 0.50 / 6.67 ns
    * - rx to sys, training and receiver events
      - two-flop synchronizer, toggles and levels
      - ``link``
-     - 1.23 / 6.67 ns
+     - 1.69 / 6.67 ns
    * - sys to rx, receiver reset
      - reset synchronizer of 16 stages
      - ``link``
-     - 1.69 ns, no bound
+     - 1.96 ns, no bound
    * - sys to rx, session
      - changes only while the receiver is in reset
      - ``link``
-     - 2.15 / 6.67 ns
+     - 2.90 / 6.67 ns
    * - dual-clock FIFO flush handshakes
      - two-flop synchronizers of every FIFO
      - ``async_fifo``
-     - 1.40 / 20.00 ns
+     - 1.40 / 11.11 ns
 
 The receiver's status word carries the session, and the receiver status
 snapshot copies that word in rx under ``rx_rst``, not under the receiver's

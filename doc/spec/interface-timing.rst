@@ -7,9 +7,10 @@ board, device and tool figures that the SDF cannot give. Figures marked (A)
 are assumed and must be replaced by data sheet or board figures. Figures
 carried from another chapter name it. ``make interfaces SEED=n`` recomputes
 every table from a routed seed and fails when a margin is negative or a
-figure is missing. The tables below are those of seed 3 at 7a22019 (run
-record *Interface budgets on the edge-clock bridge, the quad-SPI table and
-the flash's first bit*). The assumed figures live in
+figure is missing. The tables below are those of the committed seed 2 at c969ad0 (run record
+*Whole image after the link mends*); the method of the transmit, quad-SPI
+and flash budgets is in the run record *Interface budgets on the edge-clock
+bridge, the quad-SPI table and the flash's first bit*. The assumed figures live in
 ``syn/sta/interface_figures.tsv``.
 
 nextpnr-ecp5 0.11.1 gives the dedicated connection from a pad to its input
@@ -221,10 +222,10 @@ the image.
      - 10.00
      - derived
    * - CMD setup at the pins, worst device
-     - 6.98
+     - 6.77
      - routed
    * - CMD hold at the pins, worst device
-     - 11.62
+     - 11.47
      - routed
    * - eMMC board skew
      - 0.30
@@ -239,10 +240,10 @@ the image.
      - 3.00
      - (A) HS device timing
    * - setup left
-     - 2.68
+     - 2.47
      - margin
    * - hold left
-     - 7.32
+     - 7.17
      - margin
 
 Quad-SPI target
@@ -280,7 +281,7 @@ next rising edge 200 ns later.
      - 20.00
      - derived
    * - pad to synchronizer spread across SCK, CS_N and IO
-     - 0.70
+     - 0.51
      - routed
    * - board controller output skew
      - 5.00
@@ -289,10 +290,10 @@ next rising edge 200 ns later.
      - 1.00
      - (A)
    * - input setup left
-     - 13.30
+     - 13.49
      - margin
    * - input hold left
-     - 33.30
+     - 33.49
      - margin
    * - qspi change after edge latest
      - 90.00
@@ -301,10 +302,10 @@ next rising edge 200 ns later.
      - 40.00
      - control unit specification, section Register access
    * - ctrl clock to IO pad, latest
-     - 4.16
+     - 4.43
      - routed
    * - ctrl clock to IO pad, earliest
-     - 3.18
+     - 3.23
      - routed
    * - LVCMOS33 output buffer
      - 5.00
@@ -316,10 +317,10 @@ next rising edge 200 ns later.
      - 5.00
      - (A)
    * - output setup left
-     - 89.84
+     - 89.58
      - margin
    * - output hold left
-     - 38.18
+     - 38.23
      - margin
 
 Configuration flash
@@ -353,19 +354,19 @@ so its delay to the MCLK pin is assumed.
      - 40.00
      - derived
    * - ctrl clock to USRMCLK input, latest
-     - 5.81
+     - 5.57
      - routed
    * - ctrl clock to USRMCLK input, earliest
-     - 5.07
+     - 4.88
      - routed
    * - ctrl clock to MOSI pad, latest
-     - 5.25
+     - 5.64
      - routed
    * - ctrl clock to MOSI pad, earliest
-     - 4.61
+     - 4.94
      - routed
    * - ctrl clock to CS_N pad, latest
-     - 4.91
+     - 4.95
      - routed
    * - USRMCLK to pin
      - 5.00
@@ -383,23 +384,23 @@ so its delay to the MCLK pin is assumed.
      - 5.00
      - (A) CS_N active setup before the first SCK rise
    * - MOSI setup left
-     - 16.82
+     - 16.24
      - margin
    * - MOSI hold left
-     - 29.79
+     - 30.36
      - margin
    * - CS_N setup left
-     - 34.16
+     - 33.93
      - margin
    * - SCK falling edge launch to MISO sample
      - 60.00
      - derived
    * - MISO pad to its register, less the clock
-     - 4.72
+     - 4.71
      - routed
    * - flash clock to output
      - 7.00
      - (A) flash clock low to output valid
    * - MISO setup left
-     - 36.46
+     - 36.72
      - margin

@@ -92,9 +92,11 @@ force would not reach it.
 ## Status
 
 Figures name the run record in `runs/` that made them and the commit it
-ran on. The image's RTL last changed at 669c3eb, which took back the link
-changes of 1c59051, so its RTL is that of ddada02, and figures taken at
-ddada02 or b94c27d hold for the RTL of this commit.
+ran on. The image's RTL last changed at c969ad0 (the link mends of
+ec06ae0 and 3a0c559 and the link timing changes); 8c504d2 took back a
+later FIFO change and fixed a simulation check only. Rate runs, the full
+test group, coverage, gate-level tests and the Murphi models were not run
+on this RTL, so their rows give older commits.
 
 | Item | State | Figure and record |
 |---|---|---|
@@ -105,8 +107,8 @@ ddada02 or b94c27d hold for the RTL of this commit.
 | Decode lane at 120 MHz out of context | met with the image's placer, not with the stock flow | 11,093 cells against a plan of 15,500; 123.84 / 124.55 / 119.77 MHz with `--placer static` and router1, 117.44 / 115.30 / 112.98 with the stock settings (*Decoder loops in the lane out of context*, d7cc519) |
 | Storage unit with slot-word loads out of context | timing met, over its cell budget | emmc 118.27 / 121.48 MHz against about 67, 10,413 cells against 9,500 (*Storage out of context after the change to slot-word loads*) |
 | Scheduler with slot-word loads out of context | met | 130.23 / 124.69 MHz against 120 MHz, 1,986 LUT4 at a783123 (*Scheduler out of context with slot-word loads*) |
-| Packed image | met | 51,287 of 83,640 logic cells (61.3%), 35,679 flip-flops and 155 of 208 DP16KD at ddada02 (*Whole image on four seeds with slot-word loads*), against 80% |
-| Whole image placed and routed | met on the committed seed 3 only | four seeds at ddada02 with router1: dec 90.25 / 93.65 / 95.25 / 97.41 MHz, sys 149.50 / 129.62 / 154.54 / 146.50, rx 126.73 / 156.37 / 156.37 / 144.45, emmc, ctrl and capture met on all four (*Whole image on four seeds with slot-word loads*); seed 3 routed again on 669c3eb gave the same figures, and `make bitstream` packed it into a 1,500,692-byte bitstream |
+| Packed image | met | 51,394 of 83,640 logic cells (61.4%), 35,752 flip-flops and 155 of 208 DP16KD at c969ad0 (*Whole image after the link mends*), against 80% |
+| Whole image placed and routed | met on the committed seed 2 and on seed 6; of seeds 1 to 4 on seed 2 only | eight seeds at c969ad0 with router1: dec 101.19 / 102.66 / 88.86 / 90.13 / 95.11 / 95.50 / 89.77 / 91.92 MHz, sys 131.11 / 160.62 / 158.25 / 136.15 / 138.50 / 155.26 / 146.54 / 143.20, rx 156.37 to 183.39 on all; `make bitstream SEED=2` gave 1,502,551 bytes (*Whole image after the link mends*) |
 | Rates at the TX pins (full-length Verilator, whole image) | met for three of the four sets at 70%, missed for the mixed packages | at b94c27d, at 70% and at the device model's own gap: 414.3 / 427.6 MB/s (16 KB), 409.2 / 476.5 (2 to 4 KB), 406.0 / 465.0 (1,000 bytes), 360.5 / 451.0 (mixed packages), 337.8 / 394.2 (two packages alternating, derived 333.8 / 407.0), every chunk matching the model (*Rate at the TX pins of the whole image*; specification, section Storage) |
 | Rates of the storage side and lanes with an ideal dispatcher | met | at 028f788, lanes alone and with storage at the device model's own gap: 466.7 / 579.6 MB/s (16 KB), 522.0 / 491.1 (2 to 4 KB), 510.6 / 469.3 (1,000 bytes), 469.9 / 431.6 (committed packages set); the slow chunk among fast ones never stops the output; `make -j2 rate-16k rate-2k4k rate-1k rate-packages`, 365 s (no record of its own; the earlier figures are in *Full test group, rates, gate-level smoke test and protocol models on the final image*) |
 | eMMC device model at the requirements' 70% | set by `+emmc_gap=92` | 64 blocks streamed at 69.944 MB/s, and at 90.781 MB/s with the model's own gap (*eMMC device model at 70% of its raw rate*) |
@@ -114,9 +116,9 @@ ddada02 or b94c27d hold for the RTL of this commit.
 | Four-state run (Icarus) | passes | `top_reset_icarus` and `clock_reset_icarus` in CI: no unknown control output after reset |
 | Line coverage | not measured on this RTL | 97.2% of 4,176 lines at e48acb2 (*Line coverage of the full group on the final image*); the storage side, scheduler and link changed since, and coverage was not run again |
 | Gate-level smoke test | not run on this RTL | passed on the synthesized netlist of 4078ba8 (*Full test group, rates, gate-level smoke test and protocol models on the final image*); not run again since |
-| Hold (OpenSTA on the routed SDF) | met on the committed seed 3, the only seed that met every clock | worst slack 0.317 ns fast and 0.393 ns slow (dec), 99,520 endpoints, no violation, at 669c3eb (*Whole image on four seeds with slot-word loads*); the method and its planted case in *Hold check of the routed image in OpenSTA* |
-| Clock crossings in the routed delays | within bound on seed 3 | 35 rows, every crossing path listed; largest bounded delay 6.10 ns against 20 ns, largest pointer skew 0.62 ns against 11.11 ns, at 669c3eb (clocks specification, section Clock-domain crossings; *Whole image on four seeds with slot-word loads*) |
-| Interface budgets | close, the link and eMMC inputs on assumed figures only | least margins of seed 3 at 7a22019: link transmit 0.40 ns with an assumed 0.40 ns bridge skew from bank 6 to bank 7, receive 0.19 ns each side, eMMC inputs 0.23 ns each side, eMMC CMD setup 2.68 ns, quad-SPI input setup 13.30 ns from the interface table's 20 ns, flash MOSI setup 16.82 ns from the first bit's 20 ns (*Interface budgets on the edge-clock bridge, the quad-SPI table and the flash's first bit*, also for the specification's tables) |
+| Hold (OpenSTA on the routed SDF) | met on seeds 2 and 6 | worst slack 0.317 ns fast and 0.393 ns slow (dec), no violation, on both seeds at c969ad0 (*Whole image after the link mends*); the method and its planted case in *Hold check of the routed image in OpenSTA* |
+| Clock crossings in the routed delays | within bound on seeds 2 and 6 | 35 rows; largest bounded delay 6.24 ns against 20 ns on seed 2 at c969ad0 (clocks specification, section Clock-domain crossings; *Whole image after the link mends*) |
+| Interface budgets | close on seeds 2 and 6, the link and eMMC inputs on assumed figures only | least margins of seed 2 at c969ad0: link transmit 0.40 ns with an assumed 0.40 ns bridge skew from bank 6 to bank 7, receive 0.19 ns each side, eMMC inputs 0.23 ns each side, eMMC CMD setup 2.47 ns, quad-SPI input setup 13.49 ns, flash MOSI setup 16.24 ns (*Whole image after the link mends*; method in *Interface budgets on the edge-clock bridge, the quad-SPI table and the flash's first bit*) |
 | Pins against the package | checked in CI | 82 pins, bank and pair rules, clock frequencies (`syn/check_pins.py`) |
 | eMMC capture window over PVT | closes on paper | worst case 0.23 to 0.72 ns to spare with per-device input delays (specification, section Storage side; *Storage out of context with the input-delay trim*) |
 
@@ -125,22 +127,16 @@ ddada02 or b94c27d hold for the RTL of this commit.
 Each entry is a miss, a failing test, a part not built or a weakness found
 by a review or a probe, with its reason.
 
-1. **Every clock is met on the committed seed 3 only.** The requirements
-   ask for the committed seed and at least one other. At ddada02 seeds 1,
-   2 and 4 miss sys (149.50, 129.62 and 146.50 MHz) or rx (126.73 and
-   144.45 MHz), and each of their worst paths begins with a long route
-   across the die, from the link control's state to the transmitter at the
-   pins or from the receiver's input register beside the pins to its logic
-   (*Whole image on four seeds with slot-word loads*). Three attempts at the
-   link's sys and rx paths were taken back because they met every clock on
-   fewer seeds: the take counted a cycle late (2fe0902, *Whole image on four
-   seeds with the take counted late*), the transmitter's read windows
-   registered (d25b649, *Whole image on four seeds with the transmitter's
-   read windows registered*) and the link control's state flags with a
-   second receiver input register (1c59051, met on no seed). The frame
-   FIFO's late pointer step and the receiver's restart flag, which made
-   seed 3 meet, are kept. A placement constraint that keeps the link's
-   sys and rx logic beside its pins was not tried.
+1. **Every clock is met on two of eight seeds, one of them among seeds 1
+   to 4.** At c969ad0 (RTL of this commit but for a simulation check)
+   seeds 2 (committed) and 6 meet every clock; seeds 1, 4, 5, 7 and 8 miss
+   sys (131.11 to 146.54 MHz) and seeds 3 and 7 miss dec (88.86, 89.77).
+   The sys misses are a loop from the frame FIFO's output slots beside the
+   transmitter to its block RAMs, which the placer puts 40 to 100 columns
+   away. A fetch-side slot count meant to break it met on one seed of eight
+   and was taken back (*Whole image after the link mends*). The
+   requirements ask for the committed seed and one of three others in one
+   set of four; of seeds 1 to 4 only seed 2 meets.
 2. **The decode lane misses 120 MHz out of context with the stock flow.**
    It meets it on two seeds of three with the image's static placer and
    router1. The remaining paths are each loop's queue control and the
@@ -189,11 +185,6 @@ by a review or a probe, with its reason.
      delays*).
    - Verilator counts no continuous assignment, so line coverage is an
      upper bound.
-   - The link receiver's marker search has no failure exit. When a
-     disturbance cuts one pair's passing run during the delay sweep, the
-     two pairs can be left a whole cycle apart, and training then waits for
-     the marker until the SoC drops the link (record *eMMC command path,
-     receiver retries and top bench checks*).
    - With slot-word loads a host can hold up to six loads without a status,
      and `host_idle` falls and rises with the first status. The scheduler
      reissues loads on the emmc reset itself, not on `host_idle`, so this is
