@@ -7,10 +7,11 @@ board, device and tool figures that the SDF cannot give. Figures marked (A)
 are assumed and must be replaced by data sheet or board figures. Figures
 carried from another chapter name it. ``make interfaces SEED=n`` recomputes
 every table from a routed seed and fails when a margin is negative or a
-figure is missing. The tables below are those of the committed seed 2 at c969ad0 (run record
-*Whole image after the link mends*); the method of the transmit, quad-SPI
-and flash budgets is in the run record *Interface budgets on the edge-clock
-bridge, the quad-SPI table and the flash's first bit*. The assumed figures live in
+figure is missing. The tables below are those of the committed seed 2 at
+c969ad0 (run record *Whole image after the link mends*). The method of the
+transmit, quad-SPI and flash budgets is given in the run record *Interface
+budgets on the edge-clock bridge, the quad-SPI table and the flash's first
+bit*. The assumed figures live in
 ``syn/sta/interface_figures.tsv``.
 
 nextpnr-ecp5 0.11.1 gives the dedicated connection from a pad to its input
