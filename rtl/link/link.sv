@@ -147,7 +147,10 @@ module link #(
     logic [1:0] link_state_dec;
     logic [2:0] dispatcher_events;
 
-    cdc_sync #(.WIDTH(3)) dec_sync (
+    // The acknowledge and the drop toggle keep their values through a sys
+    // reset, and the dispatcher keeps its request through a dec reset, so
+    // both synchronizers of the epoch handshake run without a reset.
+    cdc_sync #(.WIDTH(3), .RESET(1'b0)) dec_sync (
         .clk(dec_clk), .rst(dec_rst),
         .async_in({epoch_acknowledge, link_up_sys, drop_toggle}),
         .sync_out({epoch_acknowledge_dec, link_state_dec})
@@ -182,7 +185,9 @@ module link #(
 
     // sys side
     logic epoch_request_sys;
-    cdc_sync epoch_request_sync (.clk(sys_clk), .rst(sys_rst), .async_in(epoch_request), .sync_out(epoch_request_sys));
+    cdc_sync #(.RESET(1'b0)) epoch_request_sync (
+        .clk(sys_clk), .rst(sys_rst), .async_in(epoch_request), .sync_out(epoch_request_sys)
+    );
 
     logic dec_in_reset;
     assign dec_in_reset = dec_rst;

@@ -54,12 +54,19 @@ module link_control #(
     logic aligned_sync, peer_agreed_sync;
     logic drop_request_sync, drop_acknowledge_sync, dec_reset_sync;
 
-    cdc_sync #(.WIDTH(10)) receiver_sync (
+    // The receiver's toggles keep their values through an rx reset, so their
+    // synchronizer has no reset, and each toggle's last seen value follows
+    // it through a sys reset.
+    cdc_sync #(.WIDTH(5), .RESET(1'b0)) toggle_sync (
         .clk(clk), .rst(rst),
-        .async_in({rx_clock_toggle, rx_message_toggle, rx_error_toggle, rx_pattern_toggle, rx_nak_toggle,
-                   rx_aligned, rx_peer_agreed, drop_request, drop_acknowledge, dec_in_reset}),
-        .sync_out({clock_toggle_sync, message_toggle_sync, error_toggle_sync, pattern_toggle_sync, nak_toggle_sync,
-                   aligned_sync, peer_agreed_sync, drop_request_sync, drop_acknowledge_sync, dec_reset_sync})
+        .async_in({rx_clock_toggle, rx_message_toggle, rx_error_toggle, rx_pattern_toggle, rx_nak_toggle}),
+        .sync_out({clock_toggle_sync, message_toggle_sync, error_toggle_sync, pattern_toggle_sync, nak_toggle_sync})
+    );
+
+    cdc_sync #(.WIDTH(5)) receiver_sync (
+        .clk(clk), .rst(rst),
+        .async_in({rx_aligned, rx_peer_agreed, drop_request, drop_acknowledge, dec_in_reset}),
+        .sync_out({aligned_sync, peer_agreed_sync, drop_request_sync, drop_acknowledge_sync, dec_reset_sync})
     );
 
     // event detection
@@ -116,10 +123,10 @@ module link_control #(
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            clock_toggle_seen   <= 1'b0;
-            message_toggle_seen <= 1'b0;
-            error_toggle_seen   <= 1'b0;
-            pattern_toggle_seen <= 1'b0;
+            clock_toggle_seen   <= clock_toggle_sync;
+            message_toggle_seen <= message_toggle_sync;
+            error_toggle_seen   <= error_toggle_sync;
+            pattern_toggle_seen <= pattern_toggle_sync;
             start_wait          <= '0;
             drop_request_seen   <= 1'b0;
             clock_idle          <= '0;
@@ -210,25 +217,22 @@ module link_control #(
         end
     end
 
-    // Counted events: drop, training completed, good, damaged and NAK
-    // messages, forwarded clock lost. Toggles are counted only once the
-    // synchronizers have settled after a reset, because their first value
-    // is no event.
-    logic nak_toggle_seen, clock_was_stopped, settled;
-    assign settled = start_wait == 2'd3;
+    // counted events: drop, training completed, good, damaged and NAK
+    // messages, forwarded clock lost
+    logic nak_toggle_seen, clock_was_stopped;
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            nak_toggle_seen   <= 1'b0;
+            nak_toggle_seen   <= nak_toggle_sync;
             clock_was_stopped <= 1'b0;
             events            <= '0;
         end else begin
             nak_toggle_seen   <= nak_toggle_sync;
             clock_was_stopped <= clock_stopped;
             events <= {clock_stopped && !clock_was_stopped,
-                       settled && nak_toggle_sync != nak_toggle_seen,
-                       settled && error_toggle_sync != error_toggle_seen,
-                       settled && message_toggle_sync != message_toggle_seen,
+                       nak_toggle_sync != nak_toggle_seen,
+                       error_toggle_sync != error_toggle_seen,
+                       message_toggle_sync != message_toggle_seen,
                        state == LINK_TRAINING && peer_agreed_sync && train_agreed && !drop_cause && !drop_now,
                        drop_now};
         end

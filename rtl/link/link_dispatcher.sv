@@ -510,11 +510,11 @@ module link_dispatcher
             late_lane           <= '0;
             late_epoch          <= '0;
             late_tail           <= '0;
-            epoch_state         <= EPOCH_IDLE;
+            epoch_state         <= EPOCH_DRAIN;
             rewind_pending      <= 1'b0;
             rewind_index        <= '0;
             rewind_frame        <= '0;
-            drop_in_progress    <= 1'b0;
+            drop_in_progress    <= 1'b1;
             agreed              <= 1'b0;
             flushed             <= 1'b1;
             train_due           <= 1'b0;
@@ -524,7 +524,9 @@ module link_dispatcher
             limit_written       <= '0;
             release_target      <= '0;
             releasing           <= 1'b0;
-            // a dec reset is answered like a drop, so the exchange runs again
+            // A dec reset is answered like a drop, so the exchange runs
+            // again. The acknowledge differs from the toggle until then, so
+            // sys holds the link down.
             drop_acknowledge    <= !drop_toggle;
             drop_request        <= 1'b0;
             release_valid       <= '0;

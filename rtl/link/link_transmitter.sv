@@ -58,9 +58,9 @@ module link_transmitter
 
     logic [3:0]  epoch;
     logic        await_epoch;
-    logic [1:0]  start_wait;
     logic [2:0]  empty_cycles;
     logic        purging;
+    logic        purge_request;
     logic [15:0] frame_number;
     logic [15:0] request_limit;
     logic        block_due;
@@ -254,7 +254,7 @@ module link_transmitter
             await_epoch       <= 1'b1;
             empty_cycles      <= '0;
             purging           <= 1'b0;
-            start_wait        <= '0;
+            purge_request     <= 1'b0;
             frame_number      <= '0;
             request_limit     <= '0;
             block_due         <= 1'b1;
@@ -378,29 +378,28 @@ module link_transmitter
                 end
             end
 
-            // the request's synchronizer settles after a reset
-            if (start_wait != 2'd3)
-                start_wait <= start_wait + 1'b1;
-
             // Epoch change: abort, discard until the FIFO stays empty, then
             // acknowledge. IDLE frames carry the new epoch from here on, so
             // they must stop reporting frames of the old one. A change in
             // flight across a sys reset is taken the same way, since the
-            // acknowledge keeps its value through the reset.
-            if (start_wait == 2'd3 && epoch_request != epoch_acknowledge && !purging) begin
-                purging    <= 1'b1;
-                epoch      <= dispatcher_epoch;
-                sent_valid <= 1'b0;
+            // acknowledge keeps its value through the reset. The acknowledge
+            // names the request whose epoch was taken, so a later request
+            // runs a purge of its own.
+            if (epoch_request != epoch_acknowledge && !purging) begin
+                purging       <= 1'b1;
+                purge_request <= epoch_request;
+                epoch         <= dispatcher_epoch;
+                sent_valid    <= 1'b0;
+                empty_cycles  <= '0;
                 if (frame_on_line)
                     aborting <= 1'b1;
-                empty_cycles <= '0;
             end else if (purging) begin
                 empty_cycles <= fifo_valid ? 3'd0 : empty_cycles + 1'b1;
                 if (empty_cycles == 3'd4) begin
                     purging           <= 1'b0;
-                    await_epoch       <= 1'b0;
+                    await_epoch       <= purge_request != epoch_request;
                     sent_valid        <= 1'b0;
-                    epoch_acknowledge <= epoch_request;
+                    epoch_acknowledge <= purge_request;
                 end
             end
 
