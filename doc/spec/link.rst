@@ -583,21 +583,25 @@ the new session before dec knows it, because sys releases ``rx_reset`` only
 after the acknowledge.
 
 ``drop_toggle`` and the transmitter's epoch acknowledge keep their values
-through a sys reset, because a reset value would reach dec as a drop or an
-acknowledge that sys never made. After a sys reset, the link control waits
-for its synchronizers to settle and then sets ``drop_toggle`` to the inverse
-of the acknowledge it sees, so the dispatcher always handles a drop. The
-transmitter starts waiting for an epoch, and once its synchronizer has
-settled it purges and acknowledges any epoch request that differs from its
-acknowledge, as for every epoch change. An epoch change in flight across the
-reset and the change for the drop that follows are both taken this way.
-After a dec reset the dispatcher
-starts with its acknowledge unequal to the toggle for the same reason, and
-sys holds the link down while the synchronized dec reset is asserted. The
-dispatcher's epoch and epoch request keep their values through a dec
-reset, and it moves the epoch on only once the transmitter has acknowledged
-the last request, so a change in flight across the reset ends before the
-next one begins.
+through a sys reset, and the dispatcher's epoch and epoch request keep
+theirs through a dec reset, because a reset value would reach the other
+domain as a drop, a request or an acknowledge that was never made. The
+synchronizers of these toggles have no reset for the same reason, so a
+domain leaving reset reads the other side's value, two cycles late, from
+its first cycle and never a reset value in its place. After a sys reset,
+the link control waits for the synchronizer of the dispatcher's
+acknowledge to settle and then sets ``drop_toggle`` to the inverse of that
+acknowledge, so the dispatcher always handles a drop. The transmitter
+starts waiting for an epoch, and purges and acknowledges any epoch request
+that differs from its acknowledge, as for every epoch change. A dec reset
+starts the drop's epoch change in the dispatcher at once, with its
+acknowledge unequal to the toggle until the change ends, and sys holds the
+link down while the synchronized dec reset is asserted. The dispatcher
+moves the epoch on only once the transmitter has acknowledged the last
+request, so a change in flight across a reset of dec, of sys or of both
+ends before the next one begins. The transmitter acknowledges the request
+whose epoch it took when its purge began, so a request that arrives during
+a purge gets a purge of its own.
 
 Every entry of the request and acknowledgement FIFOs and of the credit FIFO
 carries the session that wrote it. dec and sys drop every entry of another
@@ -1048,8 +1052,9 @@ link control give the sys events:
 
 The receiver's toggles for messages, damaged messages, training patterns
 and NAKs take no reset, because a toggle returned to zero by a reset would
-be one more event. The link control counts them only once its synchronizers
-have settled after a sys reset.
+be one more event. Their synchronizer in sys has no reset either, and the
+link control's last seen value of each toggle follows it through a sys
+reset, so the first compare after the reset is no event.
 
 .. list-table:: Receiver status word (``rx_status``)
    :header-rows: 1

@@ -126,7 +126,7 @@ module transmitter_abort_tb;
             @(negedge clk);
             drop <= 0;
         end else begin
-            check(dut.start_wait == 2'd3 && !dut.purging && epoch_request == epoch_acknowledge,
+            check(!dut.purging && epoch_request == epoch_acknowledge,
                   $sformatf("%s: transmitter not ready for an epoch change", case_name));
             dispatcher_epoch <= dispatcher_epoch + 1'b1;
             epoch_request <= !epoch_request;
@@ -153,7 +153,7 @@ module transmitter_abort_tb;
     // Hits: the transmitter's state in the cycle in which a purge or a drop begins
     always @(posedge clk)
         if (!rst && case_point >= 0
-                && ((dut.start_wait == 2'd3 && epoch_request != epoch_acknowledge && !dut.purging) || drop)) begin
+                && ((epoch_request != epoch_acknowledge && !dut.purging) || drop)) begin
             if (point_now(case_chunk) == case_point && case_point != AT_PAYLOAD)
                 window_hits++;
             else if (point_now(case_chunk) == case_point)

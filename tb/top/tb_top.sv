@@ -289,7 +289,7 @@ module tb_top #(
     bit          watch_window = 0;
     always @(posedge dut.sys_clk)
         if (watch_window && !dut.link_unit.transmitter_rst
-                && ((dut.link_unit.transmitter.start_wait == 2'd3 && !dut.link_unit.transmitter.purging
+                && ((!dut.link_unit.transmitter.purging
                      && dut.link_unit.transmitter.epoch_request != dut.link_unit.transmitter.epoch_acknowledge)
                     || dut.link_unit.transmitter.drop)) begin
             logic [63:0] header;
