@@ -43,6 +43,15 @@ module soc_link #(
     // share of the expected DATA and STATUS frames taken as damaged, so that
     // NAKs and epoch changes come often
     int unsigned nak_percent = 0;
+    // When set, the credit of each DATA or STATUS frame received comes back
+    // only this long after the frame, so that frames queue in the image.
+    realtime     credit_return_ps = 0;
+    logic [15:0] held_numbers [$];
+    realtime     held_until [$];
+    // When 0 to 15, the first good header of another epoch is timed
+    int          epoch_watch = -1;
+    realtime     other_epoch_time = 0;
+    logic [3:0]  other_epoch = 0;
 
     // Faults from plusargs
     // +soc_mute_after_us=N: from N us on the SoC answers nothing and sends
@@ -342,6 +351,8 @@ module soc_link #(
     endtask
 
     function automatic void forget_link();
+        held_numbers.delete();
+        held_until.delete();
         state = PATTERN;
         expected_frame = 0;
         chunk_fill = 0;
@@ -437,6 +448,18 @@ module soc_link #(
         return 1;
     endfunction
 
+    // The limit counts from the oldest frame still held, or from the next
+    // number when none is.
+    function automatic logic [15:0] credit_base();
+        while (held_until.size() != 0 && held_until[0] <= $realtime) begin
+            void'(held_numbers.pop_front());
+            void'(held_until.pop_front());
+        end
+        if (held_numbers.size() != 0)
+            return held_numbers[0];
+        return next_number;
+    endfunction
+
     function automatic void next_message();
         logic [15:0] previous_limit;
         slots_sent++;
@@ -458,7 +481,7 @@ module soc_link #(
             state = UP;
         end else begin
             if (slots_sent >= limit_hold_until)
-                frame_limit = next_number + 16'(buffer_frames);
+                frame_limit = credit_base() + 16'(buffer_frames);
             else
                 credit_holds++;
             if (hold_after_next) begin
@@ -604,6 +627,11 @@ module soc_link #(
         if (window_fill == 3 && window[0] == 32'hFFFF_FFFF && window[1] == 32'hFFFF_FFFF && window[2] == 32'h00FF_00FF)
             block_seen();
         if (window_fill == 3 && header_good(window[0], window[1], window[2])) begin
+            if (epoch_watch >= 0 && window[0][15:12] != 4'(epoch_watch)) begin
+                other_epoch_time = $realtime;
+                other_epoch = window[0][15:12];
+                epoch_watch = -1;
+            end
             frame_words[0] = window[0];
             frame_words[1] = window[1];
             frame_words[2] = window[2];
@@ -695,6 +723,10 @@ module soc_link #(
         if (kind == 4'd0 || kind == 4'd1 || kind == 4'd2)
             state_lost = 0;
         next_number = (kind == 4'd1 || kind == 4'd2) ? number + 16'd1 : number;
+        if (credit_return_ps > 0 && crc_good && (kind == 4'd1 || kind == 4'd2)) begin
+            held_numbers.push_back(number);
+            held_until.push_back($realtime + credit_return_ps);
+        end
         if ((kind == 4'd1 || kind == 4'd2) && check_credit)
             check(16'(granted_limit - number) != 0 && 16'(granted_limit - number) < 16'd32768,
                   $sformatf("soc: frame %0d sent with the limit at %0d", number, granted_limit));
