@@ -1281,3 +1281,11 @@ counterexample of the models or a case of the design review.
        (``top_nak_abort_window``). ``transmitter_abort_window`` drives the
        epoch change and the drop into the start cycle and each header word
        of DATA and STATUS frames.
+   * - ``board_reset_purge``
+     - ``board_reset_n`` is held low for 0.2 to 2 us, 0 to 60 ns after the
+       first frame of a NAK's new epoch has left the pins, while the
+       transmitter still discards STATUS frames queued behind a 30 us credit
+       return, twice with the epoch request at 0 and twice at 1. After each
+       reset a TRAIN frame follows the training blocks within 200 us, the
+       link comes up with ``FLUSHED`` within 2 ms, and every request is
+       answered once (``top_board_reset_purge``).

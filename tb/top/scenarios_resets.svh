@@ -499,6 +499,10 @@ endfunction
 
 function automatic bit plan_storage(string scenario);
     case (scenario)
+        "board_reset_purge": begin
+            plan_purge_cases();
+            return 1;
+        end
         "bad_request_limits": begin
             loads_taken_before = loads_taken;
             soc.plan_add(-1, 0);
@@ -631,6 +635,180 @@ task automatic sys_reset_idle(string scenario, int unsigned number);
     $display("top: %s: link up again at %0.3f us", what, $realtime / 1.0e6);
 endtask
 
+// Board resets inside the purge of an epoch change
+// Each case queues STATUS frames in the image behind a slow credit return,
+// damages one so that the SoC's NAK changes the epoch, and holds
+// board_reset_n low just after the first header of the new epoch has left
+// the pins, while the transmitter is still discarding the queued frames. The
+// NAK toggles the epoch request, so the request stands at the case's value
+// only if it stood at the other one before. The dispatcher's request and the
+// transmitter's purge are read only to steer and confirm the case.
+localparam int unsigned PURGE_REQUESTS = 60;
+localparam int unsigned PURGE_TRAIN_US = 200;
+localparam int unsigned PURGE_LINK_US = 2000;
+localparam int unsigned PURGE_ANSWER_US = 1000;
+localparam realtime     PURGE_CREDIT_RETURN_PS = 30_000_000;
+localparam realtime     PURGE_DAMAGE_AFTER_PS = 20_000_000;
+localparam logic [15:0] REGISTER_REQUESTS_ACCEPTED = 16'h0106, REGISTER_BAD_REQUESTS = 16'h0107;
+// +purge_requests= gives the request of each case, +purge_offset_ns= fixes the offset
+string       purge_requests = "0101";
+int          purge_offset_ns = -1;
+int unsigned purge_cases = 0, purge_cases_met = 0, purge_drops = 0;
+
+function automatic void plan_purge_cases();
+    int unsigned lengths [6] = '{0, 37, 16385, 65535, 1, 20000};
+    void'($value$plusargs("purge_requests=%s", purge_requests));
+    void'($value$plusargs("purge_offset_ns=%d", purge_offset_ns));
+    for (int unsigned i = 0; i < PURGE_REQUESTS * purge_requests.len(); i++)
+        soc.plan_add(-1, lengths[i % 6]);
+    // requests wait for the first case
+    soc.request_stop = phase_plan_before;
+endfunction
+
+// bounded wait for the link to come up again, in whole microseconds
+task automatic purge_link_up(string what, int unsigned agreements, int unsigned limit_us, output int unsigned waited);
+    waited = 0;
+    while (!(soc.agreements > agreements && soc.state == SOC_UP) && waited < limit_us) begin
+        #1000000;
+        waited++;
+    end
+    if (!(soc.agreements > agreements && soc.state == SOC_UP))
+        loop_stuck(what, $sformatf("link not up %0d us after the reset, SoC state %0d, %0d TRAIN frames, %0d agreements, RX_STATUS %08h; after a board reset the link retrains with FLUSHED (link specification, Domain resets)",
+                                   limit_us, soc.state, soc.train_frames, soc.agreements - agreements, dut.link_unit.rx_status));
+endtask
+
+// A drop by the SoC makes one more epoch change, which sets the parity.
+task automatic purge_parity(string what, bit target);
+    int unsigned waited;
+    for (int tries = 0; tries < 3 && dut.link_unit.dispatcher.epoch_request == target; tries++) begin
+        int unsigned agreements;
+        agreements = soc.agreements;
+        soc.drop_link(2_000_000);
+        purge_link_up({what, ": drop for the parity"}, agreements, PURGE_LINK_US, waited);
+        purge_drops++;
+        #5000000;
+    end
+endtask
+
+task automatic board_reset_in_purge(string scenario, int unsigned number, bit target, int unsigned last_place);
+    int unsigned naks, sent, trains, blocks, agreements, flushed, waited, resent;
+    realtime offset, length, reset_time, first_train, link_up;
+    logic [3:0] old_epoch;
+    bit purging, request, acknowledge, met;
+    logic [31:0] accepted, answered;
+    string what, purge_text;
+    what = $sformatf("%s: reset %0d", scenario, number);
+    purge_parity(what, target);
+
+    // STATUS frames queued behind the credit, then one taken as damaged
+    naks = soc.naks_sent;
+    sent = soc.requests_sent;
+    soc.credit_return_ps = PURGE_CREDIT_RETURN_PS;
+    soc.request_stop = last_place;
+    waited = 0;
+    while (soc.requests_sent == sent && waited < 100) begin
+        #1000000;
+        waited++;
+    end
+    if (soc.requests_sent == sent)
+        loop_stuck(what, "no request sent in 100 us");
+    #(PURGE_DAMAGE_AFTER_PS);
+    soc.damage_chunk = soc.expected_chunk;
+    soc.damage_frame = -1;
+    waited = 0;
+    while (soc.naks_sent == naks && waited < 500) begin
+        #100000;
+        waited++;
+    end
+    if (soc.naks_sent == naks)
+        loop_stuck(what, $sformatf("no NAK 50 us after chunk %0d was taken as damaged", soc.damage_chunk));
+    old_epoch = soc.nak_epoch;
+    soc.epoch_watch = old_epoch;
+    waited = 0;
+    while (soc.epoch_watch >= 0 && waited < 20000) begin
+        #1000;
+        waited++;
+    end
+    if (soc.epoch_watch >= 0)
+        loop_stuck(what, $sformatf("no frame after epoch %0d within 20 us of the NAK", old_epoch));
+
+    // the reset, timed from the header that the SoC saw
+    offset = 1000.0 * random_below(61);
+    if (purge_offset_ns >= 0)
+        offset = 1000.0 * purge_offset_ns;
+    length = 1000.0 * (200 + random_below(1801));
+    if (soc.other_epoch_time + offset > $realtime)
+        #(soc.other_epoch_time + offset - $realtime);
+    offset = $realtime - soc.other_epoch_time;
+    purging = dut.link_unit.transmitter.purging;
+    request = dut.link_unit.dispatcher.epoch_request;
+    acknowledge = dut.link_unit.transmitter.epoch_acknowledge;
+    met = purging && request == target && acknowledge != request;
+    purge_text = "purging";
+    if (!purging)
+        purge_text = "not purging";
+    trains = soc.train_frames;
+    blocks = soc.training_blocks;
+    agreements = soc.agreements;
+    flushed = soc.flushed_agreements;
+    board_reset_n = 0;
+    reset_time = $realtime;
+    soc.credit_return_ps = 0;
+    #(length);
+    board_reset_n = 1;
+    purge_cases++;
+    if (met)
+        purge_cases_met++;
+    $display("top: %s at %0.3f us, %0.0f ns after the first header of epoch %0d, %0.3f us long, epoch request %0d, acknowledge %0d, transmitter %s, %0d chunks of the case answered before it",
+             what, reset_time / 1.0e6, offset / 1.0e3, soc.other_epoch, length / 1.0e6, request, acknowledge,
+             purge_text, soc.chunks_done - (last_place - PURGE_REQUESTS));
+    check(met, $sformatf("%s: epoch request %0d, acknowledge %0d and transmitter %s at the reset, not a reset in the purge with the request at %0d, so the case was not met",
+                         what, request, acknowledge, purge_text, target));
+
+    // TRAIN frames behind the training blocks
+    waited = 0;
+    while (soc.train_frames == trains && waited < 10 * PURGE_TRAIN_US) begin
+        #100000;
+        waited++;
+    end
+    if (soc.train_frames == trains)
+        loop_stuck(what, $sformatf("%0d training blocks and no TRAIN frame in %0d us after the board reset in the purge of the change to epoch %0d (request %0d, RX_STATUS %08h, link state %0d); during training a TRAIN frame follows every training block (link specification, Training patterns), and after the reset the link retrains with FLUSHED (Domain resets, Drop procedure)",
+                                   soc.training_blocks - blocks, PURGE_TRAIN_US, soc.other_epoch, request,
+                                   dut.link_unit.rx_status, dut.link_unit.control.state));
+    first_train = $realtime - reset_time - length;
+    blocks = soc.training_blocks - blocks;
+
+    // the exchange with FLUSHED and the link up
+    purge_link_up(what, agreements, PURGE_LINK_US, waited);
+    link_up = $realtime - reset_time - length;
+    check(soc.agreements == agreements + 1 && soc.flushed_agreements == flushed + 1,
+          $sformatf("%s: %0d exchanges after the reset, %0d of them with FLUSHED, one with FLUSHED expected", what,
+                    soc.agreements - agreements, soc.flushed_agreements - flushed));
+    check(soc.agreed_resume == soc.ack_at_agreement && soc.agreed_next == soc.ack_at_agreement,
+          $sformatf("%s: agreed chunk %0d and request %0d after the reset, SoC expected %0d", what, soc.agreed_resume,
+                    soc.agreed_next, soc.ack_at_agreement));
+
+    // every request of the case answered once, counted in the image too
+    waited = 0;
+    while (soc.chunks_done < last_place && waited < PURGE_ANSWER_US) begin
+        #1000000;
+        waited++;
+    end
+    if (soc.chunks_done < last_place)
+        loop_stuck(what, $sformatf("%0d of %0d requests of the case answered %0d us after the link came up",
+                                   soc.chunks_done - (last_place - PURGE_REQUESTS), PURGE_REQUESTS, PURGE_ANSWER_US));
+    #2000000;
+    resent = last_place - soc.position(soc.agreed_resume);
+    read_good(REGISTER_REQUESTS_ACCEPTED, accepted, {what, ": requests accepted"});
+    read_good(REGISTER_BAD_REQUESTS, answered, {what, ": requests answered BAD_REQUEST"});
+    check(accepted == resent && answered == resent && soc.requests_since_agreement == resent,
+          $sformatf("%s: %0d requests sent again after the exchange for %0d outstanding, %0d accepted and %0d answered BAD_REQUEST since the reset",
+                    what, soc.requests_since_agreement, resent, accepted, answered));
+    $display("top: %s: first TRAIN frame %0.1f us after the reset, behind %0d training blocks, link up %0.0f us after it with FLUSHED at chunk %0d, %0d requests sent again, %0d accepted, %0d answered, every chunk of the case once",
+             what, first_train / 1.0e6, blocks, link_up / 1.0e6, soc.agreed_resume, soc.requests_since_agreement,
+             accepted, answered);
+endtask
+
 // Scenarios of this file, run from disturb()
 task automatic reset_disturb(string scenario);
     logic [31:0] word;
@@ -659,6 +837,24 @@ task automatic reset_disturb(string scenario);
             wait_agreement(1);
             read_good(16'h0120, word, {scenario, ": frames sent after the reset"});
             // a sys reset clears the frame FIFO under the dispatcher's writes
+            phase_refused_before = refused_writes;
+        end
+
+        "board_reset_purge": begin
+            int unsigned first;
+            purge_cases = 0;
+            purge_cases_met = 0;
+            purge_drops = 0;
+            first = phase_plan_before;
+            for (int i = 0; i < purge_requests.len(); i++) begin
+                if (purge_requests[i] != "0" && purge_requests[i] != "1") begin
+                    fail({scenario, ": +purge_requests= takes a string of 0 and 1, not ", purge_requests});
+                    break;
+                end
+                board_reset_in_purge(scenario, i + 1, purge_requests[i] == "1", first + PURGE_REQUESTS * (i + 1));
+            end
+            soc.request_stop = -1;
+            // the board reset clears the frame FIFO under the dispatcher's writes
             phase_refused_before = refused_writes;
         end
 
@@ -872,6 +1068,16 @@ task automatic reset_check(string scenario);
                   $sformatf("%s: %0d retrains, %0d NAKs, %0d protocol errors", scenario, agreements, naks, errors));
         default: ;
     endcase
+    if (scenario == "board_reset_purge") begin
+        check(purge_cases > 0 && purge_cases == purge_requests.len() && purge_cases_met == purge_cases,
+              $sformatf("%s: %0d of %0d resets met the purge with the epoch request as planned (%s)", scenario,
+                        purge_cases_met, purge_requests.len(), purge_requests));
+        check(agreements == purge_cases + purge_drops && errors == 0,
+              $sformatf("%s: %0d retrains for %0d board resets and %0d drops by the SoC, %0d protocol errors", scenario,
+                        agreements, purge_cases, purge_drops, errors));
+        $display("top: %s: %0d board resets in the purge with the epoch request at %s, %0d drops by the SoC to set it",
+                 scenario, purge_cases_met, purge_requests, purge_drops);
+    end
     if (scenario == "rx_reset_mid_traffic" || scenario == "rx_reset_read")
         $display("top: %s: SoC message kind %0d on the pins as the receiver left reset", scenario, rx_first_kind);
     if (scenario == "emmc_reset_read")

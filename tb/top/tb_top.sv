@@ -532,7 +532,7 @@ module tb_top #(
                 watch_window = 1;
             end
 
-            "dec_reset_read", "sys_reset_read", "sys_reset_idle", "rx_reset_read", "emmc_reset_read",
+            "dec_reset_read", "sys_reset_read", "sys_reset_idle", "board_reset_purge", "rx_reset_read", "emmc_reset_read",
             "ctrl_reset_mid_traffic", "board_reset_mid_traffic", "storage_states", "storage_retries",
             "device_fails_mid_traffic", "storage_data_timeout", "shared_block_fails", "shared_block_fails_always":
                 reset_disturb(scenario);
