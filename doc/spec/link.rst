@@ -1289,3 +1289,6 @@ counterexample of the models or a case of the design review.
        reset a TRAIN frame follows the training blocks within 200 us, the
        link comes up with ``FLUSHED`` within 2 ms, and every request is
        answered once (``top_board_reset_purge``).
+       ``transmitter_request_in_purge`` toggles the request again during a
+       purge, and the acknowledge must toggle once per request, the second
+       time only after a purge in the second request's epoch.

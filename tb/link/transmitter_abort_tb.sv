@@ -160,6 +160,12 @@ module transmitter_abort_tb;
                 payload_hits++;
         end
 
+    // frame watched by the request-in-purge case
+    logic [15:0] probe_chunk = 16'hFFFF;
+    int unsigned probe_frames = 0;
+    bit          probe_whole = 0;
+    logic [3:0]  probe_epoch = 0;
+
     // Line parser
     logic [31:0] window [3];
     int unsigned window_fill = 0;
@@ -196,6 +202,9 @@ module transmitter_abort_tb;
         if (!rst)
             take_word(tx_data);
 
+    // epoch of the latest IDLE header on the line
+    int line_idle_epoch = -1;
+
     function automatic void take_word(logic [31:0] value);
         if (in_frame) begin
             frame_words.push_back(value);
@@ -213,6 +222,8 @@ module transmitter_abort_tb;
         if (window_fill < 3)
             window_fill++;
         if (window_fill == 3 && header_good(window[0], window[1], window[2])) begin
+            if (window[0][11:8] == FRAME_IDLE)
+                line_idle_epoch = window[0][15:12];
             frame_words = {window[0], window[1], window[2]};
             payload_left = (window[0][11:8] == FRAME_DATA || window[0][11:8] == FRAME_TRAIN) ? (window[1][15:8] + 4) / 4 : 0;
             in_frame = 1;
@@ -250,6 +261,11 @@ module transmitter_abort_tb;
         target = case_point >= 0 && chunk == case_chunk && h0[15:12] == case_epoch;
         if (target)
             target_frames++;
+        if (chunk == probe_chunk) begin
+            probe_frames++;
+            probe_whole = !aborted;
+            probe_epoch = h0[15:12];
+        end
 
         first_zero = words;
         for (int i = 0; i < words; i++)
@@ -327,6 +343,78 @@ module transmitter_abort_tb;
         case_point = -1;
     endtask
 
+    // Acknowledge toggles, with the transmitter's epoch at each
+    int unsigned acknowledge_toggles = 0;
+    logic [3:0]  epoch_at_toggle [$];
+    always @(epoch_acknowledge)
+        if (!rst) begin
+            acknowledge_toggles++;
+            epoch_at_toggle.push_back(dut.epoch);
+        end
+
+    // A second request while the transmitter purges for the first. As
+    // every request toggles, the acknowledge must toggle once at the end of
+    // the first purge and once more only when the transmitter has purged
+    // again and taken the second request's epoch, after which a frame of
+    // that epoch goes out whole.
+    task automatic request_in_purge();
+        logic [3:0] first_epoch, second_epoch;
+        int unsigned toggles, waited;
+        bit still_purging;
+        case_name = "second epoch request in the purge";
+        toggles = acknowledge_toggles;
+        @(negedge clk);
+        for (int i = 0; i < 3; i++)
+            push_data(16'(200 + i), FULL_WORDS);
+        first_epoch = dispatcher_epoch + 1'b1;
+        second_epoch = dispatcher_epoch + 2'd2;
+        check(dut.start_wait == 2'd3 && !dut.purging && epoch_request == epoch_acknowledge,
+              $sformatf("%s: transmitter not ready for an epoch change", case_name));
+        dispatcher_epoch <= first_epoch;
+        epoch_request <= !epoch_request;
+        waited = 0;
+        @(negedge clk);
+        while (!dut.purging && waited < 100) begin
+            @(negedge clk);
+            waited++;
+        end
+        repeat (20) @(negedge clk);
+        still_purging = dut.purging && entries.size() != 0;
+        check(still_purging, $sformatf("%s: the first purge ended before the second request (%0d entries left), so the case was not met",
+                                     case_name, entries.size()));
+        dispatcher_epoch <= second_epoch;
+        epoch_request <= !epoch_request;
+
+        waited = 0;
+        while (acknowledge_toggles < toggles + 2 && waited < 5000) begin
+            @(negedge clk);
+            waited++;
+        end
+        $display("%s: epochs %0d and %0d requested, acknowledge toggled %0d times in %0d cycles, transmitter epoch %0d, last IDLE epoch %0d",
+                 case_name, first_epoch, second_epoch, acknowledge_toggles - toggles, waited, dut.epoch, line_idle_epoch);
+        check(acknowledge_toggles == toggles + 2,
+              $sformatf("%s: acknowledge toggled %0d times for two requests, with the transmitter at epoch %0d; each request is acknowledged by a toggle once its own purge has ended (link specification, Epochs and Drop procedure)",
+                        case_name, acknowledge_toggles - toggles, dut.epoch));
+        if (acknowledge_toggles >= toggles + 2)
+            check(epoch_at_toggle[toggles] == first_epoch && epoch_at_toggle[toggles + 1] == second_epoch,
+                  $sformatf("%s: acknowledge toggles at epochs %0d and %0d, expected %0d and %0d", case_name,
+                            epoch_at_toggle[toggles], epoch_at_toggle[toggles + 1], first_epoch, second_epoch));
+
+        // the dispatcher writes the second epoch's frames once it has the acknowledge
+        probe_chunk = 16'd300;
+        push_data(probe_chunk, FULL_WORDS);
+        waited = 0;
+        while (probe_frames == 0 && waited < 2000) begin
+            @(negedge clk);
+            waited++;
+        end
+        check(probe_frames == 1 && probe_whole && probe_epoch == second_epoch,
+              $sformatf("%s: %0d frames of chunk %0d written in epoch %0d went out (whole %0b, epoch %0d), last IDLE epoch %0d; entries of the acknowledged epoch must be sent (link specification, Epochs)",
+                        case_name, probe_frames, probe_chunk, second_epoch, probe_whole, probe_epoch, line_idle_epoch));
+        check(line_idle_epoch == int'(second_epoch),
+              $sformatf("%s: IDLE frames carry epoch %0d after the second acknowledge, expected %0d", case_name, line_idle_epoch, second_epoch));
+    endtask
+
     initial begin
         repeat (4) @(posedge clk);
         rst <= 0;
@@ -338,22 +426,26 @@ module transmitter_abort_tb;
         link_running <= 1;
         repeat (20) @(negedge clk);
 
-        for (int point = AT_START; point <= AT_PAYLOAD; point++)
-            for (int by_drop = 0; by_drop < 2; by_drop++)
-                for (int status = 0; status < 2; status++) begin
-                    // a drop takes the link down, so no frame starts with it
-                    if (by_drop && point == AT_START)
-                        continue;
-                    if (status && point == AT_PAYLOAD)
-                        continue;
-                    run_case(point, by_drop, status ? FRAME_STATUS : FRAME_DATA);
-                end
+        if ($test$plusargs("request_in_purge"))
+            request_in_purge();
+        else begin
+            for (int point = AT_START; point <= AT_PAYLOAD; point++)
+                for (int by_drop = 0; by_drop < 2; by_drop++)
+                    for (int status = 0; status < 2; status++) begin
+                        // a drop takes the link down, so no frame starts with it
+                        if (by_drop && point == AT_START)
+                            continue;
+                        if (status && point == AT_PAYLOAD)
+                            continue;
+                        run_case(point, by_drop, status ? FRAME_STATUS : FRAME_DATA);
+                    end
 
-        check(window_hits == window_cases, $sformatf("%0d changes met the start cycle or the header, %0d placed there", window_hits, window_cases));
-        check(payload_hits == cases - window_cases, $sformatf("%0d changes met the payload, %0d placed there", payload_hits, cases - window_cases));
-        check(target_checked == cases, $sformatf("%0d frames hit by a change checked on the line, %0d cases", target_checked, cases));
-        $display("%0d cases, %0d changes in the start cycle or header, %0d in the payload, %0d whole and %0d aborted DATA or STATUS frames",
-                 cases, window_hits, payload_hits, frames_whole, frames_aborted);
+            check(window_hits == window_cases, $sformatf("%0d changes met the start cycle or the header, %0d placed there", window_hits, window_cases));
+            check(payload_hits == cases - window_cases, $sformatf("%0d changes met the payload, %0d placed there", payload_hits, cases - window_cases));
+            check(target_checked == cases, $sformatf("%0d frames hit by a change checked on the line, %0d cases", target_checked, cases));
+            $display("%0d cases, %0d changes in the start cycle or header, %0d in the payload, %0d whole and %0d aborted DATA or STATUS frames",
+                     cases, window_hits, payload_hits, frames_whole, frames_aborted);
+        end
         finish();
     end
 
