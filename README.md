@@ -214,3 +214,17 @@ by a review or a probe, with its reason.
 10. **CI takes 23 minutes, above the 20-minute aim.** The short testbench
     group grew by about 30 tests of the slot-word loads, the scheduler and
     the eMMC command path and sets the length of the run.
+11. **A board reset inside the purge of an epoch change stalls the link.**
+    With the epoch request at 0, `top_board_reset_purge` sees 1,874
+    training blocks and no TRAIN frame in the 200 us after the reset. The
+    dispatcher leaves reset before the transmitter and reads the
+    acknowledge through a synchronizer that resets with dec, takes its
+    reset value as the acknowledge of the change in flight and moves to the
+    next epoch, and the transmitter then never takes the epoch of the TRAIN
+    entries. With the request at 1 the same reset passes. In a scratch copy
+    of the RTL, a synchronizer without reset for the acknowledge made the
+    test pass on all four resets, but no fix has landed.
+    `transmitter_request_in_purge` fails too, because the transmitter
+    copies the request it sees at the end of a purge into its acknowledge
+    instead of toggling it, so a second request during the purge is never
+    purged for. Both tests are known misses.
