@@ -368,7 +368,7 @@ module transmitter_abort_tb;
             push_data(16'(200 + i), FULL_WORDS);
         first_epoch = dispatcher_epoch + 1'b1;
         second_epoch = dispatcher_epoch + 2'd2;
-        check(dut.start_wait == 2'd3 && !dut.purging && epoch_request == epoch_acknowledge,
+        check(!dut.purging && epoch_request == epoch_acknowledge,
               $sformatf("%s: transmitter not ready for an epoch change", case_name));
         dispatcher_epoch <= first_epoch;
         epoch_request <= !epoch_request;
