@@ -4,7 +4,7 @@ BUILD  ?= build
 PYTHON ?= python3
 # The committed seed: of seeds 1 to 8 at c969ad0, seeds 2 and 6 met every
 # clock (run record Whole image after the link mends).
-SEED   ?= 2
+SEED   ?= 1
 SEEDS  ?= 1 2 3 4
 
 SYN_TOP   := asset_decompressor_top

@@ -58,7 +58,7 @@ def main():
     parser.add_argument("--build", default="build")
     parser.add_argument("--cores", type=int, default=14)
     parser.add_argument("--only", nargs="*", help="run these steps only")
-    parser.add_argument("--seed", default=os.environ.get("SEED", "2"))
+    parser.add_argument("--seed", default=os.environ.get("SEED", "1"))
     parser.add_argument("--seeds", default="1 2 3 4")
     args = parser.parse_args()
 

@@ -7,11 +7,11 @@ board, device and tool figures that the SDF cannot give. Figures marked (A)
 are assumed and must be replaced by data sheet or board figures. Figures
 carried from another chapter name it. ``make interfaces SEED=n`` recomputes
 every table from a routed seed and fails when a margin is negative or a
-figure is missing. The tables below are those of the committed seed 2 at
-c969ad0 (run record *Whole image after the link mends*). The method of the
-transmit, quad-SPI and flash budgets is given in the run record *Interface
-budgets on the edge-clock bridge, the quad-SPI table and the flash's first
-bit*. The assumed figures live in
+figure is missing. The tables below are those of the committed seed 1 at
+1f462b4 (run record *Whole image after the handshake synchronizers lost
+their reset*). The method of the transmit, quad-SPI and flash budgets is
+given in the run record *Interface budgets on the edge-clock bridge, the
+quad-SPI table and the flash's first bit*. The assumed figures live in
 ``syn/sta/interface_figures.tsv``.
 
 nextpnr-ecp5 0.11.1 gives the dedicated connection from a pad to its input
@@ -223,10 +223,10 @@ the image.
      - 10.00
      - derived
    * - CMD setup at the pins, worst device
-     - 6.77
+     - 7.29
      - routed
    * - CMD hold at the pins, worst device
-     - 11.47
+     - 10.82
      - routed
    * - eMMC board skew
      - 0.30
@@ -241,10 +241,10 @@ the image.
      - 3.00
      - (A) HS device timing
    * - setup left
-     - 2.47
+     - 3.00
      - margin
    * - hold left
-     - 7.17
+     - 6.52
      - margin
 
 Quad-SPI target
@@ -282,7 +282,7 @@ next rising edge 200 ns later.
      - 20.00
      - derived
    * - pad to synchronizer spread across SCK, CS_N and IO
-     - 0.51
+     - 0.55
      - routed
    * - board controller output skew
      - 5.00
@@ -291,10 +291,10 @@ next rising edge 200 ns later.
      - 1.00
      - (A)
    * - input setup left
-     - 13.49
+     - 13.45
      - margin
    * - input hold left
-     - 33.49
+     - 33.45
      - margin
    * - qspi change after edge latest
      - 90.00
@@ -303,10 +303,10 @@ next rising edge 200 ns later.
      - 40.00
      - control unit specification, section Register access
    * - ctrl clock to IO pad, latest
-     - 4.43
+     - 5.10
      - routed
    * - ctrl clock to IO pad, earliest
-     - 3.23
+     - 3.89
      - routed
    * - LVCMOS33 output buffer
      - 5.00
@@ -318,10 +318,10 @@ next rising edge 200 ns later.
      - 5.00
      - (A)
    * - output setup left
-     - 89.58
+     - 88.90
      - margin
    * - output hold left
-     - 38.23
+     - 38.89
      - margin
 
 Configuration flash
@@ -355,19 +355,19 @@ so its delay to the MCLK pin is assumed.
      - 40.00
      - derived
    * - ctrl clock to USRMCLK input, latest
-     - 5.57
+     - 5.65
      - routed
    * - ctrl clock to USRMCLK input, earliest
-     - 4.88
+     - 4.92
      - routed
    * - ctrl clock to MOSI pad, latest
-     - 5.64
+     - 5.06
      - routed
    * - ctrl clock to MOSI pad, earliest
-     - 4.94
+     - 4.46
      - routed
    * - ctrl clock to CS_N pad, latest
-     - 4.95
+     - 4.45
      - routed
    * - USRMCLK to pin
      - 5.00
@@ -385,23 +385,23 @@ so its delay to the MCLK pin is assumed.
      - 5.00
      - (A) CS_N active setup before the first SCK rise
    * - MOSI setup left
-     - 16.24
+     - 16.86
      - margin
    * - MOSI hold left
-     - 30.36
+     - 29.81
      - margin
    * - CS_N setup left
-     - 33.93
+     - 34.48
      - margin
    * - SCK falling edge launch to MISO sample
      - 60.00
      - derived
    * - MISO pad to its register, less the clock
-     - 4.71
+     - 4.23
      - routed
    * - flash clock to output
      - 7.00
      - (A) flash clock low to output valid
    * - MISO setup left
-     - 36.72
+     - 37.12
      - margin

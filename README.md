@@ -58,7 +58,7 @@ Other targets, outside CI:
 | `make model` | runs both Murphi models of the link protocol (installs rumur from Debian if missing) |
 | `make tb-full` | every testbench, long runs included |
 | `make coverage` | every Verilator test with line coverage, reported per unit, failing under 90% |
-| `make route SEED=n`, `make route-seeds` | full place and route, one seed (3 unless given) or four side by side |
+| `make route SEED=n`, `make route-seeds` | full place and route, one seed (1 unless given) or four side by side |
 | `make bitstream` | packs the routed image with ecppack |
 | `make hold SEED=n` | hold of a routed seed in OpenSTA (3.1.0) from nextpnr's SDF, both delay corners |
 | `make crossings SEED=n` | routed delay of every clock crossing against the bound in the clocks specification |
@@ -92,23 +92,23 @@ force would not reach it.
 ## Status
 
 Figures name the run record in `runs/` that made them and the commit it
-ran on. The image's RTL last changed at c969ad0 (the link mends of
-ec06ae0 and 3a0c559 and the link timing changes); 8c504d2 took back a
-later FIFO change and fixed a simulation check only. Rate runs, the full
-test group, coverage, gate-level tests and the Murphi models were not run
-on this RTL, so their rows give older commits.
+ran on. The image's RTL last changed at 1f462b4, where the synchronizers
+of the link's handshake toggles lost their reset. The layout rows come from
+that commit. Rate runs, the full test group, coverage, gate-level tests
+and the Murphi models were not run on this RTL, so their rows give older
+commits.
 
 | Item | State | Figure and record |
 |---|---|---|
 | Chunk format, statuses and check order | specified | five streams a chunk, packed on the devices on 16-byte slot words, with chunks of 16 blocks or more moved to a block boundary where they would touch one block more (specification, section Chunk format) |
 | Bit-exact model, encoder, corruptor, packer, generator | built, 19 unit tests and 25 planted faults pass | at b19a6a7 (`make -C model test`, `make -C model planted`); every committed set regenerated with slot-word placement and checked by `chunkmodel check`, statuses and expected bytes unchanged |
-| Link protocol models (Murphi) | both run to completion | messages 3,397,204 states in 72 s, dispatcher 1,014,672 states in 18 s, no error, at e48acb2 (*Full test group, rates, gate-level smoke test and protocol models on the final image*); the link protocol has not changed since, and the models were not run again |
+| Link protocol models (Murphi) | both run to completion, not run on this RTL | messages 3,397,204 states in 72 s, dispatcher 1,014,672 states in 18 s, no error, at e48acb2 (*Full test group, rates, gate-level smoke test and protocol models on the final image*); the messages have not changed since, but the models hold no toggle value through a reset, so they cannot show the mends of the epoch handshake at ec06ae0, 3a0c559 and 1f462b4 |
 | Decoder forms at 120 MHz out of context | met on every seed | literal 131.23 / 122.93 / 129.25 MHz, offset 138.70 / 138.87 / 132.73, token and length 125.87 / 135.35 / 130.14 (*Decoder loops in the lane out of context*, d7cc519); the lane's build bound is 584 cycles and sets the smallest chunk, 864 bytes (specification, section Smallest chunk for 400 MB/s) |
 | Decode lane at 120 MHz out of context | met with the image's placer, not with the stock flow | 11,093 cells against a plan of 15,500; 123.84 / 124.55 / 119.77 MHz with `--placer static` and router1, 117.44 / 115.30 / 112.98 with the stock settings (*Decoder loops in the lane out of context*, d7cc519) |
 | Storage unit with slot-word loads out of context | timing met, over its cell budget | emmc 118.27 / 121.48 MHz against about 67, 10,413 cells against 9,500 (*Storage out of context after the change to slot-word loads*) |
 | Scheduler with slot-word loads out of context | met | 130.23 / 124.69 MHz against 120 MHz, 1,986 LUT4 at a783123 (*Scheduler out of context with slot-word loads*) |
-| Packed image | met | 51,394 of 83,640 logic cells (61.4%), 35,752 flip-flops and 155 of 208 DP16KD at c969ad0 (*Whole image after the link mends*), against 80% |
-| Whole image placed and routed | met on the committed seed 2 and on seed 6; of seeds 1 to 4 on seed 2 only | eight seeds at c969ad0 with router1: dec 101.19 / 102.66 / 88.86 / 90.13 / 95.11 / 95.50 / 89.77 / 91.92 MHz, sys 131.11 / 160.62 / 158.25 / 136.15 / 138.50 / 155.26 / 146.54 / 143.20, rx 156.37 to 183.39 on all; `make bitstream SEED=2` gave 1,502,551 bytes (*Whole image after the link mends*) |
+| Packed image | met | 51,368 of 83,640 logic cells (61.4%), 35,751 flip-flops and 155 of 208 DP16KD at 1f462b4 (*Whole image after the handshake synchronizers lost their reset*), against 80% |
+| Whole image placed and routed | met on the committed seed 1 and on seeds 3, 6 and 7; of seeds 1 to 4 on seeds 1 and 3 | eight seeds at 1f462b4 with router1: dec 97.62 / 96.33 / 95.57 / 88.89 / 89.11 / 103.11 / 92.36 / 100.50 MHz, sys 170.10 / 130.77 / 155.59 / 157.93 / 135.85 / 150.06 / 165.45 / 138.72, rx 154.68 to 173.82 on all; `make bitstream SEED=1` gave 1,496,757 bytes (*Whole image after the handshake synchronizers lost their reset*) |
 | Rates at the TX pins (full-length Verilator, whole image) | met for three of the four sets at 70%, missed for the mixed packages | at b94c27d, at 70% and at the device model's own gap: 414.3 / 427.6 MB/s (16 KB), 409.2 / 476.5 (2 to 4 KB), 406.0 / 465.0 (1,000 bytes), 360.5 / 451.0 (mixed packages), 337.8 / 394.2 (two packages alternating, derived 333.8 / 407.0), every chunk matching the model (*Rate at the TX pins of the whole image*; specification, section Storage) |
 | Rates of the storage side and lanes with an ideal dispatcher | met | at 028f788, lanes alone and with storage at the device model's own gap: 466.7 / 579.6 MB/s (16 KB), 522.0 / 491.1 (2 to 4 KB), 510.6 / 469.3 (1,000 bytes), 469.9 / 431.6 (committed packages set); the slow chunk among fast ones never stops the output; `make -j2 rate-16k rate-2k4k rate-1k rate-packages`, 365 s (no record of its own; the earlier figures are in *Full test group, rates, gate-level smoke test and protocol models on the final image*) |
 | eMMC device model at the requirements' 70% | set by `+emmc_gap=92` | 64 blocks streamed at 69.944 MB/s, and at 90.781 MB/s with the model's own gap (*eMMC device model at 70% of its raw rate*) |
@@ -116,9 +116,9 @@ on this RTL, so their rows give older commits.
 | Four-state run (Icarus) | passes | `top_reset_icarus` and `clock_reset_icarus` in CI: no unknown control output after reset |
 | Line coverage | not measured on this RTL | 97.2% of 4,176 lines at e48acb2 (*Line coverage of the full group on the final image*); the storage side, scheduler and link changed since, and coverage was not run again |
 | Gate-level smoke test | not run on this RTL | passed on the synthesized netlist of 4078ba8 (*Full test group, rates, gate-level smoke test and protocol models on the final image*); not run again since |
-| Hold (OpenSTA on the routed SDF) | met on seeds 2 and 6 | worst slack 0.317 ns fast and 0.393 ns slow (dec), no violation, on both seeds at c969ad0 (*Whole image after the link mends*); the method and its planted case in *Hold check of the routed image in OpenSTA* |
-| Clock crossings in the routed delays | within bound on seeds 2 and 6 | 35 rows; largest bounded delay 6.24 ns against 20 ns on seed 2 at c969ad0 (clocks specification, section Clock-domain crossings; *Whole image after the link mends*) |
-| Interface budgets | close on seeds 2 and 6, the link and eMMC inputs on assumed figures only | least margins of seed 2 at c969ad0: link transmit 0.40 ns with an assumed 0.40 ns bridge skew from bank 6 to bank 7, receive 0.19 ns each side, eMMC inputs 0.23 ns each side, eMMC CMD setup 2.47 ns, quad-SPI input setup 13.49 ns, flash MOSI setup 16.24 ns (*Whole image after the link mends*; method in *Interface budgets on the edge-clock bridge, the quad-SPI table and the flash's first bit*) |
+| Hold (OpenSTA on the routed SDF) | met on seeds 1 and 3 | worst slack 0.317 ns fast and 0.393 ns slow (dec), no violation, on both seeds at 1f462b4 (*Whole image after the handshake synchronizers lost their reset*); the method and its planted case in *Hold check of the routed image in OpenSTA* |
+| Clock crossings in the routed delays | within bound on seeds 1 and 3 | 35 rows; largest bounded delay 5.99 ns against 20 ns on seed 1 at 1f462b4 (clocks specification, section Clock-domain crossings; *Whole image after the handshake synchronizers lost their reset*) |
+| Interface budgets | close on seeds 1 and 3, the link and eMMC inputs on assumed figures only | least margins of seed 1 at 1f462b4: link transmit 0.40 ns with an assumed 0.40 ns bridge skew from bank 6 to bank 7, receive 0.19 ns each side, eMMC inputs 0.23 ns each side, eMMC CMD setup 3.00 ns, quad-SPI input setup 13.45 ns, flash MOSI setup 16.86 ns (*Whole image after the handshake synchronizers lost their reset*; method in *Interface budgets on the edge-clock bridge, the quad-SPI table and the flash's first bit*) |
 | Pins against the package | checked in CI | 82 pins, bank and pair rules, clock frequencies (`syn/check_pins.py`) |
 | eMMC capture window over PVT | closes on paper | worst case 0.23 to 0.72 ns to spare with per-device input delays (specification, section Storage side; *Storage out of context with the input-delay trim*) |
 
@@ -127,16 +127,15 @@ on this RTL, so their rows give older commits.
 Each entry is a miss, a failing test, a part not built or a weakness found
 by a review or a probe, with its reason.
 
-1. **Every clock is met on two of eight seeds, one of them among seeds 1
-   to 4.** At c969ad0 (RTL of this commit but for a simulation check)
-   seeds 2 (committed) and 6 meet every clock; seeds 1, 4, 5, 7 and 8 miss
-   sys (131.11 to 146.54 MHz) and seeds 3 and 7 miss dec (88.86, 89.77).
-   The sys misses are a loop from the frame FIFO's output slots beside the
-   transmitter to its block RAMs, which the placer puts 40 to 100 columns
-   away. A fetch-side slot count meant to break it met on one seed of eight
-   and was taken back (*Whole image after the link mends*). The
-   requirements ask for the committed seed and one of three others in one
-   set of four; of seeds 1 to 4 only seed 2 meets.
+1. **Every clock is met on four of eight seeds.** At 1f462b4 seeds 1
+   (committed), 3, 6 and 7 meet every clock, which meets the requirements'
+   committed seed and one of three others, but seeds 2, 5 and 8 miss sys
+   (130.77 to 138.72 MHz) and seeds 4 and 5 miss dec (88.89, 89.11). The
+   sys misses run from the link control's state through the transmitter's
+   training decisions into the reset of its word count, and from its head
+   decode into the frame FIFO's fetch, which the placer puts far from the
+   transmitter. The dec misses are in the scheduler's read decision
+   (*Whole image after the handshake synchronizers lost their reset*).
 2. **The decode lane misses 120 MHz out of context with the stock flow.**
    It meets it on two seeds of three with the image's static placer and
    router1. The remaining paths are each loop's queue control and the
@@ -165,8 +164,8 @@ by a review or a probe, with its reason.
    was found for that skew. The budget assumes 0.40 ns, leaves 0.40 ns and
    holds for a bridge skew under 0.80 ns, so the margin must be confirmed
    before the pinout is relied on (*Interface budgets on the edge-clock
-   bridge, the quad-SPI table and the flash's first bit*). Hold was checked on seed 3 of the final image only,
-   since no other seed met every clock.
+   bridge, the quad-SPI table and the flash's first bit*). Hold was checked
+   in OpenSTA on seeds 1 and 3 of the layout at 1f462b4.
 5. **`top_chunks_icarus` has no result.** The whole image runs too slowly
    under Icarus for the chunk run and times out after 3,600 s.
 6. **Weaknesses found by reading, not fixed.**
@@ -202,7 +201,7 @@ by a review or a probe, with its reason.
    9,500 that the design overview gives the four hosts, up from 9,344
    (*Storage out of context after the change to slot-word loads*), mainly
    for the 32-bit block registers and adders of the follow-on test and the
-   descriptor queue. The packed image is 61.3%.
+   descriptor queue. The packed image is 61.4%.
 8. **The release run is not made.** `make full` (tools/full.py, every step
    side by side under a core budget) was run only for its model step, and
    not from a clean checkout with build/ empty. Line coverage, the
@@ -214,17 +213,3 @@ by a review or a probe, with its reason.
 10. **CI takes 23 minutes, above the 20-minute aim.** The short testbench
     group grew by about 30 tests of the slot-word loads, the scheduler and
     the eMMC command path and sets the length of the run.
-11. **A board reset inside the purge of an epoch change stalls the link.**
-    With the epoch request at 0, `top_board_reset_purge` sees 1,874
-    training blocks and no TRAIN frame in the 200 us after the reset. The
-    dispatcher leaves reset before the transmitter and reads the
-    acknowledge through a synchronizer that resets with dec, takes its
-    reset value as the acknowledge of the change in flight and moves to the
-    next epoch, and the transmitter then never takes the epoch of the TRAIN
-    entries. With the request at 1 the same reset passes. In a scratch copy
-    of the RTL, a synchronizer without reset for the acknowledge made the
-    test pass on all four resets, but no fix has landed.
-    `transmitter_request_in_purge` fails too, because the transmitter
-    copies the request it sees at the end of a purge into its acknowledge
-    instead of toggling it, so a second request during the purge is never
-    purged for. Both tests are known misses.

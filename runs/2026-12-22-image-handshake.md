@@ -84,7 +84,24 @@ the floorplan chapter are now those of seed 1 (`make floorplan SEED=1`).
 
 ## Tests
 
-TESTS
+`top_board_reset_purge` (short group) holds `board_reset_n` low for 0.2
+to 2 us, 0 to 60 ns after the first header of a NAK's new epoch has left
+the pins, while the transmitter discards STATUS frames queued behind a
+30 us credit return, four times with the epoch request at 0, 1, 0 and 1.
+`transmitter_request_in_purge` (short group) toggles the request a second
+time during a purge in the transmitter's own bench.
+
+| Test | 4e3dfc8 | 1f462b4 |
+|---|---|---|
+| `top_board_reset_purge` | fails at reset 1 (request 0): 1,874 training blocks and no TRAIN frame in 200 us | passes, each reset 0.7 us to the first TRAIN frame, link up 236 us later with FLUSHED, every request of a case answered once |
+| `transmitter_request_in_purge` | fails: acknowledge toggled 0 times for two requests, IDLE frames carry epoch 2 after the second acknowledge | passes |
+
+On 4e3dfc8 the request-at-1 resets pass, as the cause needs the request at
+0. Eighteen link and reset tests (among them `top_board_reset`,
+`top_sys_reset_idle`, `top_dec_reset`, `top_domain_resets`,
+`top_train_noise_split`, `top_nak_abort_window`) and the link quick checks
+(`tb/link/run.sh`) pass at 1f462b4, and the short group passed at 847a4a8
+(100 tests, before the two new ones).
 
 ## Not run
 
