@@ -101,7 +101,9 @@ On 4e3dfc8 the request-at-1 resets pass, as the cause needs the request at
 `top_sys_reset_idle`, `top_dec_reset`, `top_domain_resets`,
 `top_train_noise_split`, `top_nak_abort_window`) and the link quick checks
 (`tb/link/run.sh`) pass at 1f462b4, and the short group passed at 847a4a8
-(100 tests, before the two new ones).
+(100 tests, before the two new ones). `bash .ci/run` in a clean clone of
+1cce805 with an empty HOME printed `145 passed, 0 failed` in 1,522 s, the
+short group 102 tests in 1,521 s at six jobs.
 
 ## Not run
 
