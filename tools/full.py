@@ -53,13 +53,23 @@ def seeds_verdict(build, seeds, committed):
     return ok, lines
 
 
+def flow_default(name):
+    """The default of a make variable set with ?= in syn/flow.mk, so the committed seed is written once."""
+    path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "syn", "flow.mk")
+    with open(path) as handle:
+        match = re.search(rf"^{name}\s*\?=\s*(.+?)\s*$", handle.read(), re.MULTILINE)
+    if not match:
+        sys.exit(f"full: no default of {name} in syn/flow.mk")
+    return match.group(1)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", default="build")
     parser.add_argument("--cores", type=int, default=14)
     parser.add_argument("--only", nargs="*", help="run these steps only")
-    parser.add_argument("--seed", default=os.environ.get("SEED", "1"))
-    parser.add_argument("--seeds", default="1 2 3 4")
+    parser.add_argument("--seed", default=os.environ.get("SEED") or flow_default("SEED"))
+    parser.add_argument("--seeds", default=flow_default("SEEDS"))
     args = parser.parse_args()
 
     build = os.path.abspath(args.build)
