@@ -717,9 +717,11 @@ Where requests meet
        The result does not depend on the request order.
    * - two or three lanes report a chunk in the same cycle
      - Every report is counted and every error chunk is logged, one a
-       cycle, the lowest lane first. The log then holds them in lane order,
-       not necessarily in request order. Frames are always sent in request
-       order.
+       cycle, in the order in which the lanes handed the chunks over, the
+       lowest lane first among those of one cycle. A lane's next chunk
+       waits, at most three cycles, while its last report does. The log
+       may so hold the chunks out of request order. Frames are always sent
+       in request order.
    * - an acknowledgement and a negative acknowledgement at once
      - Every inbound message carries the cumulative ``ack``, so a NAK always
        comes with one, in one entry of the acknowledgement FIFO. The

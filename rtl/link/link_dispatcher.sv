@@ -329,6 +329,14 @@ module link_dispatcher
     assign chunk_written = (write_state == WRITE_DESCRIPTOR || write_state == WRITE_PAYLOAD)
                         && epoch_state == EPOCH_IDLE && !issue_read && write_frame == write_last_frame;
 
+    // An epoch change is made, and counted, in the one cycle that the drain
+    // ends: the reads and the writes of the old epoch are out of the
+    // pipeline and the previous change is acknowledged.
+    logic epoch_advance;
+    assign epoch_advance = epoch_state == EPOCH_DRAIN && !stage1_valid && !stage2_valid && !issue_read
+                        && write_state != WRITE_DESCRIPTOR && late_valid == '0 && entry_valid_delay == '0
+                        && epoch_acknowledge == epoch_request;
+
     // A near register set and one far set per lane, which loads only on
     // its own lane's enable so synthesis keeps the copies apart.
     logic [LANES-1:0] read_enable_near;
@@ -611,8 +619,7 @@ module link_dispatcher
             // acknowledged before the epoch moves on.
             case (epoch_state)
                 EPOCH_DRAIN:
-                    if (!stage1_valid && !stage2_valid && !issue_read && write_state != WRITE_DESCRIPTOR
-                        && late_valid == '0 && entry_valid_delay == '0 && epoch_acknowledge == epoch_request) begin
+                    if (epoch_advance) begin
                         epoch       <= epoch + 1'b1;
                         epoch_state <= EPOCH_REQUEST;
                     end
@@ -752,8 +759,7 @@ module link_dispatcher
             events <= '0;
         end else begin
             events[0] <= rewind_pending && epoch_state == EPOCH_IDLE && !releasing && !drop_seen;
-            events[1] <= epoch_state == EPOCH_DRAIN && !stage1_valid && !stage2_valid && !issue_read
-                         && write_state != WRITE_DESCRIPTOR;
+            events[1] <= epoch_advance;
             events[2] <= message_stale
                          || (inbound_request_valid && inbound_request_ready && inbound_session != current_session);
         end

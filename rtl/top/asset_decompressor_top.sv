@@ -211,6 +211,7 @@ module asset_decompressor_top (
     assign emmc3_cmd   = emmc_cmd_oe[3] ? emmc_cmd_out[3] : 1'bz;
 
     // decode lanes
+    logic [2:0]        lane_done_valid, lane_done_ready;
     logic [2:0]        done_valid, done_ready, done_half;
     logic [2:0][15:0]  done_sequence;
     logic [2:0][14:0]  done_size;
@@ -233,7 +234,7 @@ module asset_decompressor_top (
             .chunk_slot(chunk_slot[lane]), .chunk_sequence(chunk_sequence[lane]),
             .chunk_length(chunk_length[lane]), .chunk_status(chunk_status[lane]),
             .slot_free_valid(slot_free_valid[lane]), .slot_free_slot(slot_free_slot[lane]),
-            .done_valid(done_valid[lane]), .done_ready(done_ready[lane]),
+            .done_valid(lane_done_valid[lane]), .done_ready(lane_done_ready[lane]),
             .done_half(done_half[lane]), .done_sequence(done_sequence[lane]),
             .done_size(done_size[lane]), .done_status(done_status[lane]),
             .window_read_enable(window_read_enable[lane]), .window_read_half(window_read_half[lane]),
@@ -277,9 +278,14 @@ module asset_decompressor_top (
     );
 
     // dec counters and error records
-    // Lanes may report chunks in the same cycle. Each report waits in its own
-    // lane's register and one is passed on a cycle, lowest lane first. A lane
-    // reports at most one chunk in hundreds of cycles, so nothing is lost.
+    // Lanes may hand over chunks in the same cycle, and a lane can hand over
+    // its next chunk a few cycles after the last. Each report waits in its own
+    // lane's register, and the lane numbers wait in a queue in the order of
+    // the hand-overs, the lowest lane first among those of one cycle. One
+    // report is passed on a cycle, from the head of the queue. A lane's next
+    // hand-over waits while its last report does, so no report is
+    // overwritten, the queue never holds more than the three lanes, and a
+    // hand-over waits at most three cycles.
     localparam logic [7:0] STATUS_OK          = 8'h00;
     localparam logic [7:0] STATUS_STORAGE     = 8'h10;
     localparam logic [7:0] STATUS_BAD_REQUEST = 8'h11;
@@ -288,22 +294,45 @@ module asset_decompressor_top (
     logic [2:0]       report_pending;
     logic [2:0][7:0]  report_status;
     logic [2:0][15:0] report_sequence;
+    logic [2:0][1:0]  report_queue, report_queue_next;
+    logic [1:0]       report_count, report_count_next;
     logic [1:0]       report_lane;
     logic             report_any;
+    logic [2:0]       hand_over;
     logic [14:0]      dec_events;
     logic             error_valid;
     logic [7:0]       error_status;
     logic [15:0]      error_sequence;
     logic [1:0]       error_lane;
 
+    assign done_valid      = lane_done_valid & ~report_pending;
+    assign lane_done_ready = done_ready & ~report_pending;
+    assign hand_over       = done_valid & done_ready;
+    assign report_any      = report_count != 2'd0;
+    assign report_lane     = report_queue[0];
+
+    // The head leaves when it is reported, and the lanes that hand over join
+    // at the tail in lane order. A lane is in the queue exactly while its
+    // report is pending, so an index below three is always free for it.
     always_comb begin
-        report_any  = |report_pending;
-        report_lane = report_pending[0] ? 2'd0 : report_pending[1] ? 2'd1 : 2'd2;
+        report_queue_next = report_queue;
+        report_count_next = report_count;
+        if (report_any) begin
+            report_queue_next = {2'd0, report_queue[2:1]};
+            report_count_next = report_count - 2'd1;
+        end
+        for (int lane = 0; lane < 3; lane++)
+            if (hand_over[lane]) begin
+                report_queue_next[report_count_next] = 2'(lane);
+                report_count_next = report_count_next + 2'd1;
+            end
     end
 
     always_ff @(posedge dec_clk) begin
         if (dec_rst) begin
             report_pending <= '0;
+            report_queue   <= '0;
+            report_count   <= 2'd0;
             dec_events     <= '0;
             error_valid    <= 1'b0;
         end else begin
@@ -313,6 +342,8 @@ module asset_decompressor_top (
             dec_events[12:10] <= link_dec_events[2:0];
             dec_events[13]    <= entry_dropped;
             dec_events[14]    <= link_dec_events[3];
+            report_queue  <= report_queue_next;
+            report_count  <= report_count_next;
 
             if (report_any) begin
                 dec_events[4'(report_lane)]     <= 1'b1;
@@ -328,13 +359,30 @@ module asset_decompressor_top (
             end
 
             for (int lane = 0; lane < 3; lane++)
-                if (done_valid[lane] && done_ready[lane]) begin
+                if (hand_over[lane]) begin
                     report_pending[lane]  <= 1'b1;
                     report_status[lane]   <= done_status[lane];
                     report_sequence[lane] <= done_sequence[lane];
                 end
         end
     end
+
+`ifndef SYNTHESIS
+    // the queue holds each pending lane once, in its first report_count entries
+    always @(posedge dec_clk)
+        if (!dec_rst) begin
+            logic [2:0] queued;
+            queued = '0;
+            for (int i = 0; i < 3; i++)
+                if (2'(i) < report_count) begin
+                    if (report_queue[i] > 2'd2 || queued[report_queue[i]])
+                        $fatal(1, "%m: report queue entry %0d names lane %0d twice or out of range", i, report_queue[i]);
+                    queued[report_queue[i]] = 1'b1;
+                end
+            if (queued != report_pending)
+                $fatal(1, "%m: report queue lanes %b differ from the pending reports %b", queued, report_pending);
+        end
+`endif
 
     // control
     logic [3:0]  qspi_io_out;
