@@ -343,15 +343,10 @@ A ctrl reset has no soft source, so the testbench holds it at its reset
 synchronizer. ``phase_rst`` is not tested at the top level, because the
 PLL models do not lose lock.
 
-What the RX pins carry as the receiver leaves its reset depends on how the
-link dropped. The receiver's event toggles return to zero with its reset.
-When its training toggle was high, sys takes the change as a training
-message while the link is up and drops the link a few sys cycles after the
-rx reset starts. That is the drop the table of the previous section asks
-for, only sooner than the loss interval, and the SoC then sends the
-training pattern by the time the receiver leaves its reset. Otherwise the
-SoC is still sending IDLE messages, which carry its acknowledgement. Both
-were seen. A REQUEST message in that cycle was not arranged.
+The receiver's event toggles take no reset, so an rx reset alone drops the
+link through the loss interval, ``LOSS_INTERVAL`` + 3 sys cycles after the
+last message (link specification, section Loss detection). Until then the
+SoC keeps sending the messages of a running link.
 
 Dual-clock FIFOs
 ----------------

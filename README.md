@@ -169,9 +169,6 @@ by a review or a probe, with its reason.
 5. **`top_chunks_icarus` has no result.** The whole image runs too slowly
    under Icarus for the chunk run and times out after 3,600 s.
 6. **Weaknesses found by reading, not fixed.**
-   - An rx reset drops the link about 24 ns into the reset, because the
-     receiver's event toggles return to zero and sys can read that as a
-     training message. The link retrains as it must, only sooner.
    - The Murphi planted bug `no-session-echo` is caught only near the
      five-minute limit (272 s on two threads).
    - The `storage` bench and the eMMC host repeat small blocks per device
