@@ -2,9 +2,9 @@
 
 BUILD  ?= build
 PYTHON ?= python3
-# The committed seed: of seeds 1 to 8 at 1f462b4, seeds 1, 3, 6 and 7 met
-# every clock (run record Whole image after the handshake synchronizers lost
-# their reset). tools/full.py reads both defaults from here.
+# The committed seed: of seeds 1 to 8 at cf25f77, seeds 1, 3, 5 and 8 met
+# every clock (run record Whole image after the lane report queue).
+# tools/full.py reads both defaults from here.
 SEED   ?= 1
 SEEDS  ?= 1 2 3 4
 

@@ -435,11 +435,11 @@ a pad or PLL lock to a register, belongs to one row below. The last column
 gives the largest routed data delay of the row, from the launching clock pin
 to the capturing register, against the bound its mechanism needs, and for a
 gray-coded pointer also the skew between its bits at the capturing
-registers. The figures are those of the committed seed 1 at 1f462b4, in
-the slower of the two delay corners (run record *Whole image after the
-handshake synchronizers lost their reset*). ``make crossings SEED=n`` checks a routed seed against this table and fails on a
-path that no row takes, on a row without a path and on a bound that is
-exceeded.
+registers. The figures are those of the committed seed 1 at cf25f77, in
+the slower of the two delay corners (run record *Whole image after the lane
+report queue*). ``make crossings SEED=n`` checks a routed seed against this
+table and fails on a path that no row takes, on a row without a path and on
+a bound that is exceeded.
 
 The bounds are these:
 
@@ -467,131 +467,131 @@ The bounds are these:
    * - Crossing
      - Mechanism
      - Where
-     - Routed delay / bound, seed 1 at 1f462b4
+     - Routed delay / bound, seed 1 at cf25f77
    * - dec to emmc, load commands
      - four-phase handshake, fields held until acknowledged
      - ``storage``
-     - 5.99 / 20.00 ns
+     - 6.38 / 20.00 ns
    * - dec to emmc, load request and dec reset
      - two-flop synchronizer
      - ``storage``
-     - 2.62 / 20.00 ns
+     - 2.95 / 20.00 ns
    * - emmc to dec, data and load status
      - 16-entry dual-clock FIFO per host, entries carry the load number
      - ``storage``
-     - 1.58 / 20.00 ns, skew 0.67 / 11.11 ns
+     - 1.43 / 20.00 ns, skew 0.41 / 11.11 ns
    * - emmc to dec, acknowledge, host_idle and emmc reset
      - two-flop synchronizer
      - ``storage``
-     - 1.57 / 11.11 ns
+     - 2.16 / 11.11 ns
    * - capture to emmc, responses, data words and block ends
      - dual-clock FIFOs, see the storage side specification
      - ``storage``
-     - 1.42 / 20.00 ns, skew 0.46 / 20.00 ns
+     - 1.40 / 20.00 ns, skew 0.60 / 20.00 ns
    * - capture and emmc, levels and capture controls
      - two-flop synchronizers, see the storage side specification
      - ``storage``
-     - 1.69 / 20.00 ns
+     - 2.60 / 20.00 ns
    * - emmc to the input delays, LOADN and MOVE
      - registered in emmc, moved only during a calibration
      - ``storage``
-     - 3.11 ns, no bound
+     - 3.65 ns, no bound
    * - emmc to capture, reset
      - reset synchronizer
      - ``storage``
-     - 1.70 ns, no bound
+     - 1.13 ns, no bound
    * - emmc reset to dec, storage_reset
      - two-flop synchronizer
      - ``clock_reset``
-     - 1.23 / 11.11 ns
+     - 2.07 / 11.11 ns
    * - PLL lock and board reset to every domain
      - reset synchronizer per domain, and the ODDRX2F resets from the link PLL lock
      - ``clock_reset``
-     - 6.26 ns, no bound
+     - 7.99 ns, no bound
    * - ctrl to every domain, soft resets
      - level into the domain's reset synchronizer, held until seen
      - ``control``, ``clock_reset``
-     - 1.64 ns, no bound
+     - 1.57 ns, no bound
    * - ctrl to dec, emmc and sys, setting values
      - level with acknowledge, value settled a ctrl cycle before hold
      - ``control`` (``setting_crossing``)
-     - 1.41 / 40.00 ns
+     - 1.39 / 31.11 ns
    * - ctrl to dec, emmc and sys, setting hold and calibrate toggle
      - two-flop synchronizer
      - ``control`` (``setting_crossing``, ``pulse_crossing``)
-     - 1.14 / 20.00 ns
+     - 1.24 / 20.00 ns
    * - dec, emmc and sys to ctrl, setting acknowledges
      - two-flop synchronizer
      - ``control``
-     - 1.30 / 20.00 ns
+     - 1.14 / 20.00 ns
    * - dec, emmc, sys and rx to ctrl, counter and status snapshots
      - snapshot handshake, shadow held until the next request
      - ``control`` (``snapshot_crossing``, ``counter_bank``)
-     - 4.96 / 20.00 ns
+     - 5.13 / 20.00 ns
    * - ctrl to dec, emmc, sys and rx, snapshot requests
      - two-flop synchronizer
      - ``control``
-     - 1.13 / 11.11 ns
+     - 1.19 / 20.00 ns
    * - dec, emmc, sys and rx to ctrl, snapshot acknowledges
      - two-flop synchronizer
      - ``control``
-     - 1.14 / 20.00 ns
+     - 1.24 / 20.00 ns
    * - dec to ctrl, error records
      - 16-entry dual-clock FIFO
      - ``control`` (``error_log``)
-     - 1.17 / 11.11 ns, skew 0.21 / 11.11 ns
+     - 1.17 / 11.11 ns, skew 0.40 / 11.11 ns
    * - resets, PLL locks, link state to ctrl
      - two-flop synchronizer
      - ``control``
-     - 5.16 / 20.00 ns
+     - 6.38 / 20.00 ns
    * - quad-SPI pins to ctrl
      - two-flop synchronizer, SCK at most 5 MHz
      - ``control`` (``qspi_target``)
-     - 3.93 / 20.00 ns
+     - 2.57 / 20.00 ns
    * - configuration flash MISO to ctrl
      - sampled 60 ns after the SCK edge that launched it (see Interface timing)
      - ``control`` (``flash_engine``)
-     - 4.38 ns, no bound
+     - 5.91 ns, no bound
    * - sys to eclk, TX words
      - ODDRX2F gearing from one divider and one buffer, fabric side in sys
      - top level
-     - 3.10 / 6.67 ns
+     - 3.31 / 6.67 ns
    * - RX pins to rx
      - IDDRX1F behind DELAYF on the forwarded clock, fabric side in rx
      - top level
-     - 2.95 / 6.67 ns
+     - 3.24 / 6.67 ns
    * - dec to sys, frames
      - dual-clock FIFO, frames tagged with the epoch
      - ``link``
-     - 1.43 / 11.11 ns, skew 0.39 / 6.67 ns
+     - 1.37 / 11.11 ns, skew 0.46 / 6.67 ns
    * - dec to sys, epoch request
      - two-flop synchronizer without a reset
      - ``link``
-     - 1.44 / 6.67 ns
+     - 1.17 / 6.67 ns
    * - dec to sys, epoch value
      - held until acknowledged
      - ``link``
-     - 1.17 / 6.67 ns
+     - 0.98 / 6.67 ns
    * - sys to dec, link state and epoch acknowledge
      - two-flop synchronizer without a reset
      - ``link``
-     - 1.41 / 11.11 ns
+     - 1.36 / 11.11 ns
    * - sys to dec, session
      - changes with the drop toggle, sampled after the epoch handshake
      - ``link``
-     - 1.84 / 11.11 ns
+     - 1.16 / 11.11 ns
    * - rx to dec, requests
      - dual-clock FIFO, entries tagged with the session
      - ``link``
-     - 1.14 / 6.67 ns, skew 0.38 / 6.67 ns
+     - 1.16 / 11.11 ns, skew 0.34 / 6.67 ns
    * - rx to dec, acknowledgements
      - dual-clock FIFO, entries tagged with the session
      - ``link``
-     - 1.38 / 6.67 ns, skew 0.39 / 6.67 ns
+     - 1.19 / 6.67 ns, skew 0.42 / 6.67 ns
    * - rx to sys, credits
      - dual-clock FIFO
      - ``link``
-     - 1.20 / 6.67 ns, skew 0.42 / 6.67 ns
+     - 1.34 / 6.67 ns, skew 0.44 / 6.67 ns
    * - rx to sys, training and receiver events
      - two-flop synchronizers, the toggles' without a reset
      - ``link``
@@ -599,15 +599,15 @@ The bounds are these:
    * - sys to rx, receiver reset
      - reset synchronizer of 16 stages
      - ``link``
-     - 1.65 ns, no bound
+     - 2.29 ns, no bound
    * - sys to rx, session
      - changes only while the receiver is in reset
      - ``link``
-     - 3.06 / 6.67 ns
+     - 2.77 / 6.67 ns
    * - dual-clock FIFO flush handshakes
      - two-flop synchronizers of every FIFO
      - ``async_fifo``
-     - 1.12 / 11.11 ns
+     - 1.54 / 20.00 ns
 
 The receiver's status word carries the session, and the receiver status
 snapshot copies that word in rx under ``rx_rst``, not under the receiver's

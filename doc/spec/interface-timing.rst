@@ -8,8 +8,7 @@ are assumed and must be replaced by data sheet or board figures. Figures
 carried from another chapter name it. ``make interfaces SEED=n`` recomputes
 every table from a routed seed and fails when a margin is negative or a
 figure is missing. The tables below are those of the committed seed 1 at
-1f462b4 (run record *Whole image after the handshake synchronizers lost
-their reset*). The method of the transmit, quad-SPI and flash budgets is
+cf25f77 (run record *Whole image after the lane report queue*). The method of the transmit, quad-SPI and flash budgets is
 given in the run record *Interface budgets on the edge-clock bridge, the
 quad-SPI table and the flash's first bit*. The assumed figures live in
 ``syn/sta/interface_figures.tsv``.
@@ -223,10 +222,10 @@ the image.
      - 10.00
      - derived
    * - CMD setup at the pins, worst device
-     - 7.29
+     - 6.58
      - routed
    * - CMD hold at the pins, worst device
-     - 10.82
+     - 11.57
      - routed
    * - eMMC board skew
      - 0.30
@@ -241,10 +240,10 @@ the image.
      - 3.00
      - (A) HS device timing
    * - setup left
-     - 3.00
+     - 2.28
      - margin
    * - hold left
-     - 6.52
+     - 7.27
      - margin
 
 Quad-SPI target
@@ -282,7 +281,7 @@ next rising edge 200 ns later.
      - 20.00
      - derived
    * - pad to synchronizer spread across SCK, CS_N and IO
-     - 0.55
+     - 0.87
      - routed
    * - board controller output skew
      - 5.00
@@ -291,10 +290,10 @@ next rising edge 200 ns later.
      - 1.00
      - (A)
    * - input setup left
-     - 13.45
+     - 13.13
      - margin
    * - input hold left
-     - 33.45
+     - 33.13
      - margin
    * - qspi change after edge latest
      - 90.00
@@ -303,10 +302,10 @@ next rising edge 200 ns later.
      - 40.00
      - control unit specification, section Register access
    * - ctrl clock to IO pad, latest
-     - 5.10
+     - 3.82
      - routed
    * - ctrl clock to IO pad, earliest
-     - 3.89
+     - 2.56
      - routed
    * - LVCMOS33 output buffer
      - 5.00
@@ -318,10 +317,10 @@ next rising edge 200 ns later.
      - 5.00
      - (A)
    * - output setup left
-     - 88.90
+     - 90.18
      - margin
    * - output hold left
-     - 38.89
+     - 37.56
      - margin
 
 Configuration flash
@@ -355,19 +354,19 @@ so its delay to the MCLK pin is assumed.
      - 40.00
      - derived
    * - ctrl clock to USRMCLK input, latest
-     - 5.65
+     - 7.37
      - routed
    * - ctrl clock to USRMCLK input, earliest
-     - 4.92
+     - 6.54
      - routed
    * - ctrl clock to MOSI pad, latest
-     - 5.06
+     - 6.87
      - routed
    * - ctrl clock to MOSI pad, earliest
-     - 4.46
+     - 6.09
      - routed
    * - ctrl clock to CS_N pad, latest
-     - 4.45
+     - 6.52
      - routed
    * - USRMCLK to pin
      - 5.00
@@ -385,23 +384,23 @@ so its delay to the MCLK pin is assumed.
      - 5.00
      - (A) CS_N active setup before the first SCK rise
    * - MOSI setup left
-     - 16.86
+     - 16.67
      - margin
    * - MOSI hold left
-     - 29.81
+     - 29.71
      - margin
    * - CS_N setup left
-     - 34.48
+     - 34.02
      - margin
    * - SCK falling edge launch to MISO sample
      - 60.00
      - derived
    * - MISO pad to its register, less the clock
-     - 4.23
+     - 5.76
      - routed
    * - flash clock to output
      - 7.00
      - (A) flash clock low to output valid
    * - MISO setup left
-     - 37.12
+     - 33.87
      - margin

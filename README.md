@@ -92,9 +92,9 @@ force would not reach it.
 ## Status
 
 Figures name the run record in `runs/` that made them and the commit it
-ran on. The image's RTL last changed at 1f462b4, where the synchronizers
-of the link's handshake toggles lost their reset. The layout rows come from
-that commit. Rate runs, the full test group, coverage, gate-level tests
+ran on. The image's RTL last changed at cf25f77, where the lanes' chunk
+reports got a queue in hand-over order and the dispatcher's epoch-change
+event a single cycle. The layout rows come from that commit. Rate runs, the full test group, coverage, gate-level tests
 and the Murphi models were not run on this RTL, so their rows give older
 commits.
 
@@ -107,8 +107,8 @@ commits.
 | Decode lane at 120 MHz out of context | met with the image's placer, not with the stock flow | 11,093 cells against a plan of 15,500; 123.84 / 124.55 / 119.77 MHz with `--placer static` and router1, 117.44 / 115.30 / 112.98 with the stock settings (*Decoder loops in the lane out of context*, d7cc519) |
 | Storage unit with slot-word loads out of context | timing met, over its cell budget | emmc 118.27 / 121.48 MHz against about 67, 10,413 cells against 9,500 (*Storage out of context after the change to slot-word loads*) |
 | Scheduler with slot-word loads out of context | met | 130.23 / 124.69 MHz against 120 MHz, 1,986 LUT4 at a783123 (*Scheduler out of context with slot-word loads*) |
-| Packed image | met | 51,368 of 83,640 logic cells (61.4%), 35,751 flip-flops and 155 of 208 DP16KD at 1f462b4 (*Whole image after the handshake synchronizers lost their reset*), against 80% |
-| Whole image placed and routed | met on the committed seed 1 and on seeds 3, 6 and 7; of seeds 1 to 4 on seeds 1 and 3 | eight seeds at 1f462b4 with router1: dec 97.62 / 96.33 / 95.57 / 88.89 / 89.11 / 103.11 / 92.36 / 100.50 MHz, sys 170.10 / 130.77 / 155.59 / 157.93 / 135.85 / 150.06 / 165.45 / 138.72, rx 154.68 to 173.82 on all; `make bitstream SEED=1` gave 1,496,757 bytes (*Whole image after the handshake synchronizers lost their reset*) |
+| Packed image | met | 51,409 of 83,640 logic cells (61.5%), 35,759 flip-flops and 155 of 208 DP16KD at cf25f77 (*Whole image after the lane report queue*), against 80% |
+| Whole image placed and routed | met on the committed seed 1 and on seeds 3, 5 and 8; of seeds 1 to 4 on seeds 1 and 3 | eight seeds at cf25f77 with router1: dec 96.22 / 92.36 / 95.43 / 89.55 / 99.35 / 97.01 / 88.94 / 96.78 MHz, sys 172.59 / 146.89 / 151.58 / 144.24 / 171.47 / 149.48 / 140.39 / 160.05, rx 154.58 to 174.67 on all; `make bitstream SEED=1` gave 1,507,828 bytes (*Whole image after the lane report queue*) |
 | Rates at the TX pins (full-length Verilator, whole image) | met for three of the four sets at 70%, missed for the mixed packages | at b94c27d, at 70% and at the device model's own gap: 414.3 / 427.6 MB/s (16 KB), 409.2 / 476.5 (2 to 4 KB), 406.0 / 465.0 (1,000 bytes), 360.5 / 451.0 (mixed packages), 337.8 / 394.2 (two packages alternating, derived 333.8 / 407.0), every chunk matching the model (*Rate at the TX pins of the whole image*; specification, section Storage) |
 | Rates of the storage side and lanes with an ideal dispatcher | met | at 028f788, lanes alone and with storage at the device model's own gap: 466.7 / 579.6 MB/s (16 KB), 522.0 / 491.1 (2 to 4 KB), 510.6 / 469.3 (1,000 bytes), 469.9 / 431.6 (committed packages set); the slow chunk among fast ones never stops the output; `make -j2 rate-16k rate-2k4k rate-1k rate-packages`, 365 s (no record of its own; the earlier figures are in *Full test group, rates, gate-level smoke test and protocol models on the final image*) |
 | eMMC device model at the requirements' 70% | set by `+emmc_gap=92` | 64 blocks streamed at 69.944 MB/s, and at 90.781 MB/s with the model's own gap (*eMMC device model at 70% of its raw rate*) |
@@ -116,9 +116,9 @@ commits.
 | Four-state run (Icarus) | passes | `top_reset_icarus` and `clock_reset_icarus` in CI: no unknown control output after reset |
 | Line coverage | not measured on this RTL | 97.2% of 4,176 lines at e48acb2 (*Line coverage of the full group on the final image*); the storage side, scheduler and link changed since, and coverage was not run again |
 | Gate-level smoke test | not run on this RTL | passed on the synthesized netlist of 4078ba8 (*Full test group, rates, gate-level smoke test and protocol models on the final image*); not run again since |
-| Hold (OpenSTA on the routed SDF) | met on seeds 1 and 3 | worst slack 0.317 ns fast and 0.393 ns slow (dec), no violation, on both seeds at 1f462b4 (*Whole image after the handshake synchronizers lost their reset*); the method and its planted case in *Hold check of the routed image in OpenSTA* |
-| Clock crossings in the routed delays | within bound on seeds 1 and 3 | 35 rows; largest bounded delay 5.99 ns against 20 ns on seed 1 at 1f462b4 (clocks specification, section Clock-domain crossings; *Whole image after the handshake synchronizers lost their reset*) |
-| Interface budgets | close on seeds 1 and 3, the link and eMMC inputs on assumed figures only | least margins of seed 1 at 1f462b4: link transmit 0.40 ns with an assumed 0.40 ns bridge skew from bank 6 to bank 7, receive 0.19 ns each side, eMMC inputs 0.23 ns each side, eMMC CMD setup 3.00 ns, quad-SPI input setup 13.45 ns, flash MOSI setup 16.86 ns (*Whole image after the handshake synchronizers lost their reset*; method in *Interface budgets on the edge-clock bridge, the quad-SPI table and the flash's first bit*) |
+| Hold (OpenSTA on the routed SDF) | met on seeds 1 and 3 | worst slack 0.394 ns fast and 0.474 ns slow on seed 1, 0.317 ns and 0.393 ns (dec) on seed 3, no violation, at cf25f77 (*Whole image after the lane report queue*); the method and its planted case in *Hold check of the routed image in OpenSTA* |
+| Clock crossings in the routed delays | within bound on seeds 1 and 3 | 35 rows; largest bounded delay 6.38 ns against 20 ns on seed 1 and 6.94 ns on seed 3 at cf25f77 (clocks specification, section Clock-domain crossings; *Whole image after the lane report queue*) |
+| Interface budgets | close on seeds 1 and 3, the link and eMMC inputs on assumed figures only | least margins of seed 1 at cf25f77: link transmit 0.40 ns with an assumed 0.40 ns bridge skew from bank 6 to bank 7, receive 0.19 ns each side, eMMC inputs 0.23 ns each side, eMMC CMD setup 2.28 ns, quad-SPI input setup 13.14 ns, flash MOSI setup 16.67 ns (*Whole image after the lane report queue*; method in *Interface budgets on the edge-clock bridge, the quad-SPI table and the flash's first bit*) |
 | Pins against the package | checked in CI | 82 pins, bank and pair rules, clock frequencies (`syn/check_pins.py`) |
 | eMMC capture window over PVT | closes on paper | worst case 0.23 to 0.72 ns to spare with per-device input delays (specification, section Storage side; *Storage out of context with the input-delay trim*) |
 
@@ -127,15 +127,14 @@ commits.
 Each entry is a miss, a failing test, a part not built or a weakness found
 by a review or a probe, with its reason.
 
-1. **Every clock is met on four of eight seeds.** At 1f462b4 seeds 1
-   (committed), 3, 6 and 7 meet every clock, which meets the requirements'
-   committed seed and one of three others, but seeds 2, 5 and 8 miss sys
-   (130.77 to 138.72 MHz) and seeds 4 and 5 miss dec (88.89, 89.11). The
-   sys misses run from the link control's state through the transmitter's
-   training decisions into the reset of its word count, and from its head
-   decode into the frame FIFO's fetch, which the placer puts far from the
-   transmitter. The dec misses are in the scheduler's read decision
-   (*Whole image after the handshake synchronizers lost their reset*).
+1. **Every clock is met on four of eight seeds.** At cf25f77 seeds 1
+   (committed), 3, 5 and 8 meet every clock, which meets the requirements'
+   committed seed and one of three others, but seeds 2, 4, 6 and 7 miss
+   sys (140.39 to 149.48 MHz) and seeds 4 and 7 miss dec (89.55, 88.94).
+   The sys misses run from the link control's clock idle flag and state
+   into its own state enable and into the reset of the transmitter's word
+   count, which the placer puts far apart. The dec misses are in the
+   scheduler's read decision (*Whole image after the lane report queue*).
 2. **The decode lane misses 120 MHz out of context with the stock flow.**
    It meets it on two seeds of three with the image's static placer and
    router1. The remaining paths are each loop's queue control and the
@@ -165,7 +164,7 @@ by a review or a probe, with its reason.
    holds for a bridge skew under 0.80 ns, so the margin must be confirmed
    before the pinout is relied on (*Interface budgets on the edge-clock
    bridge, the quad-SPI table and the flash's first bit*). Hold was checked
-   in OpenSTA on seeds 1 and 3 of the layout at 1f462b4.
+   in OpenSTA on seeds 1 and 3 of the layout at cf25f77.
 5. **`top_chunks_icarus` has no result.** The whole image runs too slowly
    under Icarus for the chunk run and times out after 3,600 s.
 6. **Weaknesses found by reading, not fixed.**
@@ -198,7 +197,7 @@ by a review or a probe, with its reason.
    9,500 that the design overview gives the four hosts, up from 9,344
    (*Storage out of context after the change to slot-word loads*), mainly
    for the 32-bit block registers and adders of the follow-on test and the
-   descriptor queue. The packed image is 61.4%.
+   descriptor queue. The packed image is 61.5%.
 8. **The release run is not made.** `make full` (tools/full.py, every step
    side by side under a core budget) was run only for its model step, and
    not from a clean checkout with build/ empty. Line coverage, the
