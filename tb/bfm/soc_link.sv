@@ -43,6 +43,9 @@ module soc_link #(
     // share of the expected DATA and STATUS frames taken as damaged, so that
     // NAKs and epoch changes come often
     int unsigned nak_percent = 0;
+    // share of the expected DATA and STATUS frames whose header is taken as
+    // damaged, so that the frame is never found and the gap raises the NAK
+    int unsigned header_damage_percent = 0;
     // When set, the credit of each DATA or STATUS frame received comes back
     // only this long after the frame, so that frames queue in the image.
     realtime     credit_return_ps = 0;
@@ -277,6 +280,7 @@ module soc_link #(
     int unsigned status_frames = 0;
     int unsigned training_blocks = 0;
     int unsigned naks_planted = 0;
+    int unsigned headers_damaged = 0;
     int unsigned aborted_frames = 0;
     int unsigned aborted_checked = 0;
     int unsigned window_frames_checked = 0;
@@ -693,6 +697,13 @@ module soc_link #(
                                    frame, chunk, frame_words[w], w - 3));
                     break;
                 end
+        end
+        // planted header damage
+        if (crc_good && state == UP && (kind == 4'd1 || kind == 4'd2) && header_damage_percent != 0
+                && !(nak_pending && epoch == nak_epoch) && chunk == expected_chunk && frame == expected_frame
+                && chance(header_damage_percent)) begin
+            headers_damaged++;
+            return;
         end
         // planted damage
         if (crc_good && state == UP && (kind == 4'd1 || kind == 4'd2) && nak_percent != 0 && !(nak_pending && epoch == nak_epoch)
