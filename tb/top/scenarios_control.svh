@@ -49,10 +49,15 @@
     always @(negedge dut.ctrl_rst)
         control_release = $realtime;
 
+    // every error record handed over since the last ctrl reset, for a log
+    // that may fill
+    logic [25:0] handed_records [$];
+
     always @(posedge dut.ctrl_rst) begin
         log_records.delete();
         log_times.delete();
         log_dropped = 0;
+        handed_records.delete();
     end
 
     always @(posedge dut.dec_clk)
@@ -62,6 +67,7 @@
                     lane_reports[lane]++;
                     if (dut.done_status[lane] != 8'h00) begin
                         lane_errors[lane]++;
+                        handed_records.push_back({2'(lane), dut.done_status[lane], dut.done_sequence[lane]});
                         if (log_records.size() < LOG_RECORDS) begin
                             log_records.push_back({2'(lane), dut.done_status[lane], dut.done_sequence[lane]});
                             log_times.push_back($realtime);
@@ -74,6 +80,69 @@
         lane_reports = '{0, 0, 0};
         lane_errors = '{0, 0, 0};
     end
+
+    // Report overlaps
+    // Reports leave one a cycle in hand-over order, the lowest lane first
+    // within a cycle and none in its own hand-over cycle, so a cycle with two
+    // or three hand-overs leaves reports waiting. An overlap is a hand-over
+    // by a lane whose previous report had to wait and leaves in the same
+    // cycle or left in the one before. A design that holds one report per
+    // lane can lose the earlier report there. The image holds such a lane
+    // until its report has left, which moves the hand-over one cycle later,
+    // so that case counts too.
+    int unsigned report_lanes [$];
+    int unsigned report_cycles [$];
+    bit          report_waiting [3];
+    bit          report_waited [3];
+    int unsigned report_left [3];
+    int unsigned dec_cycle = 0;
+    int unsigned crowded_cycles = 0;
+    int unsigned report_overlaps = 0;
+    bit          trace_handover = 0;
+
+    initial trace_handover = $test$plusargs("handover_trace");
+
+    always @(posedge dut.dec_clk)
+        if (dut.dec_rst) begin
+            report_lanes.delete();
+            report_cycles.delete();
+            report_waiting = '{0, 0, 0};
+            report_waited = '{0, 0, 0};
+        end else begin
+            logic [2:0] handed;
+            dec_cycle++;
+            handed = dut.done_valid & dut.done_ready;
+
+            // oldest report leaves
+            if (report_lanes.size() > 0 && report_cycles[0] < dec_cycle) begin
+                int unsigned lane;
+                lane = report_lanes.pop_front();
+                report_waited[lane] = dec_cycle > report_cycles.pop_front() + 1;
+                report_waiting[lane] = 0;
+                report_left[lane] = dec_cycle;
+            end
+
+            // this cycle's hand-overs join
+            if (handed == 3'b011 || handed == 3'b101 || handed == 3'b110 || handed == 3'b111)
+                crowded_cycles++;
+            for (int lane = 0; lane < 3; lane++)
+                if (handed[lane]) begin
+                    if (report_waiting[lane] || (report_waited[lane] && report_left[lane] + 1 >= dec_cycle)) begin
+                        report_overlaps++;
+                        if (trace_handover)
+                            $display("top: %0.3f us lane %0d hands over chunk %0d, its last report left in dec cycle %0d, now %0d",
+                                     $realtime / 1.0e6, lane, dut.done_sequence[lane], report_left[lane], dec_cycle);
+                    end
+                    report_lanes.push_back(lane);
+                    report_cycles.push_back(dec_cycle);
+                    report_waiting[lane] = 1;
+                    report_waited[lane] = 0;
+                end
+            if (trace_handover && handed != 0)
+                $display("top: %0.3f us dec cycle %0d hand-over %03b, chunks %0d %0d %0d, %0d reports waiting",
+                         $realtime / 1.0e6, dec_cycle, handed, dut.done_sequence[0], dut.done_sequence[1],
+                         dut.done_sequence[2], report_lanes.size());
+        end
 
     // dec cycles with the frame FIFO full
     int unsigned frame_fifo_full_cycles = 0;
@@ -275,6 +344,85 @@
         end
     end
 
+    // Error log in hand-over order
+    // Reads and pops every record held. They must be the first records handed
+    // over, in order, passing over no more than dec counter 15 shows were
+    // dropped at the crossing. Every error record handed over must be held,
+    // dropped at the full log, or counted in dec counter 15.
+    task automatic check_log_in_order(string scenario);
+        logic [31:0] status, record, lost;
+        int unsigned held, place = 0, passed = 0, popped = 0;
+        bit          in_order = 1;
+        read_register(CONTROL_ERROR_STATUS, status, "ERROR_STATUS");
+        read_register(CONTROL_DEC_COUNTER + 15, lost, "DEC_COUNTER[15], records dropped before the log");
+        held = status[8:0];
+        for (int i = 0; i < held; i++) begin
+            read_register(CONTROL_ERROR_RECORD, record, "ERROR_RECORD");
+            controller.write(CONTROL_ERROR_CONTROL, 32'h1);
+            popped++;
+            while (passed < lost && place < handed_records.size() && handed_records[place] != record[25:0]) begin
+                place++;
+                passed++;
+            end
+            if (!record[31] || place >= handed_records.size() || handed_records[place] != record[25:0]) begin
+                in_order = 0;
+                if (place < handed_records.size()) begin
+                    logic [25:0] next;
+                    next = handed_records[place];
+                    fail($sformatf("%s: record %0d of %0d held is lane %0d status %02h chunk %0d (ERROR_RECORD %08h), the next handed over was lane %0d status %02h chunk %0d",
+                                   scenario, i, held, record[25:24], record[23:16], record[15:0], record, next[25:24],
+                                   next[23:16], next[15:0]));
+                end else
+                    fail($sformatf("%s: record %0d of %0d held (ERROR_RECORD %08h) is past the %0d records handed over",
+                                   scenario, i, held, record, handed_records.size()));
+                break;
+            end
+            place++;
+        end
+        check(held + status[31:16] + lost == handed_records.size(),
+              $sformatf("%s: the log holds %0d records and dropped %0d, DEC_COUNTER[15] %0d, for %0d error records handed over",
+                        scenario, held, status[31:16], lost, handed_records.size()));
+        controller.write(CONTROL_ERROR_CONTROL, 32'h2);
+        if (in_order)
+            expect_register(CONTROL_ERROR_STATUS, 0, {"ERROR_STATUS after reading the log and a clear, ", scenario});
+        $display("top: %s: the log held %0d records and dropped %0d at full, DEC_COUNTER[15] %0d, %0d error records handed over, %0d popped in hand-over order",
+                 scenario, held, status[31:16], lost, handed_records.size(), popped);
+        log_records.delete();
+        log_times.delete();
+        log_dropped = 0;
+    endtask
+
+    // Lane counters against the hand-overs seen
+    task automatic check_report_counters(string scenario);
+        int unsigned counted [6];
+        int unsigned reported = 0, failed = 0, chunks = 0, errors = 0;
+        for (int n = 0; n < 6; n++)
+            read_register(CONTROL_DEC_COUNTER + 16'(n), counted[n], $sformatf("DEC_COUNTER[%0d]", n));
+        for (int lane = 0; lane < 3; lane++) begin
+            reported += lane_reports[lane];
+            failed += lane_errors[lane];
+            chunks += counted[lane];
+            errors += counted[lane + 3];
+            check(counted[lane] == lane_reports[lane] && counted[lane + 3] == lane_errors[lane],
+                  $sformatf("%s: lane %0d handed over %0d chunks, %0d with errors; DEC_COUNTER[%0d] %0d, DEC_COUNTER[%0d] %0d",
+                            scenario, lane, lane_reports[lane], lane_errors[lane], lane, counted[lane], lane + 3,
+                            counted[lane + 3]));
+        end
+        check(reported == planned_tallied && failed == expected_errors(),
+              $sformatf("%s: lanes handed over %0d chunks, %0d with errors; the model has %0d and %0d", scenario, reported,
+                        failed, planned_tallied, expected_errors()));
+        check(chunks == planned_tallied && errors == expected_errors(),
+              $sformatf("%s: DEC_COUNTER[0] to [2] sum to %0d and [3] to [5] to %0d, for %0d chunks with %0d errors",
+                        scenario, chunks, errors, planned_tallied, expected_errors()));
+        expect_register(CONTROL_DEC_COUNTER + 6, planned_tallied, "DEC_COUNTER[6], requests accepted");
+        expect_register(CONTROL_DEC_COUNTER + 7, expected_by_status[CHUNK_BAD_REQUEST], "DEC_COUNTER[7], BAD_REQUEST");
+        expect_register(CONTROL_DEC_COUNTER + 8, expected_by_status[CHUNK_TIMEOUT], "DEC_COUNTER[8], TIMEOUT");
+        expect_register(CONTROL_DEC_COUNTER + 9, expected_by_status[CHUNK_STORAGE], "DEC_COUNTER[9], STORAGE");
+        $display("top: %s: DEC_COUNTER[0] to [5] %0d %0d %0d %0d %0d %0d, sums %0d and %0d, for %0d chunks handed over with %0d errors",
+                 scenario, counted[0], counted[1], counted[2], counted[3], counted[4], counted[5], chunks, errors,
+                 reported, failed);
+    endtask
+
     // Registers, counters and status
     task automatic check_ctrl_registers();
         logic [31:0] data;
@@ -438,6 +586,14 @@
                 for (int i = 0; i < LOG_RECORDS + 17; i++)
                     soc.plan_add(-1, lengths[i % 4]);
             end
+            "report_overlap", "nak_epoch_count": begin
+                // lengths below 38 bytes or above 16,384, answered at once
+                int unsigned requests;
+                requests = (scenario == "report_overlap") ? 300 : 360;
+                soc.hold_requests = 1;
+                for (int i = 0; i < requests; i++)
+                    soc.plan_add(-1, random_below(2) ? random_below(38) : 16385 + random_below(65536 - 16385));
+            end
             "error_log", "registers", "dec_registers": ;
             default: return 0;
         endcase
@@ -499,6 +655,64 @@
                 wait_chunks(LOG_RECORDS + 17);
                 #5000000;
                 read_whole_log(1);
+            end
+
+            "report_overlap": begin
+                int unsigned crowded_before, overlaps_before;
+                crowded_before = crowded_cycles;
+                overlaps_before = report_overlaps;
+                soc.nak_percent = base_nak_percent;
+                soc.header_damage_percent = base_header_percent;
+                soc.hold_requests = 0;
+
+                // The acknowledgement moves on only every few slots, so the
+                // chunks wait in their halves and the lanes restart together.
+                while (base_ack_step_slots > 0 && soc.chunks_done < soc.plan_count) begin
+                    soc.frozen_ack = soc.expected_chunk;
+                    soc.freeze_ack = 1;
+                    wait_slots(base_ack_step_slots);
+                end
+                soc.freeze_ack = 0;
+                wait_chunks(soc.plan_count - first);
+                #5000000;
+
+                $display("top: %s: %0d dec cycles with two or three hand-overs, %0d overlaps, %0d frames and %0d headers taken as damaged",
+                         scenario, crowded_cycles - crowded_before, report_overlaps - overlaps_before,
+                         soc.naks_planted - phase_planted_before, soc.headers_damaged - phase_headers_before);
+                check(report_overlaps > overlaps_before,
+                      $sformatf("%s: no lane handed over again as its waiting report left, so reports never met", scenario));
+                check_report_counters(scenario);
+                check_log_in_order(scenario);
+            end
+
+            "nak_epoch_count": begin
+                logic [31:0] rewinds_before, changes_before, drops_before, rewinds, changes, drops;
+                int unsigned naks_before;
+                read_register(CONTROL_DEC_COUNTER + 10, rewinds_before, "DEC_COUNTER[10], rewinds on a NAK");
+                read_register(CONTROL_DEC_COUNTER + 11, changes_before, "DEC_COUNTER[11], epoch changes");
+                read_register(CONTROL_SYS_COUNTER + 2, drops_before, "SYS_COUNTER[2], link drops");
+                naks_before = soc.naks_sent;
+                soc.nak_percent = base_nak_percent;
+                soc.header_damage_percent = base_header_percent;
+                soc.hold_requests = 0;
+                wait_chunks(soc.plan_count - first);
+                #2000000;
+                read_register(CONTROL_DEC_COUNTER + 10, rewinds, "DEC_COUNTER[10], rewinds on a NAK");
+                read_register(CONTROL_DEC_COUNTER + 11, changes, "DEC_COUNTER[11], epoch changes");
+                read_register(CONTROL_SYS_COUNTER + 2, drops, "SYS_COUNTER[2], link drops");
+                $display("top: %s: DEC_COUNTER[10] %0d to %0d, DEC_COUNTER[11] %0d to %0d, SYS_COUNTER[2] %0d to %0d, %0d NAKs sent, %0d frames and %0d headers taken as damaged",
+                         scenario, rewinds_before, rewinds, changes_before, changes, drops_before, drops,
+                         soc.naks_sent - naks_before, soc.naks_planted - phase_planted_before,
+                         soc.headers_damaged - phase_headers_before);
+                check(drops == drops_before, $sformatf("%s: SYS_COUNTER[2] went from %0d to %0d, the link dropped", scenario,
+                                                       drops_before, drops));
+                check(rewinds - rewinds_before > 0, $sformatf("%s: no rewind, so the epoch count was not tested", scenario));
+                check(changes - changes_before == rewinds - rewinds_before,
+                      $sformatf("%s: DEC_COUNTER[11] grew by %0d epoch changes and DEC_COUNTER[10] by %0d rewinds; with no drop each NAK is one of each",
+                                scenario, changes - changes_before, rewinds - rewinds_before));
+                check(rewinds - rewinds_before == soc.naks_sent - naks_before,
+                      $sformatf("%s: DEC_COUNTER[10] grew by %0d rewinds for %0d NAKs with no drop", scenario,
+                                rewinds - rewinds_before, soc.naks_sent - naks_before));
             end
 
             "dec_registers": check_dec_registers();

@@ -401,7 +401,7 @@ module tb_top #(
     int unsigned phase_orphans_before, phase_orphans_expected_before;
     int unsigned phase_refused_before, phase_damaged_before, phase_stalls_before;
     int unsigned phase_window_hits_before, phase_status_hits_before, phase_window_checked_before;
-    int unsigned phase_planted_before, phase_aborted_before, phase_aborted_checked_before;
+    int unsigned phase_planted_before, phase_aborted_before, phase_aborted_checked_before, phase_headers_before;
     bit          disturbance_done;
     realtime     reset_lead_ps = 3_800_000;
     int          expect_orphans = -1;
@@ -433,6 +433,8 @@ module tb_top #(
     int unsigned base_hold_slots = 150;
     int unsigned base_requests_ahead = 200;
     int unsigned base_nak_percent = 4;
+    int unsigned base_header_percent = 0;
+    int unsigned base_ack_step_slots = 0;
 
     function automatic void default_knobs();
         soc.hold_percent = base_hold_percent;
@@ -454,6 +456,7 @@ module tb_top #(
         soc.stop_after_nak = 0;
         soc.stop_after_credit = 0;
         soc.nak_percent = 0;
+        soc.header_damage_percent = 0;
         watch_window = 0;
     endfunction
 
@@ -866,6 +869,7 @@ module tb_top #(
         phase_status_hits_before = window_status_hits;
         phase_window_checked_before = soc.window_frames_checked;
         phase_planted_before = soc.naks_planted;
+        phase_headers_before = soc.headers_damaged;
         phase_aborted_before = soc.aborted_frames;
         phase_aborted_checked_before = soc.aborted_checked;
         plan_scenario(scenario);
@@ -996,6 +1000,8 @@ module tb_top #(
             void'($value$plusargs("credit_hold_slots=%d", base_hold_slots));
             void'($value$plusargs("requests_ahead=%d", base_requests_ahead));
             void'($value$plusargs("nak_percent=%d", base_nak_percent));
+            void'($value$plusargs("header_damage_percent=%d", base_header_percent));
+            void'($value$plusargs("ack_step_slots=%d", base_ack_step_slots));
             void'($value$plusargs("first_sequence=%d", soc.first_sequence));
             void'($value$plusargs("scenarios=%s", scenarios));
             link_up_limit = first_limit;
