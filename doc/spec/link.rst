@@ -1286,6 +1286,10 @@ counterexample of the models or a case of the design review.
        (``top_nak_abort_window``). ``transmitter_abort_window`` drives the
        epoch change and the drop into the start cycle and each header word
        of DATA and STATUS frames.
+   * - ``nak_epoch_count``
+     - 360 requests of a bad length with 8% of the frames and 4% of the
+       headers taken as damaged and no drop. ``DEC_COUNTER[11]`` grows
+       exactly as ``DEC_COUNTER[10]``, one per NAK (``top_nak_epoch_count``).
    * - ``board_reset_purge``
      - ``board_reset_n`` is held low for 0.2 to 2 us, 0 to 60 ns after the
        first frame of a NAK's new epoch has left the pins, while the
