@@ -188,6 +188,11 @@ by a review or a probe, with its reason.
    - The host's held error status is matched to its load by number. Two
      loads in a row with one number are told apart only by position, and no
      test covers that case.
+   - A lane's hand-over waits while its last chunk report is pending, so
+     a report cannot be overwritten however close the hand-overs come. No
+     test reaches that wait: `top_report_overlap` passes with it removed,
+     because the report queue alone keeps up there (*Whole image after the
+     lane report queue*).
    - The lanes, the link and the dec side of the storage unit still sample
      the asynchronously asserted `dec_rst` through one register. The reset
      lasts three cycles or more, so we judge it harmless, but it is not

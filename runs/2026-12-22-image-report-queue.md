@@ -77,7 +77,55 @@ and the floorplan chapter are now those of seed 1 (`make floorplan SEED=1`).
 
 ## Tests
 
-TESTS
+Two short tests of the top-level bench, each after power-up and training
+with the link up. `top_report_overlap` sends 300 requests whose lengths lie
+outside 38 to 16,384 bytes, with 8% of the frames and 4% of the headers
+taken as damaged and NAKed, and the SoC's acknowledgement moving on only
+every six slots so that the lanes restart together. It counts the
+hand-overs made as a waiting report leaves and fails without one, checks
+each lane's counters 0 to 5 against the hand-overs it saw, counters 6 to 9
+against the plan, and the 256 records the log holds against the hand-over
+order. Without the acknowledgement steps the overlap was rare and the
+older RTL lost no chunk in six runs of 300 and of 3,000 requests, so the
+test has them. `top_nak_epoch_count` sends 360 such requests and requires
+counter 11 to grow exactly as counter 10 and as the NAKs sent, with at
+least one rewind and `SYS_COUNTER[2]` unchanged. At 120 requests the older
+RTL over-counted on 7 of 12 seeds only, hence 360.
+
+| Test | c656676 | cf25f77 with the tests |
+|---|---|---|
+| `top_report_overlap` | fails: 18 cycles with two or three hand-overs, 4 overlaps; counters 0 to 5 read 105 100 93 105 100 93 (sums 298), counter 7 298, for 300 chunks handed over; log record 26 is chunk 27 of lane 0 where chunk 29 of lane 2 was handed over first | passes: 4 overlaps; counters 105 100 95 105 100 95 (sums 300); the log held 256 records in hand-over order and dropped 44 at full; 84 s of simulation |
+| `top_nak_epoch_count` | fails: counter 10 from 0 to 61, counter 11 from 1 to 68, `SYS_COUNTER[2]` 0 to 0, 61 NAKs | passes: counter 10 0 to 61, counter 11 1 to 62, 61 NAKs; 10 s |
+
+Over other seeds the mended RTL passed `report_overlap` on seeds 1 to 6
+and 42 (2 to 12 overlaps) and `nak_epoch_count` on seeds 1 to 7 and 43,
+where the older RTL failed 6 of 7 and 7 of 8. The bench's own checks were
+seen to fail on bad input: the overlap gate with the acknowledgement
+steps off, the rewind gate with no damage, and the drop and count checks
+with a forced drop and a spoiled NAK (temporary edits). The top level's
+check of the report queue stopped `top_report_overlap` at 242.5 us on a
+copy of the RTL whose queue did not move on when its head was reported
+("report queue lanes 001 differ from the pending reports 010").
+
+On a copy without the hand-over wait (the lanes' `done_valid` and
+`done_ready` passed straight through) `top_report_overlap` still passed,
+with the same 4 overlaps and the same counters. In that test the queue
+alone reports every chunk before its lane hands over the next, so the
+wait, which covers a lane handing over again while two reports are ahead
+of its own, is not reached by any test.
+
+The short top-level group and the SoC model's self-checks, 18 tests, pass
+with the new tests; `top_malformed`, `top_control_counters`,
+`top_bad_request_length`, `top_nak_abort_window`, `top_last_frame_lost`,
+`top_chunks`, `top_dec_reset`, `top_domain_resets`, `top_reset_icarus`,
+`top_board_reset_purge`, `top_inbound_corrupt` and the unit checks pass at
+cf25f77 before the tests were added.
+
+The log holds 256 records, so only the first 256 of the 300 error records
+are checked for order, the rest by count. `DEC_COUNTER[15]` stayed 0, so
+the path for records dropped at the crossing did not run. The counter
+checks read absolute values and hold only for a scenario that runs first
+after power-up, as the test list has it.
 
 ## Not run
 
