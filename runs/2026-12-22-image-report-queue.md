@@ -127,6 +127,10 @@ the path for records dropped at the crossing did not run. The counter
 checks read absolute values and hold only for a scenario that runs first
 after power-up, as the test list has it.
 
+`bash .ci/run` in a clean clone of 04cfb25 with an empty HOME printed
+`147 passed, 0 failed` in 1,554 s, the short group 104 tests in 1,554 s at
+six jobs and the planted faults in 935 s.
+
 ## Not run
 
 The rate runs at the TX pins, the full test group, line coverage, the
