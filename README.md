@@ -94,9 +94,9 @@ force would not reach it.
 Figures name the run record in `runs/` that made them and the commit it
 ran on. The image's RTL last changed at cf25f77, where the lanes' chunk
 reports got a queue in hand-over order and the dispatcher's epoch-change
-event a single cycle. The layout rows come from that commit. Rate runs, the full test group, coverage, gate-level tests
-and the Murphi models were not run on this RTL, so their rows give older
-commits.
+event a single cycle. The layout rows come from that commit. Rate runs,
+the full test group, coverage, gate-level tests and the Murphi models were
+not run on this RTL, so their rows give older commits.
 
 | Item | State | Figure and record |
 |---|---|---|
