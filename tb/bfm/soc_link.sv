@@ -664,7 +664,7 @@ module soc_link #(
         logic [3:0] kind, epoch;
         logic [15:0] chunk, number;
         int unsigned frame, length;
-        bit last, crc_good;
+        bit last, crc_good, plantable;
         logic [63:0] window_front;
         h0 = frame_words[0];
         h1 = frame_words[1];
@@ -698,16 +698,14 @@ module soc_link #(
                     break;
                 end
         end
-        // planted header damage
-        if (crc_good && state == UP && (kind == 4'd1 || kind == 4'd2) && header_damage_percent != 0
-                && !(nak_pending && epoch == nak_epoch) && chunk == expected_chunk && frame == expected_frame
-                && chance(header_damage_percent)) begin
+        // planted header damage and planted damage, on the expected frame only
+        plantable = crc_good && state == UP && (kind == 4'd1 || kind == 4'd2) && !(nak_pending && epoch == nak_epoch)
+                 && chunk == expected_chunk && frame == expected_frame;
+        if (plantable && header_damage_percent != 0 && chance(header_damage_percent)) begin
             headers_damaged++;
             return;
         end
-        // planted damage
-        if (crc_good && state == UP && (kind == 4'd1 || kind == 4'd2) && nak_percent != 0 && !(nak_pending && epoch == nak_epoch)
-                && chunk == expected_chunk && frame == expected_frame && chance(nak_percent)) begin
+        if (plantable && nak_percent != 0 && chance(nak_percent)) begin
             crc_good = 0;
             naks_planted++;
         end

@@ -49,15 +49,10 @@
     always @(negedge dut.ctrl_rst)
         control_release = $realtime;
 
-    // every error record handed over since the last ctrl reset, for a log
-    // that may fill
-    logic [25:0] handed_records [$];
-
     always @(posedge dut.ctrl_rst) begin
         log_records.delete();
         log_times.delete();
         log_dropped = 0;
-        handed_records.delete();
     end
 
     always @(posedge dut.dec_clk)
@@ -67,7 +62,6 @@
                     lane_reports[lane]++;
                     if (dut.done_status[lane] != 8'h00) begin
                         lane_errors[lane]++;
-                        handed_records.push_back({2'(lane), dut.done_status[lane], dut.done_sequence[lane]});
                         if (log_records.size() < LOG_RECORDS) begin
                             log_records.push_back({2'(lane), dut.done_status[lane], dut.done_sequence[lane]});
                             log_times.push_back($realtime);
@@ -344,85 +338,6 @@
         end
     end
 
-    // Error log in hand-over order
-    // Reads and pops every record held. They must be the first records handed
-    // over, in order, passing over no more than dec counter 15 shows were
-    // dropped at the crossing. Every error record handed over must be held,
-    // dropped at the full log, or counted in dec counter 15.
-    task automatic check_log_in_order(string scenario);
-        logic [31:0] status, record, lost;
-        int unsigned held, place = 0, passed = 0, popped = 0;
-        bit          in_order = 1;
-        read_register(CONTROL_ERROR_STATUS, status, "ERROR_STATUS");
-        read_register(CONTROL_DEC_COUNTER + 15, lost, "DEC_COUNTER[15], records dropped before the log");
-        held = status[8:0];
-        for (int i = 0; i < held; i++) begin
-            read_register(CONTROL_ERROR_RECORD, record, "ERROR_RECORD");
-            controller.write(CONTROL_ERROR_CONTROL, 32'h1);
-            popped++;
-            while (passed < lost && place < handed_records.size() && handed_records[place] != record[25:0]) begin
-                place++;
-                passed++;
-            end
-            if (!record[31] || place >= handed_records.size() || handed_records[place] != record[25:0]) begin
-                in_order = 0;
-                if (place < handed_records.size()) begin
-                    logic [25:0] next;
-                    next = handed_records[place];
-                    fail($sformatf("%s: record %0d of %0d held is lane %0d status %02h chunk %0d (ERROR_RECORD %08h), the next handed over was lane %0d status %02h chunk %0d",
-                                   scenario, i, held, record[25:24], record[23:16], record[15:0], record, next[25:24],
-                                   next[23:16], next[15:0]));
-                end else
-                    fail($sformatf("%s: record %0d of %0d held (ERROR_RECORD %08h) is past the %0d records handed over",
-                                   scenario, i, held, record, handed_records.size()));
-                break;
-            end
-            place++;
-        end
-        check(held + status[31:16] + lost == handed_records.size(),
-              $sformatf("%s: the log holds %0d records and dropped %0d, DEC_COUNTER[15] %0d, for %0d error records handed over",
-                        scenario, held, status[31:16], lost, handed_records.size()));
-        controller.write(CONTROL_ERROR_CONTROL, 32'h2);
-        if (in_order)
-            expect_register(CONTROL_ERROR_STATUS, 0, {"ERROR_STATUS after reading the log and a clear, ", scenario});
-        $display("top: %s: the log held %0d records and dropped %0d at full, DEC_COUNTER[15] %0d, %0d error records handed over, %0d popped in hand-over order",
-                 scenario, held, status[31:16], lost, handed_records.size(), popped);
-        log_records.delete();
-        log_times.delete();
-        log_dropped = 0;
-    endtask
-
-    // Lane counters against the hand-overs seen
-    task automatic check_report_counters(string scenario);
-        int unsigned counted [6];
-        int unsigned reported = 0, failed = 0, chunks = 0, errors = 0;
-        for (int n = 0; n < 6; n++)
-            read_register(CONTROL_DEC_COUNTER + 16'(n), counted[n], $sformatf("DEC_COUNTER[%0d]", n));
-        for (int lane = 0; lane < 3; lane++) begin
-            reported += lane_reports[lane];
-            failed += lane_errors[lane];
-            chunks += counted[lane];
-            errors += counted[lane + 3];
-            check(counted[lane] == lane_reports[lane] && counted[lane + 3] == lane_errors[lane],
-                  $sformatf("%s: lane %0d handed over %0d chunks, %0d with errors; DEC_COUNTER[%0d] %0d, DEC_COUNTER[%0d] %0d",
-                            scenario, lane, lane_reports[lane], lane_errors[lane], lane, counted[lane], lane + 3,
-                            counted[lane + 3]));
-        end
-        check(reported == planned_tallied && failed == expected_errors(),
-              $sformatf("%s: lanes handed over %0d chunks, %0d with errors; the model has %0d and %0d", scenario, reported,
-                        failed, planned_tallied, expected_errors()));
-        check(chunks == planned_tallied && errors == expected_errors(),
-              $sformatf("%s: DEC_COUNTER[0] to [2] sum to %0d and [3] to [5] to %0d, for %0d chunks with %0d errors",
-                        scenario, chunks, errors, planned_tallied, expected_errors()));
-        expect_register(CONTROL_DEC_COUNTER + 6, planned_tallied, "DEC_COUNTER[6], requests accepted");
-        expect_register(CONTROL_DEC_COUNTER + 7, expected_by_status[CHUNK_BAD_REQUEST], "DEC_COUNTER[7], BAD_REQUEST");
-        expect_register(CONTROL_DEC_COUNTER + 8, expected_by_status[CHUNK_TIMEOUT], "DEC_COUNTER[8], TIMEOUT");
-        expect_register(CONTROL_DEC_COUNTER + 9, expected_by_status[CHUNK_STORAGE], "DEC_COUNTER[9], STORAGE");
-        $display("top: %s: DEC_COUNTER[0] to [5] %0d %0d %0d %0d %0d %0d, sums %0d and %0d, for %0d chunks handed over with %0d errors",
-                 scenario, counted[0], counted[1], counted[2], counted[3], counted[4], counted[5], chunks, errors,
-                 reported, failed);
-    endtask
-
     // Registers, counters and status
     task automatic check_ctrl_registers();
         logic [31:0] data;
@@ -474,10 +389,8 @@
         expect_register(CONTROL_EMMC_CALIBRATIONS, 1, "EMMC_CALIBRATIONS");
     endtask
 
-    // The dec counters of the chunk path (0 to 9 and 15), the log status and
-    // the status words that the image has wired so far
-    task automatic check_dec_registers();
-        logic [31:0] data;
+    // The dec counters of the chunk path (0 to 9 and 15) and the log status
+    task automatic check_dec_counters();
         int unsigned reported = 0, failed = 0;
         for (int lane = 0; lane < 3; lane++) begin
             reported += lane_reports[lane];
@@ -497,6 +410,12 @@
         expect_register(CONTROL_DEC_COUNTER + 9, expected_by_status[CHUNK_STORAGE], "DEC_COUNTER[9], STORAGE");
         expect_register(CONTROL_DEC_COUNTER + 15, 0, "DEC_COUNTER[15], records dropped before the log");
         expect_log_status("with the counters");
+    endtask
+
+    // the same with the status words that the image has wired so far
+    task automatic check_dec_registers();
+        logic [31:0] data;
+        check_dec_counters();
         read_register(CONTROL_STATUS, data, "STATUS");
         check((data & 32'hFFFF_FFF7) == 32'h0000_0007,
               $sformatf("STATUS %08h: PLLs locked, link up, no domain in reset", data));
@@ -681,8 +600,8 @@
                          soc.naks_planted - phase_planted_before, soc.headers_damaged - phase_headers_before);
                 check(report_overlaps > overlaps_before,
                       $sformatf("%s: no lane handed over again as its waiting report left, so reports never met", scenario));
-                check_report_counters(scenario);
-                check_log_in_order(scenario);
+                check_dec_counters();
+                read_whole_log(0);
             end
 
             "nak_epoch_count": begin

@@ -122,10 +122,13 @@ with the new tests; `top_malformed`, `top_control_counters`,
 cf25f77 before the tests were added.
 
 The log holds 256 records, so only the first 256 of the 300 error records
-are checked for order, the rest by count. `DEC_COUNTER[15]` stayed 0, so
-the path for records dropped at the crossing did not run. The counter
-checks read absolute values and hold only for a scenario that runs first
-after power-up, as the test list has it.
+are checked for order, the rest by count. `top_report_overlap` checks the
+counters and the log with the bench's existing dec counter check and log
+model, which require `DEC_COUNTER[15]` at 0, so no record may be dropped
+at the crossing. With those, it still fails on c656676 (lane 2 counted 93
+of 95, the log holding chunk 27 where chunk 29 was handed over first) and
+passes on cf25f77. The counter checks read absolute values and hold only
+for a scenario that runs first after power-up, as the test list has it.
 
 `bash .ci/run` in a clean clone of 04cfb25 with an empty HOME printed
 `147 passed, 0 failed` in 1,554 s, the short group 104 tests in 1,554 s at
