@@ -40,12 +40,12 @@ short testbench group, synthesizes the image with Yosys, packs it with
 nextpnr for the LFE5U-85F, CABGA381, speed 8, and runs the planted-fault
 table. It ends with one `N passed, N failed` line. Three lanes run side by
 side: the unit checks, documents, model, lint, pins, synthesis and packing;
-the short testbench group; and the planted faults. At 04cfb25,
+the short testbench group; and the planted faults. At 408306e,
 `bash .ci/run` in a clean clone with an empty HOME printed `147 passed,
-0 failed` in 25 min 54 s on an otherwise idle machine. The longest step is
-the short testbench group (104 tests, 25.9 minutes at six jobs), which grew
+0 failed` in 23 min 30 s on an otherwise idle machine. The longest step is
+the short testbench group (104 tests, 23.5 minutes at six jobs), which grew
 by the slot-word, scheduler, eMMC, link reset and counter tests; the
-planted faults take 15.6 minutes. The tools it
+planted faults take 14.9 minutes. The tools it
 uses are Yosys 0.69 (with `read_slang`), nextpnr-ecp5 0.11.1, Verilator
 5.046, Icarus Verilog 13, OpenSTA 3.1.0 for the planted hold case, g++ 12
 and Python 3 with docutils.
@@ -211,7 +211,7 @@ by a review or a probe, with its reason.
 9. **Planted-fault rows 8, 10 and 11 are placed by hand**, on the session
    check of inbound requests, the scheduler's list write and the word
    count of a finished load, not drawn by the script.
-10. **CI takes 26 minutes, above the 20-minute aim.** The short testbench
+10. **CI takes 24 to 26 minutes, above the 20-minute aim.** The short testbench
     group grew by about 30 tests of the slot-word loads, the scheduler and
     the eMMC command path, and by the link reset and counter tests, and sets
     the length of the run.

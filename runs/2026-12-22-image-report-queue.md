@@ -132,7 +132,9 @@ for a scenario that runs first after power-up, as the test list has it.
 
 `bash .ci/run` in a clean clone of 04cfb25 with an empty HOME printed
 `147 passed, 0 failed` in 1,554 s, the short group 104 tests in 1,554 s at
-six jobs and the planted faults in 935 s.
+six jobs and the planted faults in 935 s. After the bench's report checks
+were folded into its existing ones, a clean clone of 408306e printed
+`147 passed, 0 failed` in 1,410 s (planted faults 892 s).
 
 ## Not run
 
